@@ -275,7 +275,7 @@ Pileup correction
   ``product = rho * AREA_FACTOR`` is the exact 28-bit product of ``rho``
   (20 bits, 12.8) and the area factor (8 bits, unsigned 2.6), so it has 14
   fractional bits. ``corrected = max(0, energy - (product >> 14))``. The shift
-  truncates to whole energy units. ``product >> 14`` can reach 16383, more than
+  truncates to whole energy units. ``product >> 14`` can reach 16,319, more than
   any energy.
 
 Density bin for the cut
@@ -309,9 +309,10 @@ Acceptance
   cluster words are ignored and produce nothing.
 
   The run bit reaches the ``clk`` side through a two-stage synchronizer. A
-  cluster sampled three or more ``clk`` edges after the ``pclk`` edge that
+  cluster sampled four or more ``clk`` edges after the ``pclk`` edge that
   ends the ``CONTROL`` write is accepted (run set) or ignored (run cleared).
-  Closer to that edge either can happen.
+  Closer to that edge either can happen. The same holds for the fall of the
+  run bit after ``apb_presetn`` is sampled low.
 
 APB
 ---
@@ -400,8 +401,11 @@ Register map
      - 
      - word ``w`` (0 to 511) of the model memory
 
-``STATUS`` bits 1 to 4 come from the ``clk`` domain through synchronizers and
-lag it by up to three ``pclk`` cycles.
+``STATUS`` bits 1, 3 and 4 come from the ``clk`` domain through
+synchronizers and lag it by up to three ``pclk`` cycles. Bit 2 is a ``pclk``
+bit that is cleared by ``apb_presetn`` and by a completed ``BROADCAST`` write,
+and set when the synchronized ``model_loaded`` rises, so it lags by up to four
+``pclk`` cycles.
 
 ``BLEND_SHIFT`` and ``EDGE0`` to ``EDGE2`` are copied into the ``clk`` domain
 when the run bit rises there. A write to them while the block runs takes effect
@@ -538,8 +542,9 @@ Lane partition ports
 --------------------
 
 The lane partition (``lane``) has all its pins on the edge that faces the
-spine. Every input is registered at the port and every output comes straight
-from a register. Edge numbers count from the top's input station (edge 1 in
+spine. Every functional input is registered at the port and every output
+comes straight from a register. ``scan_en`` drives the clock gates' test
+enables directly. Edge numbers count from the top's input station (edge 1 in
 the plan).
 
 .. list-table::
