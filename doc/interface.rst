@@ -389,7 +389,8 @@ Register map
      - ``DECISIONS0`` .. ``DECISIONS3``
      - RO
      - 0
-     - records issued by lane 0 to 3, modulo 2^32, cleared by ``rst_n``
+     - records issued by lane 0 to 3, modulo 2^32, cleared by ``rst_n`` (a
+       record driven on the edge before the first clearing edge is not counted)
    * - 0x1000 + 0x400 l + 4 b
      - density window
      - RW
@@ -401,11 +402,14 @@ Register map
      - 
      - word ``w`` (0 to 511) of the model memory
 
-``STATUS`` bits 1, 3 and 4 come from the ``clk`` domain through
-synchronizers and lag it by up to three ``pclk`` cycles. Bit 2 is a ``pclk``
-bit that is cleared by ``apb_presetn`` and by a completed ``BROADCAST`` write,
-and set when the synchronized ``model_loaded`` rises, so it lags by up to four
-``pclk`` cycles.
+``STATUS`` bits 1 to 4 come from the ``clk`` domain through synchronizers and
+lag it by up to three ``pclk`` cycles. Bit 2 also reads 0 from the end of a
+``BROADCAST`` write or of ``apb_presetn`` until the synchronized
+``model_loaded`` has been seen low, so after a completed ``BROADCAST`` write it
+reads 1 only once that broadcast has finished.
+
+``BLEND_SHIFT`` checks bits 3:0 of the written value and ignores the upper
+bits.
 
 ``BLEND_SHIFT`` and ``EDGE0`` to ``EDGE2`` are copied into the ``clk`` domain
 when the run bit rises there. A write to them while the block runs takes effect
@@ -510,7 +514,9 @@ Resets
   again. The memories, the node and parameter registers, the density valid
   bits and the counters are kept. Clusters already accepted are decided
   normally. ``apb_pready`` stays low while ``apb_presetn`` is low, and an
-  access may start in the first ``pclk`` cycle after it rises.
+  access may start in the first ``pclk`` cycle after it rises. A ``clk``
+  domain access that is under way when ``apb_presetn`` is asserted may or may
+  not take effect, and it gets no response.
 
 Where requests meet
 -------------------
