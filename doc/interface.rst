@@ -472,10 +472,10 @@ It reads copy A and sends, one word per cycle, words 0 to 16T-1, 160 to
 160+16T-1 and 320 to 322 to all four lanes, which store them in their node and
 parameter registers. Words of trees T and above are not sent. ``model_loaded``
 is set four cycles after the last word, once every lane has stored it, and
-only if neither reset acted since the broadcast began. A broadcast of T = 8
-takes 263 ``clk`` cycles. A ``STATUS`` read whose setup phase starts ``32 T + 4``
+only if neither reset acted since the broadcast began. A broadcast of T = 6
+takes 199 ``clk`` cycles. A ``STATUS`` read whose setup phase starts ``32 T + 4``
 ``clk`` cycles or more after the end of a completed ``BROADCAST`` write reads
-``model_loaded`` as 1 (260 cycles at T = 8), unless a reset acted meanwhile.
+``model_loaded`` as 1 (196 cycles at T = 6), unless a reset acted meanwhile.
 
 The lanes' node and parameter registers change only in a broadcast. Clusters
 are scored with whatever the last broadcast stored.

@@ -97,18 +97,23 @@ Lane
   compare bits on the path select one of the 16 leaves.
 
 ``score_adder``
-  Sums the leaves of each ensemble at edge 5. At edge 6 it selects the sum by
-  class and saturates it to 12 bits.
+  Sums each ensemble in two halves at edge 5 (the first ceil(T/2) trees and
+  the rest). At edge 6 it selects the halves by class, adds them and
+  saturates the sum to 12 bits. One adder tree over all T leaves missed the
+  slow corner at placement, so the final add moved to edge 6.
 
 ``pileup_correction``
-  Registers ``density_rho`` at the port (edge 8) and the pileup energy at edge
-  9. At edge 10 it registers the corrected energy and its comparison with
-  ``MIN_ENERGY``.
+  Registers ``density_rho`` at the port (edge 8). At edge 9 it registers the
+  two partial products of rho with the low and high nibbles of
+  ``AREA_FACTOR``, and at edge 10 their sum shifted right by 14 (the pileup
+  energy, 14 bits). The corrected energy and its comparison with
+  ``MIN_ENERGY`` are formed from that register ahead of edge 11. A whole
+  20 x 8 multiply in one cycle missed the slow corner at placement.
 
 ``decision``
   Registers ``density_cut`` at the port (edge 10). At edge 11 it loads the
-  output register with the pass bit and the record, which is zero while the
-  valid is low.
+  output register with the corrected energy, the pass bit and the rest of the
+  record, which is zero while the valid is low.
 
 Top
 ~~~
@@ -205,11 +210,11 @@ each of them by construction.
      - leaf of each tree
      - density request register
    * - 5
-     - ensemble sums
+     - half sums of each ensemble
      - stage 5 with match flags, valid bit and read flag. Port 1 of the
        density SRAM takes the bin read.
    * - 6
-     - score, selected by class and saturated
+     - score, halves selected by class, added and saturated
      - stage 6. Read data registered, only after a read.
    * - 7
      -
@@ -219,14 +224,13 @@ each of them by construction.
      - port 0 takes the write-back of W and the bin's valid bit is set. W moves
        to W2. The model SRAM takes the cut read.
    * - 9
-     - pileup energy, ``(rho x AREA_FACTOR) >> 14``
+     - partial products of rho with the two nibbles of ``AREA_FACTOR``
      - cut word captured beside the model SRAM. W2 moves to W3.
    * - 10
-     - ``density_cut`` at the port, corrected energy and its comparison with
-       ``MIN_ENERGY``
+     - ``density_cut`` at the port, pileup energy ``product >> 14``
      -
    * - 11
-     - pass bit and record in the output register
+     - corrected energy, pass bit and record in the output register
      -
    * - 12
      -
@@ -237,9 +241,12 @@ The logic between the edges is:
 - cycle 2 to 3: feature select and node compares, class compare
 - cycle 4 to 5: match flags, port 1 select, valid bit lookup
 - cycle 6 to 7: forwarding select, blend, density bin and cut index
-- cycle 8 to 9: the 20 x 8 multiply
-- cycle 9 to 10: subtraction with clamp at zero, minimum energy compare
-- cycle 10 to 11: signed compare of score and cut
+- cycle 4 to 5: half sums of the leaves
+- cycle 5 to 6: select, final add and saturation of the score
+- cycle 8 to 9: two 20 x 4 partial products
+- cycle 9 to 10: their sum and the shift by 14
+- cycle 10 to 11: subtraction with clamp at zero, minimum energy compare,
+  signed compare of score and cut
 
 Six groups of paths cross between the levels, each from a register in one
 level to a register in the other within one cycle: cluster (1 to 2), density
@@ -504,8 +511,8 @@ start. A reset that keeps any lane from storing any word clears that lane's
 bus register on or before r + 2. The engine sees the same reset through the
 same two stages, so it is cleared on the same edge and does not set the bit. A
 reset that clears the engine at r + 3 or r + 4 only cancels a broadcast that
-had in fact completed, which is safe. At T = 8 the engine reads
-2 x 128 + 3 = 259 words and sets ``model_loaded`` 263 cycles after the start.
+had in fact completed, which is safe. At T = 6 the engine reads
+2 x 96 + 3 = 195 words and sets ``model_loaded`` 199 cycles after the start.
 
 ``apb_presetn``
 ~~~~~~~~~~~~~~~
