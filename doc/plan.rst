@@ -935,7 +935,9 @@ model. Its runs are:
        window read-back, counters
    * - ``test=broadcast``
      - broadcast at the built T, ``model_loaded`` timing, run refused during a
-       broadcast, every feature index, feature equal to threshold
+       broadcast, every feature index, feature equal to threshold, and every
+       node threshold of both ensembles met at threshold - 1, threshold and
+       threshold + 1 under three threshold sets
    * - ``test=extremes``
      - pileup correction at the extremes of energy, rho and area factor, score
        saturation, cut equality, blend shifts 1 and 8
