@@ -1,0 +1,67 @@
+# CLOCKS
+create_clock -name clk -period 50.0 [get_ports clk]
+create_clock -name pclk -period 50.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.35 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
+
+# MODE
+# Shift mode holds the scan enable high, so every scan flop takes its chain input
+# and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set sram_cells [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# SLEW LIMIT
+# The SRAM Liberty limits addr and wmask pins to 0.04 ns, which no cell meets
+# at the slow corner. OpenSTA takes a limit only per design, clock or port, so
+# the design limit stands for those pins.
+set_max_transition 0.75 [current_design]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# CLOCK CROSSINGS
+# The two shift clocks are still asynchronous. No chain crosses between them,
+# and capture paths across the domains are bounded as in functional mode.
+set_max_delay 12.475 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# No hold check across the asynchronous crossing.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Bounded as above, in the other direction.
+set_max_delay 12.475 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No hold check across the asynchronous crossing.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# apb_presetn enters the clk domain through a synchronizer of its own. Its
+# 20.0 ns port budget counts into the bound, which leaves one clk period on chip.
+set_max_delay [expr {20.0 + 12.475}] -ignore_clock_latency -from [get_ports apb_presetn] -to [get_clocks clk]
+
+# PORT BUDGETS ON CLK
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set clk_inputs [get_ports {rst_n cluster* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set_input_delay {*}$outside -max 20.0 $clk_inputs
+set_input_delay {*}$outside -min 0.0 $clk_inputs
+
+set clk_outputs [get_ports {decision* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_output_delay {*}$outside -max 20.0 $clk_outputs
+set_output_delay {*}$outside -min 0.0 $clk_outputs
+
+# PORT BUDGETS ON PCLK
+set apb_side [at_mean_arrival pclk]
+
+set pclk_inputs [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[11]}]
+set_input_delay {*}$apb_side -max 20.0 $pclk_inputs
+set_input_delay {*}$apb_side -min 0.0 $pclk_inputs
+
+set pclk_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[11]}]
+set_output_delay {*}$apb_side -max 20.0 $pclk_outputs
+set_output_delay {*}$apb_side -min 0.0 $pclk_outputs
