@@ -1,0 +1,190 @@
+NUM_CORES ?= 8
+SHELL = bash
+.SHELLFLAGS = -o pipefail -c
+export TMPDIR = /tmp
+
+# The flow's own make runs its steps one at a time. Given several goals under a
+# parallel parent make, it would start a stage before the one it reads from.
+FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+LANE_FLOW = $(FLOW) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=build/lane
+TOP_FLOW = $(FLOW) DESIGN_CONFIG=flow/classifier/config.mk WORK_HOME=build/classifier
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+KIT_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+include flow/lane/sources.mk
+include flow/classifier/sources.mk
+
+-include model/model.mk
+
+# SRAM VIEWS FOR THE FLOW
+build/classifier/views/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
+	@mkdir -p $(@D)
+	sed -e "/max_transition *: *0.04 *;/d" $< > $@
+
+.PHONY: synth-lane place-lane abstract-lane synth-classifier place-classifier \
+        trial check-floorplan check-floorplan-negative ci-flow FORCE
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content behind it changes, so a stage
+# reruns after a real edit and not after a checkout that only moved timestamps.
+build/%.sum: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A stamp of the settings that synthesis reads, as the flow resolves them, so
+# that an edit to the floorplan part of a configuration leaves synthesis alone.
+SYNTH_SETTINGS = DESIGN_NAME VERILOG_FILES SDC_FILE SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_ARGS \
+                 SYNTH_BLACKBOXES SYNTH_CANONICALIZE_TCL ABC_AREA ADDER_MAP_FILE LIB_FILES ADDITIONAL_LIBS \
+                 DONT_USE_CELLS VERILOG_TOP_PARAMS
+
+build/%/synth.settings: FORCE
+	@mkdir -p $(@D)
+	@$(FLOW) DESIGN_CONFIG=flow/$*/config.mk WORK_HOME=build/$* $(addprefix print-,$(SYNTH_SETTINGS)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# TRIAL SYNTHESIS
+TRIAL_TREES = 6 7 8 9 10
+TRIAL_FLOW = $(FLOW) WORK_HOME=build/trial NUM_CORES=1
+TRIAL_RESULTS = build/trial/results/sky130hd
+TYPICAL_LIB = $(KIT_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
+SRAM_FLOW_LIBS = build/classifier/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+                 build/classifier/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+build/trial/trees_%.txt: build/trial/lane.sum
+	$(TRIAL_FLOW) DESIGN_CONFIG=flow/lane/config.mk FLOW_VARIANT=trees_$* clean_synth
+	$(TRIAL_FLOW) DESIGN_CONFIG=flow/lane/config.mk FLOW_VARIANT=trees_$* \
+	  VERILOG_TOP_PARAMS="TREES $*" $(TRIAL_RESULTS)/lane/trees_$*/1_2_yosys.v
+	REPORT_LIBS="$(TYPICAL_LIB)" REPORT_TOP=lane \
+	  REPORT_NETLIST=$(TRIAL_RESULTS)/lane/trees_$*/1_2_yosys.v \
+	  sta -no_init -exit flow/lib/cell_report.tcl | grep '^SIZE' | sed 's/^SIZE/lane trees $*/' > $@
+
+build/trial/top.txt: build/trial/top.sum $(SRAM_FLOW_LIBS)
+	$(TRIAL_FLOW) DESIGN_CONFIG=flow/classifier/config.mk FLOW_VARIANT=trial clean_synth
+	$(TRIAL_FLOW) DESIGN_CONFIG=flow/classifier/config.mk FLOW_VARIANT=trial \
+	  $(TRIAL_RESULTS)/classifier/trial/1_2_yosys.v
+	REPORT_LIBS="$(TYPICAL_LIB) $(SRAM_FLOW_LIBS)" REPORT_TOP=classifier \
+	  REPORT_NETLIST=$(TRIAL_RESULTS)/classifier/trial/1_2_yosys.v \
+	  sta -no_init -exit flow/lib/cell_report.tcl | grep '^SIZE' | sed 's/^SIZE/classifier own/' > $@
+
+build/trial/lane.sum: $(LANE_SOURCES) flow/lane/config.mk constraints/lane.sdc
+build/trial/top.sum: $(TOP_SOURCES) $(LANE_SOURCES) flow/classifier/config.mk constraints/classifier.sdc
+
+trial: $(foreach trees,$(TRIAL_TREES),build/trial/trees_$(trees).txt) build/trial/top.txt
+	@cat $^
+
+# LANE
+LANE_RESULTS = build/lane/results/sky130hd/lane/base
+
+build/lane/synth.sum: $(LANE_SOURCES) build/lane/synth.settings constraints/lane.sdc
+build/lane/floorplan.sum: flow/lane/config.mk flow/lane/pins.tcl flow/lane/pdn.tcl \
+                          flow/lib/pins.tcl flow/lib/scan_insert.tcl
+build/lane/place.sum: flow/lane/config.mk flow/lib/scan_stitch.tcl flow/lib/tie_padding.tcl
+
+build/lane/synth.done: build/lane/synth.sum
+	$(LANE_FLOW) clean_synth
+	$(LANE_FLOW) do-yosys-canonicalize
+	$(LANE_FLOW) do-yosys
+	$(LANE_FLOW) do-1_synth
+	touch $@
+
+build/lane/floorplan.done: build/lane/synth.done build/lane/floorplan.sum
+	$(LANE_FLOW) do-floorplan
+	touch $@
+
+build/lane/global_place.done: build/lane/floorplan.done build/lane/place.sum
+	$(LANE_FLOW) do-3_1_place_gp_skip_io
+	$(LANE_FLOW) do-3_2_place_iop
+	$(LANE_FLOW) do-3_3_place_gp
+	touch $@
+
+build/lane/place.done: build/lane/global_place.done
+	$(LANE_FLOW) do-3_4_place_resized
+	$(LANE_FLOW) do-3_5_place_dp
+	$(LANE_FLOW) do-3_place do-3_place.sdc
+	touch $@
+
+synth-lane: build/lane/synth.done
+place-lane: build/lane/place.done
+
+# LANE ABSTRACT
+# Each corner's Liberty is written in a session of its own.
+LANE_ABSTRACT = build/lane/abstract
+ABSTRACT = ABSTRACT_NAME=lane ABSTRACT_DB=$(LANE_RESULTS)/3_place.odb ABSTRACT_SDC=constraints/lane.sdc \
+           ABSTRACT_DIR=$(LANE_ABSTRACT) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) flow/lib/abstract.tcl
+
+build/lane/abstract.done: build/lane/place.done flow/lib/abstract.tcl constraints/lane.sdc
+	mkdir -p $(LANE_ABSTRACT)
+	ABSTRACT_CORNER=slow ABSTRACT_LIBS=$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  $(ABSTRACT) > $(LANE_ABSTRACT)/slow.log 2>&1
+	ABSTRACT_CORNER=typical ABSTRACT_LIBS=$(KIT_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  ABSTRACT_LEF=$(LANE_ABSTRACT)/lane.lef $(ABSTRACT) > $(LANE_ABSTRACT)/typical.log 2>&1
+	ABSTRACT_CORNER=fast ABSTRACT_LIBS=$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	  $(ABSTRACT) > $(LANE_ABSTRACT)/fast.log 2>&1
+	touch $@
+
+abstract-lane: build/lane/abstract.done
+
+# TOP
+TOP_RESULTS = build/classifier/results/sky130hd/classifier/base
+
+build/classifier/synth.sum: $(TOP_SOURCES) $(LANE_SOURCES) build/classifier/synth.settings \
+                            flow/classifier/blackbox.tcl constraints/classifier.sdc
+build/classifier/floorplan.sum: flow/classifier/config.mk flow/classifier/pins.tcl flow/classifier/macros.tcl \
+                                flow/classifier/pdn.tcl flow/lib/pins.tcl flow/lib/scan_insert.tcl
+build/classifier/place.sum: flow/classifier/config.mk flow/lib/scan_stitch.tcl flow/lib/tie_padding.tcl
+
+# The top's netlist is linked once the lane abstract exists, so the database
+# of synthesis is written with the floorplan.
+build/classifier/synth.done: build/classifier/synth.sum $(SRAM_FLOW_LIBS)
+	$(TOP_FLOW) clean_synth
+	$(TOP_FLOW) do-yosys-canonicalize
+	$(TOP_FLOW) do-yosys
+	touch $@
+
+build/classifier/floorplan.done: build/classifier/synth.done build/lane/abstract.done build/classifier/floorplan.sum
+	$(TOP_FLOW) do-1_synth
+	$(TOP_FLOW) do-floorplan
+	touch $@
+
+build/classifier/place.done: build/classifier/floorplan.done build/classifier/place.sum
+	$(TOP_FLOW) do-place
+	touch $@
+
+synth-classifier: build/classifier/synth.done
+place-classifier: build/classifier/place.done
+
+# CHECKS
+# The floorplan check reads the routing layer from the level's own settings,
+# so a wrong setting fails it as a moved pin would.
+LANE_SETTING = $(shell $(LANE_FLOW) print-$(1) | sed -n 's/^$(1): //p')
+TOP_SETTING = $(shell $(TOP_FLOW) print-$(1) | sed -n 's/^$(1): //p')
+
+ci-flow: build/lane/global_place.done
+	CHECK_DB=$(LANE_RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/lane.sdc CHECK_CORNERS="slow fast" \
+	  SLOW_LIB_FILES=$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  FAST_LIB_FILES=$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	  $(OPENROAD) flow/lib/check_placed.tcl
+	FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE_RESULTS)/3_3_place_gp.odb \
+	  FLOORPLAN_MAX_LAYER=$(call LANE_SETTING,MAX_ROUTING_LAYER) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: build/lane/place.done build/classifier/place.done
+	FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE_RESULTS)/3_place.odb \
+	  FLOORPLAN_MAX_LAYER=$(call LANE_SETTING,MAX_ROUTING_LAYER) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+	FLOORPLAN_LEVEL=classifier FLOORPLAN_DB=$(TOP_RESULTS)/3_place.odb FLOORPLAN_LANE_DB=$(LANE_RESULTS)/3_place.odb \
+	  FLOORPLAN_MAX_LAYER=$(call TOP_SETTING,MAX_ROUTING_LAYER) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail when the lane is set to route on met5, and for that reason.
+check-floorplan-negative: build/lane/place.done
+	@if FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE_RESULTS)/3_place.odb FLOORPLAN_MAX_LAYER=met5 \
+	     $(OPENROAD) scripts/check_floorplan.tcl > build/lane/check_floorplan_negative.log 2>&1; then \
+	  echo "check-floorplan-negative: the check passed a lane set to route on met5"; exit 1; \
+	fi
+	@grep '^FAIL' build/lane/check_floorplan_negative.log
+	@grep -q '^FAIL the flow routes up to met5, not met4' build/lane/check_floorplan_negative.log || \
+	  { echo "check-floorplan-negative: the check failed, but not on the routing layer"; exit 1; }
+	@echo "check-floorplan-negative: the check failed on the wrong setting, as it should"

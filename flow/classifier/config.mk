@@ -1,0 +1,66 @@
+export DESIGN_NAME = classifier
+export DESIGN_NICKNAME = classifier
+export PLATFORM = sky130hd
+
+# SOURCES
+# The lane is a hardened partition. Its RTL is read for its ports only.
+include flow/lane/sources.mk
+include flow/classifier/sources.mk
+export VERILOG_FILES = $(TOP_SOURCES) $(filter-out $(TOP_SOURCES),$(LANE_SOURCES))
+export SDC_FILE = constraints/classifier.sdc
+export SYNTH_BLACKBOXES = lane
+export SYNTH_CANONICALIZE_TCL = flow/classifier/blackbox.tcl
+
+# MACRO VIEWS
+# The SRAM Liberty copies drop the 0.04 ns addr and wmask transition limit,
+# which stops repair_design at the slow corner. The SDC sets the limit instead.
+SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),build/classifier/views/$(name)_TT_1p8V_25C.lib)
+LANE_VIEWS = build/lane/abstract
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/lef/$(name).lef) \
+                         $(LANE_VIEWS)/lane.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(name).gds)
+
+# CORNERS
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) $(LANE_VIEWS)/lane_slow.lib
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) $(LANE_VIEWS)/lane_fast.lib
+
+# SYNTHESIS
+# Adders are left to Yosys's carry-lookahead mapping, without the kit's adder
+# map, whose ripple chains missed the density blend by 5.8 ns before placement.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+# Core per tree count at 46% by the flat measure (cells of both levels and
+# SRAMs over the core), square where the 100 um west margin allows, from the
+# trial synthesis: die width and height, then the core's upper corner. The
+# core keeps 10.12 um (22 sites) and 10.88 um (4 rows) from the die edges.
+TOP_TREES := $(shell sed -n 's/^ *localparam int TREES = \([0-9]*\);.*/\1/p' rtl/classifier_pkg.sv)
+TOP_OUTLINE_6  = 2447.20 2448.00 2437.08 2437.12
+TOP_OUTLINE_7  = 2566.34 2475.20 2556.22 2464.32
+TOP_OUTLINE_8  = 2719.98 2486.08 2709.86 2475.20
+TOP_OUTLINE_9  = 2830.38 2496.96 2820.26 2486.08
+TOP_OUTLINE_10 = 2947.22 2513.28 2937.10 2502.40
+TOP_OUTLINE = $(TOP_OUTLINE_$(TOP_TREES))
+export DIE_AREA = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
+export CORE_AREA = 10.12 10.88 $(word 3,$(TOP_OUTLINE)) $(word 4,$(TOP_OUTLINE))
+export FOOTPRINT_TCL = flow/classifier/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/classifier/macros.tcl
+export PDN_TCL = flow/classifier/pdn.tcl
+export POST_FLOORPLAN_TCL = flow/lib/scan_insert.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+# buffer_ports otherwise picked a clock delay cell (clkdlybuf4s15) for ports.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export SCAN_CHAINS = 8 clk 9 clk 10 clk 11 pclk
+export POST_GLOBAL_PLACE_TCL = flow/lib/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = flow/lib/tie_padding.tcl
