@@ -1,0 +1,152 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at placement with ideal
+clocks and placement parasitics (slow corner ss_100C_1v60 for setup, fast
+corner ff_n40C_1v95 for hold), from ``flow/lib/report_timing.tcl``. Nothing has
+been routed yet, so overflow and DRC have no figure. Area is the placed
+standard-cell area with taps, and for the top its own cells only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, trees
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - lane-1
+     - lane, 8
+     - detailed placement
+     - -0.892
+     - -8.06
+     - 0.067
+     - not routed
+     - not routed
+     - 359,636 (48.4%)
+     - Lane placement
+   * - lane-2
+     - lane, 8
+     - global placement
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - 368,233 (49.7%)
+     - Lane placement
+   * - lane-3
+     - lane, 8
+     - detailed placement
+     - -1.061
+     - -7.60
+     - 0.020
+     - not routed
+     - not routed
+     - not recorded
+     - Lane placement
+   * - lane-4
+     - lane, 8
+     - detailed placement
+     - -0.797
+     - -4.42
+     - 0.024
+     - not routed
+     - not routed
+     - 367,389 (49.6%)
+     - Lane placement
+   * - lane-5
+     - lane, 6
+     - global placement, stopped
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not recorded
+     - Lane placement
+   * - lane-6
+     - lane, 6
+     - detailed placement
+     - -0.022
+     - -0.03
+     - 0.023
+     - not routed
+     - not routed
+     - 288,870 (51.1%)
+     - Lane placement
+   * - lane-7
+     - lane, 6
+     - detailed placement
+     - -0.795
+     - -0.90
+     - 0.017
+     - not routed
+     - not routed
+     - 289,388 (50.0%)
+     - Lane placement
+   * - lane-8
+     - lane, 6
+     - detailed placement
+     - -0.111
+     - -0.13
+     - 0.052
+     - not routed
+     - not routed
+     - 289,388 (50.0%)
+     - Lane placement
+   * - top-1
+     - top, 8
+     - detailed placement
+     - -5.083
+     - -156.20
+     - 0.055
+     - not routed
+     - not routed
+     - 215,567 (45.9% flat)
+     - Top placement
+   * - top-2
+     - top, 8
+     - detailed placement
+     - -4.567
+     - -141.25
+     - 0.058
+     - not routed
+     - not routed
+     - 216,274 (46.4% flat)
+     - Top placement
+   * - top-3
+     - top, 6
+     - detailed placement
+     - -2.799
+     - -38.73
+     - 0.067
+     - not routed
+     - not routed
+     - 219,454 (47.2% flat)
+     - Top placement
+   * - top-4
+     - top, 6
+     - detailed placement
+     - -1.837
+     - -37.97
+     - 0.061
+     - not routed
+     - not routed
+     - 222,292 (46.1% flat)
+     - Top placement
+   * - top-5
+     - top, 6
+     - detailed placement
+     - 0.632
+     - 0.00
+     - 0.064
+     - not routed
+     - not routed
+     - 222,084 (46.0% flat)
+     - Top placement
