@@ -23,7 +23,7 @@ build/classifier/views/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/li
 	sed -e "/max_transition *: *0.04 *;/d" $< > $@
 
 .PHONY: synth-lane place-lane abstract-lane synth-classifier place-classifier \
-        trial check-floorplan check-floorplan-negative ci-flow FORCE
+        trial check-floorplan check-floorplan-negative ci-flow pictures test FORCE
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content behind it changes, so a stage
@@ -179,8 +179,9 @@ check-floorplan: build/lane/place.done build/classifier/place.done
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail when the lane is set to route on met5, and for that reason.
-check-floorplan-negative: build/lane/place.done
-	@if FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE_RESULTS)/3_place.odb FLOORPLAN_MAX_LAYER=met5 \
+# It reads the lane after global placement, so that CI can run it.
+check-floorplan-negative: build/lane/global_place.done
+	@if FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE_RESULTS)/3_3_place_gp.odb FLOORPLAN_MAX_LAYER=met5 \
 	     $(OPENROAD) scripts/check_floorplan.tcl > build/lane/check_floorplan_negative.log 2>&1; then \
 	  echo "check-floorplan-negative: the check passed a lane set to route on met5"; exit 1; \
 	fi
@@ -188,3 +189,17 @@ check-floorplan-negative: build/lane/place.done
 	@grep -q '^FAIL the flow routes up to met5, not met4' build/lane/check_floorplan_negative.log || \
 	  { echo "check-floorplan-negative: the check failed, but not on the routing layer"; exit 1; }
 	@echo "check-floorplan-negative: the check failed on the wrong setting, as it should"
+
+# LAYOUT PICTURES
+# Committed under doc/images, made from the placed databases by this target.
+doc/images/%_placed.png: FORCE
+	@mkdir -p $(@D)
+	PICTURE_DB=build/$*/results/sky130hd/$*/base/3_place.odb PICTURE_FILE=$@ PICTURE_WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+
+pictures: doc/images/lane_placed.png doc/images/classifier_placed.png
+
+# TEST
+# What CI runs: see scripts/run_tests.sh.
+test:
+	bash scripts/run_tests.sh

@@ -1,0 +1,83 @@
+include = "signoff/classifier.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/classifier/results/sky130hd/classifier/base/1_2_yosys.v"
+odb = "build/classifier/results/sky130hd/classifier/base/6_final.odb"
+gds = "build/classifier/results/sky130hd/classifier/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/classifier.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/classifier_shift.sdc"]
+
+# Ports that the specification leaves without a budget: the reset and the
+# scan ports in functional mode, on the budgets of the cluster and decision
+# ports of their clock (scan_in[11] and scan_out[11] shift the pclk chain).
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in[11]"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out[11]"
+modes = ["func"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.6]
+
+# The SRAM Liberty limits address and mask pins to 0.04 ns of transition, which
+# no sky130hd cell meets at the slow corner (a buf_8 alone gives about 44 ps).
+# The SDC sets the limit that the flow can meet on these nets.
+[[timing.macro_pin]]
+name = [
+  "u_density0/u_sram/u_macro/addr0",
+  "u_density0/u_sram/u_macro/addr1",
+  "u_density0/u_sram/u_macro/wmask0",
+  "u_density1/u_sram/u_macro/addr0",
+  "u_density1/u_sram/u_macro/addr1",
+  "u_density1/u_sram/u_macro/wmask0",
+  "u_density2/u_sram/u_macro/addr0",
+  "u_density2/u_sram/u_macro/addr1",
+  "u_density2/u_sram/u_macro/wmask0",
+  "u_density3/u_sram/u_macro/addr0",
+  "u_density3/u_sram/u_macro/addr1",
+  "u_density3/u_sram/u_macro/wmask0",
+  "u_model/u_model_a/u_macro/addr0",
+  "u_model/u_model_a/u_macro/addr1",
+  "u_model/u_model_a/u_macro/wmask0",
+  "u_model/u_model_b/u_macro/addr0",
+  "u_model/u_model_b/u_macro/addr1",
+  "u_model/u_model_b/u_macro/wmask0"
+]
+reason = "the SRAM's 0.04 ns transition limit on address and mask pins is below what any kit cell drives at the slow corner"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "lane"
+lef = "build/lane/abstract/lane.lef"
+gds = "build/lane/results/sky130hd/lane/base/6_final.gds"
+lib = { slow = "build/lane/abstract/lane_slow.lib", typical = "build/lane/abstract/lane_typical.lib", fast = "build/lane/abstract/lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by the flow after placement"

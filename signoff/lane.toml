@@ -1,0 +1,45 @@
+include = "signoff/lane.limits.toml"
+design = "designs/lane.json"
+
+[files]
+synth = "build/lane/results/sky130hd/lane/base/1_2_yosys.v"
+odb = "build/lane/results/sky130hd/lane/base/6_final.odb"
+gds = "build/lane/results/sky130hd/lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_shift.sdc"]
+
+# Lane side of the boundary paths: 2.0 ns from an input pin to its register and
+# 1.5 ns from a register to an output pin, so the spine keeps the rest of the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 10.475]
+output_ns = [0.0, 10.975]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 15
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by the flow after placement"
