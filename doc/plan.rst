@@ -619,6 +619,12 @@ Lane outline
   the scan pins are on the other.
 - The lane is routed on met1 to met4. Its supply pins are its met4 stripes.
 
+The trial synthesis replaced these estimates. At T = 6 the lane has
+247,808 um2 of cells and 4,735 registers, which gives a core of
+1,073.64 x 538.56 um in a die of 1,084.68 x 549.44 um. The placed lane came to
+50.0% with scan flops, clock gates and taps (run lane-8). The derivation is in
+the trial synthesis record in runs/.
+
 Top core
 ~~~~~~~~
 
@@ -633,6 +639,13 @@ before the clock tree and repair. scripts/check_floorplan measures it.
   is fixed from the frozen netlist at RTL freeze.
 - The sign-off command's figure counts each lane at its outline, which gives
   about 66% for the same core. The README gives both figures.
+
+At T = 6 the same measure on the trial synthesis gives a core of
+2,426.96 x 2,426.24 um in a die of 2,447.20 x 2,448.00 um, which placed at
+46.0% (run top-5), with a 24.84 um channel (54 sites) between the west and
+east lanes. The figures below are the plan's derivation at the estimated
+size. The flow places the lanes and SRAMs by script from the core it is
+given, with the same margins.
 
 The lanes sit in a 2x2 grid. The lane rows touch the north and south core
 edges, and the west and east lanes are 25 um apart. This leaves west and east
