@@ -955,20 +955,22 @@ model. Its runs are:
      - pileup correction at the extremes of energy, rho and area factor, score
        saturation, cut equality, blend shifts 1 and 8
 
-Four mutants of the sign-off draw survive, and we found no input sequence at
-the top's ports that shows them, because each changes only what a lane does
-with a configuration word that the broadcast engine never sends:
+Three mutants of the lane's sign-off draw survive (29 of 30 and 18 of 20
+caught), and we found no input sequence at the top's ports that shows them,
+because each changes only what a lane does with a configuration word that the
+broadcast engine never sends:
 
-- at the top, bit 4 of the engine's read address inverted when the last
-  parameter word is reached. The address then rests at 338 instead of 322
-  with the bus valid low, and the lanes ignore the bus.
-- in the lane, bit 4 of the row stuck at 0 in the compare of set-0 tree 3.
-  The tree then also takes row 19 (words 304 to 319), which the broadcast
-  never sends.
-- in the lane, the bus valid stuck at 1 in two set-1 tree compares. The bus
-  address holds a set-1 row with the valid low only after a broadcast that a
-  reset cut short, and the run bit is then refused until a complete
-  broadcast ends on word 322.
+- bit 4 of the row stuck at 0 in the compare of set-0 tree 3. The tree then
+  also takes row 19 (words 304 to 319), which the broadcast never sends.
+- the bus valid stuck at 1 in two set-1 tree compares. The bus address holds
+  a set-1 row with the valid low only after a broadcast that a reset cut
+  short, and the run bit is then refused until a complete broadcast ends on
+  word 322.
+
+At the top every drawn mutant is caught. One of them (bit 4 of the broadcast
+engine's read address inverted once the last parameter word is reached, so
+that the address rests at 338 with the bus valid low) the sign-off command
+sets aside by its rule for idle RAM pins.
 
 A bench of the lane alone could drive these words, but the lane is tested
 where it stands, so they stay listed here.

@@ -47,6 +47,8 @@ clock gates, 5% OCV derates and the 0.35 ns setup uncertainty in.
 | Clock insertion, skew, lane pin spread | 6.0 ns, 0.7 ns, 0.15 ns | no clock tree yet | |
 | Hold on boundary paths, hold buffer area | met at both corners, under 8% | no clock tree yet | |
 | Static IR drop | 2% top, 1% lane | not analysed yet | |
+| Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 29/30 and 18/20, top 30/30 and 20/20 | `make test` |
+| No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
 
 Bench figures and the placement runs were made on commit 17cf1d9 (RTL as of
 890cdaf). The placed top uses an abstract of the lane taken before its clock
@@ -69,6 +71,7 @@ package) for `make model`.
 | `make trial` | trial synthesis of the lane at 6 to 10 trees and of the top |
 | `make place-lane`, `make abstract-lane`, `make place-classifier` | synthesis, floorplan, scan and placement of each level |
 | `make check-floorplan` | floorplan and scan targets on the placed databases |
+| `make four-state`, `make four-state-negative` | the four-state reset simulation in Icarus, and its failure without `rst_n` |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
 `build/` holds every result and is not committed.
@@ -92,9 +95,10 @@ CI runs `.ci/run`, which installs what the tests use and calls `make test`.
 - No clock tree, routing, GDS or whole `signoff run` at either level yet, so
   nothing is signed off and no row of `signoff/pending` exists. The RTL is not
   frozen and the top's outline is not fixed.
-- Not yet written: the scan shift simulation of every chain, the four-state
-  reset simulation, flat timing across both levels, and the clock, hold
-  buffer and IR scripts.
+- Not yet written: flat timing across both levels and the clock, hold buffer
+  and IR scripts. The four-state reset simulation runs on the RTL only, where
+  the decision valids cannot go unknown by construction, so it gains its full
+  value on a netlist.
 - Three lane output ports miss their 1.5 ns budget at placement
   (`scan_out[0]` -0.111 ns, `density_request_class` -0.014 ns,
   `decision_record[1]` -0.004 ns). Timing repair after the clock tree is
@@ -103,7 +107,7 @@ CI runs `.ci/run`, which installs what the tests use and calls `make test`.
   tracks free, and the SRAM LEFs carry no antenna figures.
 - `apb_presetn` enters the `clk` domain through its own synchronizer and is
   bounded by its 16 ns APB budget plus one `clk` period, with no hold check.
-- Four mutants survive the sign-off draw. No input at the top's ports reaches
+- Three mutants of the lane survive the sign-off draw (29 of 30 and 18 of 20 caught). No input at the top's ports reaches
   them, and the specification (section Sign-off) says why.
 - Coverage joins CI at RTL freeze. The last measurement, on the RTL of the
   first bench pass at eight trees, was 99.7% of lines and 99.2% of branches.
