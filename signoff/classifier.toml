@@ -81,3 +81,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by the flow after placement"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge_toggle", "u_bridge.busy", "u_bridge.request_toggle", "u_model.u_broadcast.model_loaded", "u_model.u_broadcast.running", "u_registers.run"]
+reason = "handshake toggles, the run bit and the status bits each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["apb_presetn"]
+to = ["u_bridge.u_presetn_sync.stage1"]
+reason = "apb_presetn resets the clk half of the bridge, model_loaded and the broadcast engine only through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_reset.stage2_n"]
+reason = "the clk domain's reset state reaches STATUS bit 4 through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.bridge_write", "u_registers.bridge_wdata", "u_registers.bridge_address"]
+to = ["u_bridge.model_write", "u_bridge.model_wdata", "u_bridge.address"]
+reason = "request fields are held from the setup phase until the acknowledge returns, and the clk half takes them only after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_rdata", "u_bridge.response_error"]
+to = ["u_registers.rdata", "u_registers.error", "u_registers.model_stale"]
+reason = "response data and error are held from before the acknowledge toggles until the next request, and the pclk half takes them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.blend_shift", "u_registers.edge0", "u_registers.edge1", "u_registers.edge2"]
+to = ["u_bridge.blend_shift", "u_bridge.edge0", "u_bridge.edge1", "u_bridge.edge2"]
+reason = "the clk-domain shadow copies load only on the rising edge of the synchronized run bit; software cannot write the settings within two pclk cycles of setting run"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are byte addresses and every register is a 32-bit word, so bits 1:0 are not decoded"

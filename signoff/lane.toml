@@ -43,3 +43,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by the flow after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["config_data[12]", "config_data[13]", "config_data[14]", "config_data[15]", "config_data[27]", "config_data[28]", "config_data[29]", "config_data[30]", "config_data[31]"]
+reason = "no model word uses these bits: node entries take bits 10:0 and leaves bits 9:0 of each half word, and MIN_ENERGY bits 11:0"
