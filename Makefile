@@ -17,6 +17,7 @@ include flow/classifier/sources.mk
 
 -include model/model.mk
 include scripts/four_state.mk
+include scripts/scan_shift.mk
 
 # SRAM VIEWS FOR THE FLOW
 build/classifier/views/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib

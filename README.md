@@ -49,6 +49,7 @@ clock gates, 5% OCV derates and the 0.35 ns setup uncertainty in.
 | Static IR drop | 2% top, 1% lane | not analysed yet | |
 | Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 29/30 and 18/20, top 30/30 and 20/20 | `make test` |
 | No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
+| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed (lane chains 2,363, top 993 and 135 on pclk) | `make scan-shift` on lane-8 and top-5 |
 
 Bench figures and the placement runs were made on commit 17cf1d9 (RTL as of
 890cdaf). The placed top uses an abstract of the lane taken before its clock
@@ -72,6 +73,7 @@ package) for `make model`.
 | `make place-lane`, `make abstract-lane`, `make place-classifier` | synthesis, floorplan, scan and placement of each level |
 | `make check-floorplan` | floorplan and scan targets on the placed databases |
 | `make four-state`, `make four-state-negative` | the four-state reset simulation in Icarus, and its failure without `rst_n` |
+| `make scan-shift`, `make scan-shift-negative` | a pattern flushed through every chain of the placed netlists of both levels, and its failure on a broken chain |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
 `build/` holds every result and is not committed.
