@@ -196,7 +196,7 @@ check-floorplan-negative: build/lane/global_place.done
 # Committed under doc/images, made from the placed databases by this target.
 doc/images/%_placed.png: FORCE
 	@mkdir -p $(@D)
-	PICTURE_DB=build/$*/results/sky130hd/$*/base/3_place.odb PICTURE_FILE=$@ PICTURE_WIDTH=900 \
+	PICTURE_DB=build/$*/results/sky130hd/$*/base/3_place.odb PICTURE_FILE=$@ PICTURE_WIDTH=600 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
 
 pictures: doc/images/lane_placed.png doc/images/classifier_placed.png
@@ -205,3 +205,33 @@ pictures: doc/images/lane_placed.png doc/images/classifier_placed.png
 # What CI runs: see scripts/run_tests.sh.
 test:
 	bash scripts/run_tests.sh
+
+# LANE CLOCK TREE AND ROUTING
+build/lane/cts.sum: flow/lane/config.mk constraints/lane.sdc flow/lib/tie_padding.tcl \
+                    flow/lib/post_cts.tcl flow/lib/stage_summary.tcl
+build/lane/route.sum: flow/lane/config.mk flow/lib/global_route_layers.tcl flow/lib/antenna_repair.tcl
+
+build/lane/cts.done: build/lane/place.done build/lane/cts.sum
+	$(LANE_FLOW) clean_cts
+	$(LANE_FLOW) do-cts
+	touch $@
+
+build/lane/global_route.done: build/lane/cts.done build/lane/route.sum
+	$(LANE_FLOW) clean_route
+	$(LANE_FLOW) do-5_1_grt
+	touch $@
+
+build/lane/route.done: build/lane/global_route.done
+	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+build/lane/finish.done: build/lane/route.done
+	$(LANE_FLOW) do-finish
+	$(LANE_FLOW) do-gds
+	touch $@
+
+cts-lane: build/lane/cts.done
+route-lane: build/lane/route.done
+finish-lane: build/lane/finish.done
+
+.PHONY: cts-lane route-lane finish-lane

@@ -109,8 +109,11 @@ CI runs `.ci/run`, which installs what the tests use and calls `make test`.
   tracks free, and the SRAM LEFs carry no antenna figures.
 - `apb_presetn` enters the `clk` domain through its own synchronizer and is
   bounded by its 16 ns APB budget plus one `clk` period, with no hold check.
-- Three mutants of the lane survive the sign-off draw (29 of 30 and 18 of 20 caught). No input at the top's ports reaches
-  them, and the specification (section Sign-off) says why.
-- Coverage joins CI at RTL freeze. The last measurement, on the RTL of the
-  first bench pass at eight trees, was 99.7% of lines and 99.2% of branches.
-- Gate-level simulation has not been run.
+- Three mutants of the lane survive the sign-off draw (29 of 30 and 18 of 20
+  caught). No input at the top's ports reaches them, and the specification
+  (section Sign-off) says why.
+- Coverage joins CI at RTL freeze. On the current RTL it is 99.7% of lines
+  and 99.3% of branches, and the one point missed is the empty default of
+  the APB register decode.
+- Gate-level simulation passed on the lane's synthesized and placed netlists
+  (16 of 16, run record on the logic checks). It has not run at the top.
