@@ -208,8 +208,9 @@ test:
 
 # LANE CLOCK TREE AND ROUTING
 build/lane/cts.sum: flow/lane/config.mk constraints/lane.sdc flow/lib/tie_padding.tcl \
-                    flow/lib/post_cts.tcl flow/lib/stage_summary.tcl
-build/lane/route.sum: flow/lane/config.mk flow/lib/global_route_layers.tcl flow/lib/antenna_repair.tcl
+                    flow/lib/post_cts.tcl flow/lib/hold_cells.tcl flow/lib/stage_summary.tcl
+build/lane/route.sum: flow/lane/config.mk flow/lib/pre_global_route.tcl flow/lib/hold_cells.tcl \
+                      flow/lib/antenna_repair.tcl flow/lib/stage_summary.tcl
 
 build/lane/cts.done: build/lane/place.done build/lane/cts.sum
 	$(LANE_FLOW) clean_cts

@@ -3,9 +3,11 @@ Runs
 
 Every run that decided something, in order. Timing is at placement with ideal
 clocks and placement parasitics (slow corner ss_100C_1v60 for setup, fast
-corner ff_n40C_1v95 for hold), from ``flow/lib/report_timing.tcl``. Nothing has
-been routed yet, so overflow and DRC have no figure. Area is the placed
-standard-cell area with taps, and for the top its own cells only.
+corner ff_n40C_1v95 for hold), from ``flow/lib/report_timing.tcl``. The lane
+runs from lane-9 on are timed by ``flow/lib/stage_summary.tcl`` with
+propagated clocks at the last stage reached, and their overflow is that of
+global routing. Area is the placed standard-cell area with taps, and for the
+top its own cells only.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +102,26 @@ standard-cell area with taps, and for the top its own cells only.
      - not routed
      - 289,388 (50.0%)
      - Lane placement
+   * - lane-9
+     - lane, 6
+     - global route, stopped
+     - -0.001 (tree)
+     - -0.00 (tree)
+     - -0.142 (tree)
+     - 125 cells, not converging
+     - not routed
+     - 312,671 (54%)
+     - Lane clock tree and routing
+   * - lane-10
+     - lane, 6
+     - global route, stopped in antenna repair
+     - -0.026 (global route)
+     - -0.03 (global route)
+     - 0.019 (global route)
+     - 0
+     - not routed
+     - 313,952 (54%)
+     - Lane clock tree and routing
    * - top-1
      - top, 8
      - detailed placement

@@ -49,3 +49,22 @@ export SKIP_REPORT_METRICS = 1
 export SCAN_CHAINS = 0 clk 1 clk
 export POST_GLOBAL_PLACE_TCL = flow/lib/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/lib/tie_padding.tcl
+
+# CLOCK TREE
+# The tree's own timing repair is replaced by the hook, which reads the
+# constraints again so that the port budgets follow the built tree.
+export PRE_CTS_TCL = flow/lib/tie_padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/lib/post_cts.tcl
+export LEVEL_SDC_FILE = constraints/lane.sdc
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+# Repair after global routing reroutes every changed net in the maze router,
+# and took 4 minutes over the first 8,000 of 22,000 nets. It is skipped, and
+# the hook's repair after the tree carries the margins instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = flow/lib/pre_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/lib/antenna_repair.tcl

@@ -1,0 +1,210 @@
+Lane clock tree and routing
+===========================
+
+The lane is taken from its placed database (lane-8) through the clock tree,
+timing repair and global routing. Detailed routing, fill and the GDS were not
+reached in these runs. The clock is the stock tree from the ``clk`` pin at the middle of the spine-facing
+edge. The top's H-tree is not built yet, so every clock figure here is from
+the pin of the lane.
+
+The flow's own repair after the tree is skipped. A hook sets
+``::clock_tree_built``, reads the lane SDC again so that the port budgets count
+from the mean arrival of the built tree, and then runs ``repair_timing`` and
+``detailed_placement``. Repair is done at both corners with margins of 0.1 ns
+for setup and 0.05 ns for hold. Antennas are repaired after global routing
+with a ratio margin of 30%, and ``conb_1`` keeps its padding through every
+legalization.
+
+lane-9: hold stuck on the input ports
+-------------------------------------
+
+The tree has 993 sinks at the root: 195 clock gates and 798 free registers.
+After repair, setup met within 1 ps at the slow corner, but hold did not::
+
+    [INFO RSZ-0046] Found 202 endpoints with hold violations.
+        final |  0 |  70 |  0 | +0.2% | -0.142 | -12.825 | u_pileup_correction/rho[15]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The failing endpoints were registers fed straight from input ports
+(``density_rho``, ``cluster_word``, ``input_valid``). Their input delay is
+0 ns after the mean arrival, and the capturing register sits late in the tree
+with a 5% late derate on about 3 ns of insertion. With
+``-allow_setup_violations`` in a scratch session the repair showed what it
+wanted to do. It put a ``dlygate4sd3_1`` in front of the port buffer, which
+took 1.17 ns at the slow corner and left setup at -0.41 ns. Without that
+option it found no cell that fixed hold and kept setup, so it stopped.
+
+The long delay cells (``dlygate4sd2_1``, ``dlygate4sd3_1``,
+``dlymetal6s4s_1``, ``dlymetal6s6s_1``, ``clkdlybuf4s50``) are now kept out
+of hold repair in the hook and in the global-route stage. The repair then
+took ``clkdlybuf4s25_2`` (0.51 ns at the slow corner), and the same input
+path kept 0.27 ns of setup slack.
+
+Global routing on lane-9 did not converge. With the adjustments of 0.6, 0.45,
+0.2 and 0.15 on met1 to met4, met1 lost 65% of its tracks. The overflow was
+horizontal, one track over in each cell, in the lower half of the lane
+between x = 700 and 900 um. It grew from 53 to 125 cells over 25 iterations
+and was still there after a second round with one clock net's non-default
+rule removed. The run was stopped there. met1 and met3 carry every horizontal
+track in a lane that ends on met4, so met1 was set to 0.45 and the other
+layers were left as they were.
+
+lane-10: clock tree, repair and routing
+---------------------------------------
+
+lane-10 built the same tree. With the long delay cells kept out, hold repair
+inserted 198 buffers and left one endpoint, ``u_lane_input/input_valid``, at
+-0.033 ns at the fast corner with placement parasitics. Setup stayed at
+-0.003 ns at the slow corner.
+
+Global routing converged with met1 at 0.45::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1             73565         45885           62.37%             0 /  0 /  0
+    met2             84868         53466           63.00%             0 /  0 /  0
+    met3             92157         55121           59.81%             0 /  0 /  0
+    met4             60762         25089           41.29%             0 /  0 /  0
+    Total           311352        179561           57.67%             0 /  0 /  0
+
+Repair after global routing was then switched off. ``repair_design``
+reroutes each net that it changes in the maze router, and it had taken
+4 minutes over the first 8,000 of 22,327 nets::
+
+    #5  est::EstimateParasitics::updateParasitics()
+    #6  rsz::RepairDesign::repairNet(...)
+        8000 |     +0.0% |       5 |       1 |             4 |     14327
+
+With the repair skipped, the stage reached its timing report in 5 min
+(205 s of it in pin access), with a slack of -0.013 ns::
+
+    [INFO FLW-0009] Clock clk slack -0.013
+
+It then stopped in the antenna hook. ``repair_antennas`` spent over
+20 minutes in ``checkAntennaViolations`` on a single worker thread, before any
+diode was placed. In a scratch session after the same global route,
+``check_antennas -net`` took 26 s each on ``rst_n`` and ``clk``, and had not
+ended after 7 minutes on ``scan_en``. That net has 4,922 terminals and no
+buffer tree, because the SCE pins join it after global placement and the SDC
+sets no fanout limit::
+
+    [WARNING GRT-0281] Net scan_en has a large fanout of 4922 terminals.
+
+The run was stopped after 25 minutes in the stage. It wrote no
+``5_1_grt.odb``, so detailed routing, fill and the GDS were not reached.
+
+The global-route figures below come from a scratch session on the same
+``4_cts.odb`` with the same layer settings, without pin access. It also had no
+overflow (57.4% of the tracks used), and its slack was 13 ps below the flow's
+own report. The worst
+setup endpoint is ``u_lane_input/input_valid`` (-0.03 ns), which also carries
+the worst hold at the fast corner (0.02 ns). Its hold buffers take most of
+its setup margin, because this input is held to 2.0 ns for setup and 0 ns for
+hold, and its register is clocked late in the tree.
+
+Clock tree
+----------
+
+The tree is the same in lane-9 and lane-10. With placement parasitics, the
+register arrivals at the slow corner, taken midway between the early and late
+derates, lie between 2.8 and 3.2 ns, with a mean of 3.00 ns (1.17 ns at the
+fast corner). The free registers are the late ones. The table gives the
+latencies as ``report_clock_latency`` shows them, with the derates on both
+ends, which adds about 0.3 ns of skew at the slow corner. Its figures are
+from lane-10 after global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest (ns)
+     - Latest (ns)
+     - Skew (ns)
+     - Mean arrival (ns)
+   * - slow
+     - 2.632
+     - 3.259
+     - 0.627
+     - 3.00
+   * - fast
+     - 1.028
+     - 1.295
+     - 0.268
+     - 1.17
+
+The insertion delay is within the 6.0 ns limit, but 1 ns over the 2 ns that
+the plan gives the inside of a lane. We have not yet traced where the extra
+nanosecond is spent.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-8 (placed)
+     - lane-9 (tree)
+     - lane-10 (tree)
+     - lane-10 (global route)
+   * - Setup WNS, slow (ns)
+     - -0.111
+     - -0.001
+     - -0.003
+     - -0.026
+   * - Setup TNS, slow (ns)
+     - -0.13
+     - -0.00
+     - -0.00
+     - -0.03
+   * - Setup WNS, fast (ns)
+     - not judged
+     - 0.747
+     - 0.746
+     - 0.765
+   * - Worst hold, slow (ns)
+     - not judged
+     - -0.142
+     - 0.112
+     - 0.222
+   * - Worst hold, fast (ns)
+     - 0.052 (ideal clocks)
+     - -0.125
+     - -0.033
+     - 0.019
+   * - Hold buffers
+     - none
+     - 70
+     - 198
+     - 198
+   * - Cell area (um2)
+     - 289,388 (50.0%)
+     - 312,671 (54%)
+     - 313,952 (54%)
+     - 313,952 (54%)
+   * - Global-route overflow
+     - not routed
+     - 125 cells, stopped
+     - not routed
+     - 0
+   * - Stage time
+     - 4 min 1 s
+     - 2 min 24 s
+     - 2 min 28 s
+     - 25 min, stopped in antenna repair
+
+Not done
+--------
+
+* Detailed routing, fill, the final report and the GDS were not run, so
+  there is no DRC count, no antenna count, no extracted timing and no
+  ``6_final.odb`` or ``6_final.gds``. The ``route-lane`` and ``finish-lane``
+  targets have not been exercised.
+* Antenna repair did not finish, so the ratio margin of 30% is untested.
+* The global-route timing is from a scratch session without pin access, and
+  from the flow's own slack line. No repair was done at global route.
+* ``u_lane_input/input_valid`` misses setup by 0.03 ns at the slow corner.
+* Clock figures are from the lane pin only, not from the top's H-tree.
+* The placement stamps cover all of ``flow/lane/config.mk``, so the new
+  settings would have rerun the floorplan and placement. These runs were
+  started with ``make -o build/lane/place.done`` (and ``-o
+  build/lane/cts.done`` for the last global route) to keep lane-8's placement.
