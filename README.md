@@ -21,10 +21,11 @@ The placed lane is in `doc/images` beside it.
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full size
-and placed on their designed floorplans with scan chains stitched. No clock
-tree, routing or GDS exists yet, so no whole `signoff run` has been made and
-the RTL is not frozen. Open items are listed at the end of this page and in
-the run records.
+and placed on their designed floorplans with scan chains stitched. The lane
+also has its clock tree and a global route with no overflow (run lane-10).
+Neither level is detail-routed and no GDS exists yet, so no whole `signoff
+run` has been made and the RTL is not frozen. Open items are listed at the
+end of this page and in the run records.
 
 ## Targets and measured results
 
@@ -44,7 +45,8 @@ clock gates, 5% OCV derates and the 0.35 ns setup uncertainty in.
 | Lane starting utilization | 50% | 50.0% | lane-8 |
 | Top starting utilization, flat measure | 46% | 46.0% (about 67% when each lane counts at its outline, computed by hand) | top-5 |
 | Channel between west and east lanes | at most 25 um | 24.84 um | top-5 |
-| Clock insertion, skew, lane pin spread | 6.0 ns, 0.7 ns, 0.15 ns | no clock tree yet | |
+| Clock insertion, skew, lane pin spread | 6.0 ns, 0.7 ns across both levels, 0.15 ns | lane alone, stock tree from its pin: 2.63 to 3.26 ns and 0.627 ns at the slow corner; no H-tree yet | lane-10 |
+| Lane setup and hold after its clock tree and global route | not negative | setup -0.026 ns (slow), hold +0.019 ns (fast), no overflow | lane-10 |
 | Hold on boundary paths, hold buffer area | met at both corners, under 8% | no clock tree yet | |
 | Static IR drop | 2% top, 1% lane | not analysed yet | |
 | Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 29/30 and 18/20, top 30/30 and 20/20 | `make test` |
@@ -71,6 +73,7 @@ package) for `make model`.
 | `make model` | the Murphi model check of the density pipeline (outside CI) |
 | `make trial` | trial synthesis of the lane at 6 to 10 trees and of the top |
 | `make place-lane`, `make abstract-lane`, `make place-classifier` | synthesis, floorplan, scan and placement of each level |
+| `make cts-lane`, `make route-lane` | the lane's clock tree with repair, and its routing (the route does not complete yet) |
 | `make check-floorplan` | floorplan and scan targets on the placed databases |
 | `make four-state`, `make four-state-negative` | the four-state reset simulation in Icarus, and its failure without `rst_n` |
 | `make scan-shift`, `make scan-shift-negative` | a pattern flushed through every chain of the placed netlists of both levels, and its failure on a broken chain |
@@ -94,17 +97,22 @@ CI runs `.ci/run`, which installs what the tests use and calls `make test`.
 
 ## Open items
 
-- No clock tree, routing, GDS or whole `signoff run` at either level yet, so
+- No detailed route, GDS or whole `signoff run` at either level yet, so
   nothing is signed off and no row of `signoff/pending` exists. The RTL is not
   frozen and the top's outline is not fixed.
+- The lane's antenna repair after global routing stalled on the unbuffered
+  `scan_en` net (4,922 terminals) and was stopped. The net needs a buffer
+  tree before the lane can be routed.
+- The lane's own clock skew (0.627 ns at the slow corner) leaves little of the
+  0.7 ns budget across both levels, and its insertion is about 1 ns over the
+  plan's 2 ns inside a lane. Neither has been traced yet.
 - Not yet written: flat timing across both levels and the clock, hold buffer
   and IR scripts. The four-state reset simulation runs on the RTL only, where
   the decision valids cannot go unknown by construction, so it gains its full
   value on a netlist.
-- Three lane output ports miss their 1.5 ns budget at placement
-  (`scan_out[0]` -0.111 ns, `density_request_class` -0.014 ns,
-  `decision_record[1]` -0.004 ns). Timing repair after the clock tree is
-  expected to cover them.
+- After the lane's clock tree and repair, one path still misses setup, into
+  `u_lane_input/input_valid` (-0.026 ns at the slow corner after global
+  route), where hold buffers on the input port use its margin.
 - The top's grid does not yet keep the H-tree's met5 trunk and met4 leg
   tracks free, and the SRAM LEFs carry no antenna figures.
 - `apb_presetn` enters the `clk` domain through its own synchronizer and is
