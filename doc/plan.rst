@@ -967,10 +967,12 @@ broadcast engine never sends:
   short, and the run bit is then refused until a complete broadcast ends on
   word 322.
 
-At the top every drawn mutant is caught. One of them (bit 4 of the broadcast
-engine's read address inverted once the last parameter word is reached, so
-that the address rests at 338 with the bus valid low) the sign-off command
-sets aside by its rule for idle RAM pins.
+At the top one mutant of the draw is never caught by a run: bit 4 of the
+broadcast engine's read address inverted once the last parameter word is
+reached, so that the address rests at 338 with the bus valid low, which the
+lanes ignore. The sign-off command sets it aside by its rule for idle RAM pins
+when its analysis finishes in time, and otherwise lists it as a survivor, so
+the top's figure is 20 or 19 of 20 control mutants from run to run.
 
 A bench of the lane alone could drive these words, but the lane is tested
 where it stands, so they stay listed here.

@@ -49,7 +49,7 @@ clock gates, 5% OCV derates and the 0.35 ns setup uncertainty in.
 | Lane setup and hold after its clock tree and global route | not negative | setup -0.026 ns (slow), hold +0.019 ns (fast), no overflow | lane-10 |
 | Hold on boundary paths, hold buffer area | met at both corners, under 8% | no clock tree yet | |
 | Static IR drop | 2% top, 1% lane | not analysed yet | |
-| Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 29/30 and 18/20, top 30/30 and 20/20 | `make test` |
+| Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 29/30 and 18/20, top 30/30 and 19/20 (20/20 when the command sets its one survivor aside) | `make test` |
 | No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
 | Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed (lane chains 2,363, top 993 and 135 on pclk) | `make scan-shift` on lane-8 and top-5 |
 
@@ -117,9 +117,9 @@ CI runs `.ci/run`, which installs what the tests use and calls `make test`.
   tracks free, and the SRAM LEFs carry no antenna figures.
 - `apb_presetn` enters the `clk` domain through its own synchronizer and is
   bounded by its 16 ns APB budget plus one `clk` period, with no hold check.
-- Three mutants of the lane survive the sign-off draw (29 of 30 and 18 of 20
-  caught). No input at the top's ports reaches them, and the specification
-  (section Sign-off) says why.
+- Three mutants of the lane and one of the top survive the sign-off draw. No
+  input at the top's ports reaches them, and the specification (section
+  Sign-off) says why.
 - Coverage joins CI at RTL freeze. On the current RTL it is 99.7% of lines
   and 99.3% of branches, and the one point missed is the empty default of
   the APB register decode.
