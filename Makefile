@@ -24,6 +24,13 @@ build/classifier/views/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/li
 	@mkdir -p $(@D)
 	sed -e "/max_transition *: *0.04 *;/d" $< > $@
 
+# The kit's SRAM LEFs carry no antenna values, so the antenna repair would not
+# see the gates behind their inputs. The run-time copies give each input the
+# gate area that the repair protects.
+build/classifier/views/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e "/DIRECTION INPUT ;/a\\      ANTENNAGATEAREA 0.06 ;" $< > $@
+
 .PHONY: synth-lane place-lane abstract-lane synth-classifier place-classifier \
         trial check-floorplan check-floorplan-negative ci-flow pictures test FORCE
 
@@ -53,6 +60,8 @@ TRIAL_RESULTS = build/trial/results/sky130hd
 TYPICAL_LIB = $(KIT_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
 SRAM_FLOW_LIBS = build/classifier/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
                  build/classifier/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_FLOW_LEFS = build/classifier/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                 build/classifier/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 build/trial/trees_%.txt: build/trial/lane.sum
 	$(TRIAL_FLOW) DESIGN_CONFIG=flow/lane/config.mk FLOW_VARIANT=trees_$* clean_synth
@@ -139,7 +148,7 @@ build/classifier/place.sum: flow/classifier/config.mk flow/lib/scan_stitch.tcl f
 
 # The top's netlist is linked once the lane abstract exists, so the database
 # of synthesis is written with the floorplan.
-build/classifier/synth.done: build/classifier/synth.sum $(SRAM_FLOW_LIBS)
+build/classifier/synth.done: build/classifier/synth.sum $(SRAM_FLOW_LIBS) $(SRAM_FLOW_LEFS)
 	$(TOP_FLOW) clean_synth
 	$(TOP_FLOW) do-yosys-canonicalize
 	$(TOP_FLOW) do-yosys
@@ -236,3 +245,39 @@ route-lane: build/lane/route.done
 finish-lane: build/lane/finish.done
 
 .PHONY: cts-lane route-lane finish-lane
+
+# TOP CLOCK TREE AND ROUTING
+build/classifier/cts.sum: flow/classifier/config.mk flow/classifier/clock.mk constraints/classifier.sdc \
+                          flow/classifier/htree.tcl flow/classifier/clock_subtrees.tcl build/lane/clock_arrival.txt \
+                          flow/lib/tie_padding.tcl flow/lib/post_cts.tcl flow/lib/hold_cells.tcl flow/lib/stage_summary.tcl
+build/classifier/route.sum: flow/classifier/config.mk flow/classifier/pre_global_route.tcl flow/lib/hold_cells.tcl \
+                            flow/lib/antenna_repair.tcl flow/lib/stage_summary.tcl
+
+build/classifier/cts.done: build/classifier/place.done build/classifier/cts.sum
+	$(TOP_FLOW) clean_cts
+	$(TOP_FLOW) do-cts
+	touch $@
+
+build/classifier/global_route.done: build/classifier/cts.done build/classifier/route.sum
+	$(TOP_FLOW) clean_route
+	$(TOP_FLOW) do-5_1_grt
+	touch $@
+
+build/classifier/route.done: build/classifier/global_route.done
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+build/classifier/finish.done: build/classifier/route.done
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+	touch $@
+
+cts-classifier: build/classifier/cts.done
+route-classifier: build/classifier/route.done
+finish-classifier: build/classifier/finish.done
+
+.PHONY: cts-classifier route-classifier finish-classifier
+
+# PROJECT CHECKS ON THE FINAL LAYOUTS
+-include scripts/flat.mk
+-include scripts/views.mk

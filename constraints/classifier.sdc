@@ -5,8 +5,14 @@ set_clock_uncertainty -setup 0.35 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 
 # MODE
-# Functional mode holds the scan enable low. The clock gates' test enable is the same net.
-set_case_analysis 0 [get_ports scan_en]
+# The implementation flow sets SCAN_EN_FREE and reads these constraints with
+# the scan enable free, so that its net gets a buffer tree and the shift paths
+# get hold repair. Sign-off reads them without it.
+set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
+if {!$scan_en_free} {
+  # Functional mode holds the scan enable low. The clock gates' test enable is the same net.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -4,8 +4,14 @@ set_clock_uncertainty -setup 0.35 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # MODE
-# Functional mode holds the scan enable low. The clock gates' test enable is the same net.
-set_case_analysis 0 [get_ports scan_en]
+# The implementation flow sets SCAN_EN_FREE and reads these constraints with
+# the scan enable free, so that its net gets a buffer tree and the shift paths
+# get hold repair. Sign-off reads them without it.
+set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
+if {!$scan_en_free} {
+  # Functional mode holds the scan enable low. The clock gates' test enable is the same net.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -51,3 +57,9 @@ set_input_delay {*}$outside -max 10.475 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 10.975 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# In the flow alone, the scan enable's buffer tree is given half a period, as
+# shift mode allows it far more. Functional mode holds the enable constant.
+if {$scan_en_free} {
+  set_input_delay {*}$outside -max 6.2 [get_ports scan_en]
+}

@@ -21,8 +21,8 @@ run_step() {
 # FUNCTION
 function_group() {
   run_step cases bash -c 'python3 model/make_cases.py && git diff --quiet -- tests/cases'
-  run_step lane-function signoff run signoff/lane.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff-lane
-  run_step classifier-function signoff run signoff/classifier.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff-classifier
+  run_step lane-function signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-lane
+  run_step classifier-function signoff run signoff/classifier.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-classifier
 }
 
 # FLOW THROUGH GLOBAL PLACEMENT

@@ -8,20 +8,25 @@ include flow/lane/sources.mk
 include flow/classifier/sources.mk
 export VERILOG_FILES = $(TOP_SOURCES) $(filter-out $(TOP_SOURCES),$(LANE_SOURCES))
 export SDC_FILE = constraints/classifier.sdc
+# The flow reads the constraints with the scan enable free (see the SDC).
+export SCAN_EN_FREE = 1
 export SYNTH_BLACKBOXES = lane
 export SYNTH_CANONICALIZE_TCL = flow/classifier/blackbox.tcl
 
 # MACRO VIEWS
 # The SRAM Liberty copies drop the 0.04 ns addr and wmask transition limit,
 # which stops repair_design at the slow corner. The SDC sets the limit instead.
+# The SRAM LEF copies give every input an antenna gate area, which the kit's
+# LEFs leave out.
 SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS = $(foreach name,$(SRAM_NAMES),build/classifier/views/$(name)_TT_1p8V_25C.lib)
+SRAM_LEFS = $(foreach name,$(SRAM_NAMES),build/classifier/views/$(name).lef)
 LANE_VIEWS = build/lane/abstract
-export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/lef/$(name).lef) \
-                         $(LANE_VIEWS)/lane.lef
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_VIEWS)/lane.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
-export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(name).gds)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(name).gds) \
+                        build/lane/results/sky130hd/lane/base/6_final.gds
 
 # CORNERS
 KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -64,3 +69,6 @@ export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export SCAN_CHAINS = 8 clk 9 clk 10 clk 11 pclk
 export POST_GLOBAL_PLACE_TCL = flow/lib/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/lib/tie_padding.tcl
+
+# CLOCK TREE
+-include flow/classifier/clock.mk

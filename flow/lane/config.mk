@@ -6,6 +6,8 @@ export PLATFORM = sky130hd
 include flow/lane/sources.mk
 export VERILOG_FILES = $(LANE_SOURCES)
 export SDC_FILE = constraints/lane.sdc
+# The flow reads the constraints with the scan enable free (see the SDC).
+export SCAN_EN_FREE = 1
 
 # CORNERS
 KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
