@@ -42,15 +42,25 @@ build/%.sum: FORCE
 	@md5sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# A stamp of the settings that synthesis reads, as the flow resolves them, so
-# that an edit to the floorplan part of a configuration leaves synthesis alone.
-SYNTH_SETTINGS = DESIGN_NAME VERILOG_FILES SDC_FILE SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_ARGS \
+# A stamp of the settings that each stage reads, as the flow resolves them, so
+# that an edit to one stage's part of a configuration leaves the stages before
+# it alone.
+synth_SETTINGS = DESIGN_NAME VERILOG_FILES SDC_FILE SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_ARGS \
                  SYNTH_BLACKBOXES SYNTH_CANONICALIZE_TCL ABC_AREA ADDER_MAP_FILE LIB_FILES ADDITIONAL_LIBS \
                  DONT_USE_CELLS VERILOG_TOP_PARAMS
+floorplan_SETTINGS = DIE_AREA CORE_AREA FOOTPRINT_TCL PDN_TCL MACRO_PLACEMENT_TCL POST_FLOORPLAN_TCL \
+                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES \
+                     SCAN_EN_FREE
+place_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN BUFFER_PORTS_ARGS SKIP_REPORT_METRICS SCAN_CHAINS \
+                 POST_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL
+cts_SETTINGS = PRE_CTS_TCL CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL LEVEL_SDC_FILE SETUP_SLACK_MARGIN \
+               HOLD_SLACK_MARGIN LANE_CLOCK_ARRIVAL
+route_SETTINGS = SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS PRE_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR \
+                 POST_GLOBAL_ROUTE_TCL ADDITIONAL_GDS
 
-build/%/synth.settings: FORCE
+build/%.settings: FORCE
 	@mkdir -p $(@D)
-	@$(FLOW) DESIGN_CONFIG=flow/$*/config.mk WORK_HOME=build/$* $(addprefix print-,$(SYNTH_SETTINGS)) > $@.new
+	@$(FLOW) DESIGN_CONFIG=flow/$(*D)/config.mk WORK_HOME=build/$(*D) $(addprefix print-,$($(*F)_SETTINGS)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # TRIAL SYNTHESIS
@@ -89,9 +99,9 @@ trial: $(foreach trees,$(TRIAL_TREES),build/trial/trees_$(trees).txt) build/tria
 LANE_RESULTS = build/lane/results/sky130hd/lane/base
 
 build/lane/synth.sum: $(LANE_SOURCES) build/lane/synth.settings constraints/lane.sdc
-build/lane/floorplan.sum: flow/lane/config.mk flow/lane/pins.tcl flow/lane/pdn.tcl \
+build/lane/floorplan.sum: build/lane/floorplan.settings flow/lane/pins.tcl flow/lane/pdn.tcl \
                           flow/lib/pins.tcl flow/lib/scan_insert.tcl
-build/lane/place.sum: flow/lane/config.mk flow/lib/scan_stitch.tcl flow/lib/tie_padding.tcl
+build/lane/place.sum: build/lane/place.settings flow/lib/scan_stitch.tcl flow/lib/tie_padding.tcl
 
 build/lane/synth.done: build/lane/synth.sum
 	$(LANE_FLOW) clean_synth
@@ -120,19 +130,25 @@ synth-lane: build/lane/synth.done
 place-lane: build/lane/place.done
 
 # LANE ABSTRACT
-# Each corner's Liberty is written in a session of its own.
+# Each corner's Liberty is written in a session of its own, from the routed
+# lane and that corner's extracted parasitics (scripts/flat.mk extracts them).
 LANE_ABSTRACT = build/lane/abstract
-ABSTRACT = ABSTRACT_NAME=lane ABSTRACT_DB=$(LANE_RESULTS)/3_place.odb ABSTRACT_SDC=constraints/lane.sdc \
+ABSTRACT = ABSTRACT_NAME=lane ABSTRACT_DB=$(LANE_RESULTS)/6_final.odb ABSTRACT_SDC=constraints/lane.sdc \
            ABSTRACT_DIR=$(LANE_ABSTRACT) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) flow/lib/abstract.tcl
 
-build/lane/abstract.done: build/lane/place.done flow/lib/abstract.tcl constraints/lane.sdc
+# The abstract LEF carries no antenna values, so each input gets the gate area
+# that the top's antenna repair protects, as the SRAM copies do.
+build/lane/abstract.done: build/lane/finish.done flow/lib/abstract.tcl constraints/lane.sdc \
+                          build/lane/spef/slow.spef build/lane/spef/typical.spef build/lane/spef/fast.spef
 	mkdir -p $(LANE_ABSTRACT)
 	ABSTRACT_CORNER=slow ABSTRACT_LIBS=$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	  $(ABSTRACT) > $(LANE_ABSTRACT)/slow.log 2>&1
+	  ABSTRACT_SPEF=build/lane/spef/slow.spef $(ABSTRACT) > $(LANE_ABSTRACT)/slow.log 2>&1
 	ABSTRACT_CORNER=typical ABSTRACT_LIBS=$(KIT_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib \
-	  ABSTRACT_LEF=$(LANE_ABSTRACT)/lane.lef $(ABSTRACT) > $(LANE_ABSTRACT)/typical.log 2>&1
+	  ABSTRACT_SPEF=build/lane/spef/typical.spef ABSTRACT_LEF=$(LANE_ABSTRACT)/lane_flow.lef \
+	  $(ABSTRACT) > $(LANE_ABSTRACT)/typical.log 2>&1
 	ABSTRACT_CORNER=fast ABSTRACT_LIBS=$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
-	  $(ABSTRACT) > $(LANE_ABSTRACT)/fast.log 2>&1
+	  ABSTRACT_SPEF=build/lane/spef/fast.spef $(ABSTRACT) > $(LANE_ABSTRACT)/fast.log 2>&1
+	sed -e "/DIRECTION INPUT ;/a\\    ANTENNAGATEAREA 0.06 ;" $(LANE_ABSTRACT)/lane_flow.lef > $(LANE_ABSTRACT)/lane.lef
 	touch $@
 
 abstract-lane: build/lane/abstract.done
@@ -142,9 +158,9 @@ TOP_RESULTS = build/classifier/results/sky130hd/classifier/base
 
 build/classifier/synth.sum: $(TOP_SOURCES) $(LANE_SOURCES) build/classifier/synth.settings \
                             flow/classifier/blackbox.tcl constraints/classifier.sdc
-build/classifier/floorplan.sum: flow/classifier/config.mk flow/classifier/pins.tcl flow/classifier/macros.tcl \
+build/classifier/floorplan.sum: build/classifier/floorplan.settings flow/classifier/pins.tcl flow/classifier/macros.tcl \
                                 flow/classifier/pdn.tcl flow/lib/pins.tcl flow/lib/scan_insert.tcl
-build/classifier/place.sum: flow/classifier/config.mk flow/lib/scan_stitch.tcl flow/lib/tie_padding.tcl
+build/classifier/place.sum: build/classifier/place.settings flow/lib/scan_stitch.tcl flow/lib/tie_padding.tcl
 
 # The top's netlist is linked once the lane abstract exists, so the database
 # of synthesis is written with the floorplan.
@@ -216,9 +232,9 @@ test:
 	bash scripts/run_tests.sh
 
 # LANE CLOCK TREE AND ROUTING
-build/lane/cts.sum: flow/lane/config.mk constraints/lane.sdc flow/lib/tie_padding.tcl \
+build/lane/cts.sum: build/lane/cts.settings constraints/lane.sdc flow/lib/tie_padding.tcl \
                     flow/lib/post_cts.tcl flow/lib/hold_cells.tcl flow/lib/stage_summary.tcl
-build/lane/route.sum: flow/lane/config.mk flow/lib/pre_global_route.tcl flow/lib/hold_cells.tcl \
+build/lane/route.sum: build/lane/route.settings flow/lib/pre_global_route.tcl flow/lib/hold_cells.tcl \
                       flow/lib/antenna_repair.tcl flow/lib/stage_summary.tcl
 
 build/lane/cts.done: build/lane/place.done build/lane/cts.sum
@@ -247,11 +263,12 @@ finish-lane: build/lane/finish.done
 .PHONY: cts-lane route-lane finish-lane
 
 # TOP CLOCK TREE AND ROUTING
-build/classifier/cts.sum: flow/classifier/config.mk flow/classifier/clock.mk constraints/classifier.sdc \
+build/classifier/cts.sum: build/classifier/cts.settings constraints/classifier.sdc \
                           flow/classifier/htree.tcl flow/classifier/clock_subtrees.tcl build/lane/clock_arrival.txt \
                           flow/lib/tie_padding.tcl flow/lib/post_cts.tcl flow/lib/hold_cells.tcl flow/lib/stage_summary.tcl
-build/classifier/route.sum: flow/classifier/config.mk flow/classifier/pre_global_route.tcl flow/lib/hold_cells.tcl \
-                            flow/lib/antenna_repair.tcl flow/lib/stage_summary.tcl
+build/classifier/route.sum: build/classifier/route.settings flow/classifier/pre_global_route.tcl flow/classifier/routing_layers.tcl \
+                            flow/classifier/htree_route.tcl flow/classifier/post_global_route.tcl flow/lib/hold_cells.tcl \
+                            flow/lib/tie_padding.tcl flow/lib/antenna_repair.tcl flow/lib/stage_summary.tcl
 
 build/classifier/cts.done: build/classifier/place.done build/classifier/cts.sum
 	$(TOP_FLOW) clean_cts
@@ -278,6 +295,15 @@ finish-classifier: build/classifier/finish.done
 
 .PHONY: cts-classifier route-classifier finish-classifier
 
+# SIGN-OFF
+# Rebuilds both levels to GDS and runs the command and the project's checks:
+# see scripts/signoff_all.sh.
+signoff:
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff_all.sh
+
+.PHONY: signoff
+
 # PROJECT CHECKS ON THE FINAL LAYOUTS
 -include scripts/flat.mk
 -include scripts/views.mk
+-include flow/classifier/clock_targets.mk

@@ -63,7 +63,12 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
 # PLACEMENT
+# Timing-driven global placement stopped with a logger error inside its
+# virtual repair (RSZ-2007 on a long-wire buffer, then "argument not found")
+# once the scan enable was left free. The top places without it, and
+# repair_design after global placement buffers every net as before.
 export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
 # buffer_ports otherwise picked a clock delay cell (clkdlybuf4s15) for ports.
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export SCAN_CHAINS = 8 clk 9 clk 10 clk 11 pclk
@@ -72,3 +77,14 @@ export PRE_DETAIL_PLACE_TCL = flow/lib/tie_padding.tcl
 
 # CLOCK TREE
 -include flow/classifier/clock.mk
+
+# ROUTING
+# Repair after global routing reroutes every changed net in the maze router,
+# so it is skipped, and the repair after the tree carries the margins. The
+# global route may end with overflow, which is then read before detailed
+# routing is started.
+export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = flow/classifier/pre_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/classifier/post_global_route.tcl

@@ -57,11 +57,15 @@ foreach {index x y orient} [list 0 $west_x $north_y R0 1 $east_x $north_y MY 2 $
 }
 
 # SRAM ROWS
-# Each SRAM keeps 60 um from the core edge and from every other macro. The
+# Each SRAM keeps at least 60 um from the core edge and from every other
+# macro. The bands between the lanes and the SRAM rows are 100 um, and the
+# strips beside the outer SRAMs 120 um, because the lanes' pins and the APB
+# and cluster wires at the west end overflowed global routing at 60 um. The
 # top edges sit 0.8 um above a multiple of 6.9 um, the offset that routed
 # cleanly at the SRAM pins. North SRAMs are R0 and south SRAMs MX, so port 1
 # faces the lane and port 0 the centre channel.
-set keep_out [expr {60 * $dbu}]
+set lane_band [expr {100 * $dbu}]
+set edge_strip [expr {120 * $dbu}]
 set grid [expr {round(6.9 * $dbu)}]
 set offset [expr {round(0.8 * $dbu)}]
 
@@ -73,16 +77,16 @@ proc grid_top {limit grid offset up} {
   return [expr {$steps * $grid + $offset}]
 }
 
-set north_top [grid_top [expr {$north_y - $keep_out}] $grid $offset 0]
+set north_top [grid_top [expr {$north_y - $lane_band}] $grid $offset 0]
 set density_height [[[dict get $densities 0] getMaster] getHeight]
 set model_height [[[dict get $models a] getMaster] getHeight]
 set tallest [expr {max($density_height, $model_height)}]
-set south_top [grid_top [expr {$south_y + $lane_height + $keep_out + $tallest}] $grid $offset 1]
+set south_top [grid_top [expr {$south_y + $lane_height + $lane_band + $tallest}] $grid $offset 1]
 
 set density_width [[[dict get $densities 0] getMaster] getWidth]
 set model_width [[[dict get $models a] getMaster] getWidth]
-set west_sram_x [expr {[$core xMin] + $keep_out}]
-set east_sram_x [expr {[$core xMax] - $keep_out - $density_width}]
+set west_sram_x [expr {[$core xMin] + $edge_strip}]
+set east_sram_x [expr {[$core xMax] - $edge_strip - $density_width}]
 set model_x [snap_down [expr {([$core xMin] + [$core xMax] - $model_width) / 2}] $site_width]
 
 foreach {inst x top orient} [list \

@@ -141,20 +141,36 @@ foreach inst [$block getInsts] {
   dict set registers [$inst getName] $inst
 }
 
+# The second stage is the register that the first stage's output feeds.
+# Synthesis can name it after the synchronizer's output instead of stage2.
 set second_stages {}
-foreach name [dict keys $registers] {
-  if {![string match *stage2* $name]} {
+dict for {name inst} $registers {
+  if {![string match *stage1* $name]} {
     continue
   }
-  set first [string map {stage2 stage1} $name]
-  if {[dict exists $registers $first]} {
-    dict set second_stages $first [dict get $registers $name]
+  set output [[$inst findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    continue
   }
+  set followers {}
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [dict exists $registers [$load getName]]} {
+      lappend followers $load
+    }
+  }
+  if {[llength $followers] == 1} {
+    dict set second_stages $name [lindex $followers 0]
+  }
+}
+set paired {}
+foreach second [dict values $second_stages] {
+  dict set paired [$second getName] 1
 }
 
 set units_by_clock {}
 dict for {name inst} $registers {
-  if {[string match *stage2* $name] && [dict exists $second_stages [string map {stage2 stage1} $name]]} {
+  if {[dict exists $paired $name]} {
     continue
   }
   set clock [clock_root [$inst findITerm CLK]]

@@ -1,0 +1,52 @@
+# Global route of the H-tree alone, on met4 and met5, in a session of its
+# own. The guides go to a file that the flow's global-route stage puts back
+# on these nets after its own route of every net.
+read_db $::env(HTREE_DB)
+set block [ord::get_db_block]
+
+# H-TREE NETS
+# The trunk, the crossbar arms and the legs. The port net and the stubs to
+# the lane pins are a few microns long and route freely.
+set names {}
+foreach net [$block getNets] {
+  if {[regexp {^htree_(root|trunk_[0-9]+|centre_(west|east)|leg_(north|south)_(west|east))$} [$net getName]]} {
+    lappend names [$net getName]
+  }
+}
+if {[llength $names] < 8} {
+  utl::error FLW 940 "Found [llength $names] H-tree nets, expected at least 8."
+}
+
+# ROUTE
+# Only these nets are routed here, so met4 and met5 keep all their tracks.
+# The global router counts a double-width wire on met5 as both tracks of a
+# gcell row, and stopped where the crossbar end meets its leg buffers
+# (GRT-0228). The rule is taken off in this session alone, which leaves the
+# guides one gcell wide as before. Detailed routing keeps the rule.
+set_global_routing_layer_adjustment met4 0.0
+set_global_routing_layer_adjustment met5 0.0
+foreach name $names {
+  [$block findNet $name] setNonDefaultRule NULL
+}
+set_routing_layers -signal met4-met5 -clock met4-met5
+set_nets_to_route $names
+global_route -allow_congestion -congestion_iterations 10
+
+# GUIDES
+set file [open $::env(HTREE_GUIDES) w]
+foreach name $names {
+  set net [$block findNet $name]
+  set count 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    puts $file [list $name [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 941 "The H-tree net $name has no guides."
+  }
+}
+close $file
+utl::info FLW 942 "H-tree: guides of [llength $names] nets written to $::env(HTREE_GUIDES)."

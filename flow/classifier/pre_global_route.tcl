@@ -1,0 +1,15 @@
+# ROUTING LAYERS
+set hook_dir [file dirname [info script]]
+source [file join $hook_dir routing_layers.tcl]
+set_routing_layers -signal met1-met5 -clock met1-met5
+
+# H-TREE
+# Its guides come from a route of its own nets on met4 and met5, in a
+# separate session on the same database.
+set ::env(HTREE_DB) $::env(RESULTS_DIR)/4_cts.odb
+set ::env(HTREE_GUIDES) $::env(RESULTS_DIR)/htree_guides.txt
+exec openroad -no_init -threads $::env(NUM_CORES) -exit [file join $hook_dir htree_route.tcl] >@ stdout 2>@ stderr
+
+# REPAIR SETTINGS
+source flow/lib/tie_padding.tcl
+source flow/lib/hold_cells.tcl

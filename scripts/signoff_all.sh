@@ -1,0 +1,78 @@
+#!/bin/bash
+# Rebuilds both levels to GDS, runs the sign-off command at each level and the
+# project's own checks on the final layouts, and prints one line per step. A
+# step that cannot run counts as failed.
+set -u
+cd "$(dirname "$0")/.."
+cores="${NUM_CORES:-8}"
+out=build/signoff_all
+mkdir -p "$out"
+rm -f "$out"/*.status
+
+run_step() {
+  local name="$1"
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    echo "passed $((SECONDS - start))" > "$out/$name.status"
+  else
+    echo "failed $((SECONDS - start))" > "$out/$name.status"
+  fi
+}
+
+passed() {
+  [ -f "$out/$1.status" ] && [ "$(cut -d' ' -f1 "$out/$1.status")" = passed ]
+}
+
+LANE_FINAL=build/lane/results/sky130hd/lane/base/6_final.odb
+TOP_FINAL=build/classifier/results/sky130hd/classifier/base/6_final.odb
+
+# LANE
+run_step lane-gds make finish-lane NUM_CORES="$cores"
+run_step lane-abstract make abstract-lane NUM_CORES="$cores"
+
+# LANE SIGN-OFF AND TOP FLOW
+# The lane's run and the top's flow share the machine, so each takes half.
+half=$(( cores > 1 ? cores / 2 : 1 ))
+if passed lane-gds; then
+  run_step lane-signoff signoff run signoff/lane.toml -j "$half" &
+fi
+if passed lane-abstract; then
+  run_step classifier-gds make finish-classifier NUM_CORES="$half" &
+fi
+wait
+
+# TOP SIGN-OFF
+# The top's levels check reads the lane's run.
+if passed classifier-gds; then
+  run_step classifier-signoff signoff run signoff/classifier.toml -j "$cores"
+fi
+
+# OWN CHECKS ON THE FINAL LAYOUTS
+if passed lane-gds && passed classifier-gds; then
+  run_step scan-shift make scan-shift SCAN_SHIFT_LANE_DB=$LANE_FINAL SCAN_SHIFT_TOP_DB=$TOP_FINAL
+  run_step floorplan make check-floorplan
+  run_step flat-timing make flat-timing
+  run_step clock-report make clock-report
+  run_step tap-arrival make tap-arrival
+  run_step hold-area make hold-area
+  run_step views make views
+fi
+run_step four-state make four-state
+
+# SUMMARY
+failed=0
+for name in lane-gds lane-abstract lane-signoff classifier-gds classifier-signoff scan-shift floorplan \
+            flat-timing clock-report tap-arrival hold-area views four-state; do
+  log="$out/$name.log"
+  if passed "$name"; then
+    echo "PASS $name in $(cut -d' ' -f2 "$out/$name.status") s"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name, see $log"
+  fi
+  grep -E "^(SIGNOFF|FIGURE|PASS |FAIL )" "$log" 2>/dev/null | head -n 20 | sed 's/^/    /'
+done
+echo "$failed steps failed"
+[ "$failed" -eq 0 ]
