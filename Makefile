@@ -56,7 +56,7 @@ place_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN BUFFER_PORTS_ARGS SKIP_REPORT_M
 cts_SETTINGS = PRE_CTS_TCL CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL LEVEL_SDC_FILE SETUP_SLACK_MARGIN \
                HOLD_SLACK_MARGIN LANE_CLOCK_ARRIVAL
 route_SETTINGS = SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS PRE_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR \
-                 POST_GLOBAL_ROUTE_TCL ADDITIONAL_GDS
+                 POST_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_DRT POST_DETAIL_ROUTE_TCL ADDITIONAL_GDS
 
 build/%.settings: FORCE
 	@mkdir -p $(@D)
@@ -97,6 +97,7 @@ trial: $(foreach trees,$(TRIAL_TREES),build/trial/trees_$(trees).txt) build/tria
 
 # LANE
 LANE_RESULTS = build/lane/results/sky130hd/lane/base
+LANE_FINAL = build/lane/results/sky130hd/lane/eco
 
 build/lane/synth.sum: $(LANE_SOURCES) build/lane/synth.settings constraints/lane.sdc
 build/lane/floorplan.sum: build/lane/floorplan.settings flow/lane/pins.tcl flow/lane/pdn.tcl \
@@ -133,12 +134,12 @@ place-lane: build/lane/place.done
 # Each corner's Liberty is written in a session of its own, from the routed
 # lane and that corner's extracted parasitics (scripts/flat.mk extracts them).
 LANE_ABSTRACT = build/lane/abstract
-ABSTRACT = ABSTRACT_NAME=lane ABSTRACT_DB=$(LANE_RESULTS)/6_final.odb ABSTRACT_SDC=constraints/lane.sdc \
+ABSTRACT = ABSTRACT_NAME=lane ABSTRACT_DB=$(LANE_FINAL)/6_final.odb ABSTRACT_SDC=constraints/lane.sdc \
            ABSTRACT_DIR=$(LANE_ABSTRACT) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) flow/lib/abstract.tcl
 
 # The abstract LEF carries no antenna values, so each input gets the gate area
 # that the top's antenna repair protects, as the SRAM copies do.
-build/lane/abstract.done: build/lane/finish.done flow/lib/abstract.tcl constraints/lane.sdc \
+build/lane/abstract.done: build/lane/eco.done flow/lib/abstract.tcl constraints/lane.sdc \
                           build/lane/spef/slow.spef build/lane/spef/typical.spef build/lane/spef/fast.spef
 	mkdir -p $(LANE_ABSTRACT)
 	ABSTRACT_CORNER=slow ABSTRACT_LIBS=$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -256,18 +257,41 @@ build/lane/finish.done: build/lane/route.done
 	$(LANE_FLOW) do-gds
 	touch $@
 
+# LANE ECO
+# Sign-off of the routed lane found slew on tie nets, hold on input ports and
+# scan_in ports without buffers. The ECO repairs them on the routed database,
+# from its own extraction, and the flow's final report and GDS then run on it
+# as the variant eco, which is the lane's final layout.
+LANE_ECO_INPUT = build/lane/eco_input
+$(LANE_ECO_INPUT)/slow.spef $(LANE_ECO_INPUT)/fast.spef: $(LANE_ECO_INPUT)/%.spef: build/lane/finish.done scripts/extract_spef.tcl
+	$(call extract_corner,$(LANE_RESULTS)/6_final.odb,$*,$@)
+
+build/lane/eco.done: build/lane/finish.done flow/lib/eco.tcl $(LANE_ECO_INPUT)/slow.spef $(LANE_ECO_INPUT)/fast.spef \
+                     constraints/lane.sdc flow/lib/hold_cells.tcl flow/lib/tie_padding.tcl
+	mkdir -p $(LANE_FINAL)
+	ECO_DB=$(LANE_RESULTS)/6_final.odb ECO_SDC=constraints/lane.sdc ECO_DIR=$(LANE_FINAL) \
+	  ECO_SPEF_SLOW=$(LANE_ECO_INPUT)/slow.spef ECO_SPEF_FAST=$(LANE_ECO_INPUT)/fast.spef \
+	  SLOW_LIB_FILES=$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib FAST_LIB_FILES=$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	  SETUP_SLACK_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FILL_CELLS="$(call LANE_SETTING,FILL_CELLS)" $(OPENROAD) flow/lib/eco.tcl > $(LANE_FINAL)/eco.log 2>&1
+	cp $(LANE_RESULTS)/6_1_fill.sdc $(LANE_FINAL)/6_1_fill.sdc
+	$(LANE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+eco-lane: build/lane/eco.done
+
 cts-lane: build/lane/cts.done
 route-lane: build/lane/route.done
 finish-lane: build/lane/finish.done
 
-.PHONY: cts-lane route-lane finish-lane
+.PHONY: cts-lane route-lane finish-lane eco-lane
 
 # TOP CLOCK TREE AND ROUTING
 build/classifier/cts.sum: build/classifier/cts.settings constraints/classifier.sdc \
                           flow/classifier/htree.tcl flow/classifier/clock_subtrees.tcl build/lane/clock_arrival.txt \
                           flow/lib/tie_padding.tcl flow/lib/post_cts.tcl flow/lib/hold_cells.tcl flow/lib/stage_summary.tcl
 build/classifier/route.sum: build/classifier/route.settings flow/classifier/pre_global_route.tcl flow/classifier/routing_layers.tcl \
-                            flow/classifier/htree_route.tcl flow/classifier/post_global_route.tcl flow/lib/hold_cells.tcl \
+                            flow/classifier/htree_route.tcl flow/classifier/post_global_route.tcl flow/classifier/spef_names.tcl flow/lib/hold_cells.tcl \
                             flow/lib/tie_padding.tcl flow/lib/antenna_repair.tcl flow/lib/stage_summary.tcl
 
 build/classifier/cts.done: build/classifier/place.done build/classifier/cts.sum

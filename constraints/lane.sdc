@@ -25,13 +25,14 @@ set_load 0.015 [all_outputs]
 
 # PORT BUDGETS
 # Inputs reach their register within 2.0 ns and outputs leave theirs within
-# 1.5 ns, which leaves the spine the rest of the cycle.
+# 1.5 ns, which leaves the spine the rest of the cycle. Inputs hold for 0.5 ns
+# after the edge, which the spine's hold buffers provide.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set cluster_inputs [get_ports {cluster_valid cluster_word[*]}]
 set_input_delay {*}$outside -max 10.475 $cluster_inputs
-set_input_delay {*}$outside -min 0.0 $cluster_inputs
+set_input_delay {*}$outside -min 0.5 $cluster_inputs
 
 set decision_outputs [get_ports {decision_valid decision_record[*]}]
 set_output_delay {*}$outside -max 10.975 $decision_outputs
@@ -43,18 +44,18 @@ set_output_delay {*}$outside -min 0.0 $density_outputs
 
 set density_inputs [get_ports {density_rho[*] density_cut[*]}]
 set_input_delay {*}$outside -max 10.475 $density_inputs
-set_input_delay {*}$outside -min 0.0 $density_inputs
+set_input_delay {*}$outside -min 0.5 $density_inputs
 
 set config_inputs [get_ports {config_valid config_address[*] config_data[*]}]
 set_input_delay {*}$outside -max 10.475 $config_inputs
-set_input_delay {*}$outside -min 0.0 $config_inputs
+set_input_delay {*}$outside -min 0.5 $config_inputs
 
 set_input_delay {*}$outside -max 10.475 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.5 [get_ports rst_n]
 
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 10.475 $scan_inputs
-set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_input_delay {*}$outside -min 0.5 $scan_inputs
 set_output_delay {*}$outside -max 10.975 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 

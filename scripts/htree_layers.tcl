@@ -10,7 +10,7 @@ set failures 0
 # NETS
 set nets {}
 foreach net [$block getNets] {
-  if {[regexp {^htree_(root|trunk_[0-9]+|centre_(west|east)|leg_(north|south)_(west|east))$} [$net getName]]} {
+  if {[regexp {^htree_(root|trunk_[0-9]+|centre_(west|east)|leg_(north|south)_(west|east))(_net)?$} [$net getName]]} {
     lappend nets $net
   }
 }

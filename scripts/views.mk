@@ -2,7 +2,7 @@
 # Every input can be set on the command line, so the same targets run on other
 # databases.
 VIEWS_DIR ?= build/views
-VIEWS_LANE_RESULTS ?= $(LANE_RESULTS)
+VIEWS_LANE_RESULTS ?= $(LANE_FINAL)
 VIEWS_TOP_RESULTS ?= $(TOP_RESULTS)
 VIEWS_LANE_ABSTRACT ?= $(LANE_ABSTRACT)
 VIEWS_LANE_SPEF ?= build/lane/spef
@@ -107,7 +107,7 @@ views-negative: $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_TOP_SPEF)/typical.spef 
 
 # HOLD CELL AREA
 # The flow's stage logs beside each database confirm the hold cell count.
-HOLD_AREA_LANE_DB ?= $(LANE_RESULTS)/6_final.odb
+HOLD_AREA_LANE_DB ?= $(LANE_FINAL)/6_final.odb
 HOLD_AREA_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 HOLD_AREA_LANE_LOGS ?= $(wildcard $(subst /results/,/logs/,$(dir $(HOLD_AREA_LANE_DB)))*.log)
 HOLD_AREA_TOP_LOGS ?= $(wildcard $(subst /results/,/logs/,$(dir $(HOLD_AREA_TOP_DB)))*.log)

@@ -75,7 +75,7 @@ lef = "build/classifier/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[macro]]
 name = "lane"
 lef = "build/lane/abstract/lane.lef"
-gds = "build/lane/results/sky130hd/lane/base/6_final.gds"
+gds = "build/lane/results/sky130hd/lane/eco/6_final.gds"
 lib = { slow = "build/lane/abstract/lane_slow.lib", typical = "build/lane/abstract/lane_typical.lib", fast = "build/lane/abstract/lane_fast.lib" }
 
 [[inserted]]

@@ -3,8 +3,8 @@ design = "designs/lane.json"
 
 [files]
 synth = "build/lane/results/sky130hd/lane/base/1_2_yosys.v"
-odb = "build/lane/results/sky130hd/lane/base/6_final.odb"
-gds = "build/lane/results/sky130hd/lane/base/6_final.gds"
+odb = "build/lane/results/sky130hd/lane/eco/6_final.odb"
+gds = "build/lane/results/sky130hd/lane/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -15,11 +15,12 @@ name = "shift"
 sdc = ["constraints/lane_shift.sdc"]
 
 # Lane side of the boundary paths: 2.0 ns from an input pin to its register and
-# 1.5 ns from a register to an output pin, so the spine keeps the rest of the period.
+# 1.5 ns from a register to an output pin, so the spine keeps the rest of the
+# period. Inputs hold for 0.5 ns, which the spine's hold buffers provide.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 10.475]
+input_ns = [0.5, 10.475]
 output_ns = [0.0, 10.975]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 15
@@ -27,7 +28,7 @@ load_ff = 15
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 20.0]
+input_ns = [0.5, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 15

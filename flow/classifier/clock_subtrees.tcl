@@ -197,7 +197,7 @@ utl::info FLW 937 "Delay stages ahead of tree buffers: $leaf_stages"
 # registers, so each pin is delayed on its own to the same target.
 foreach pin $macro_pins {
   set start [mean_arrival [list $pin]]
-  set name htree_delay_[string map {/ _} [[[sta::sta_to_db_pin $pin] getInst] getName]]_[[[sta::sta_to_db_pin $pin] getMTerm] getName]]
+  set name htree_delay_[string map {/ _} [[[sta::sta_to_db_pin $pin] getInst] getName]]_[[[sta::sta_to_db_pin $pin] getMTerm] getName]
   set stages [delay_to_target [list $pin] [list $pin] $target $name]
   utl::info FLW 936 [format "SRAM pin %s: from %.3f ns to %.3f ns with %d stages" \
     [get_full_name $pin] $start [mean_arrival [list $pin]] $stages]

@@ -38,10 +38,10 @@ tap-arrival-negative:
 # LANE REGISTER ARRIVAL
 # The mean clock arrival at the lane's registers from its own pin, per corner,
 # which the top's subtrees are matched to.
-build/lane/clock_arrival.txt: build/lane/finish.done scripts/lane_clock_arrival.tcl constraints/lane.sdc \
+build/lane/clock_arrival.txt: build/lane/eco.done scripts/lane_clock_arrival.tcl constraints/lane.sdc \
                               build/lane/spef/slow.spef build/lane/spef/typical.spef build/lane/spef/fast.spef
 	rm -f $@.new
-	$(foreach corner,$(TAP_CORNERS),ARRIVAL_DB=$(LANE_RESULTS)/6_final.odb ARRIVAL_SPEF=build/lane/spef/$(corner).spef \
+	$(foreach corner,$(TAP_CORNERS),ARRIVAL_DB=$(LANE_FINAL)/6_final.odb ARRIVAL_SPEF=build/lane/spef/$(corner).spef \
 	  ARRIVAL_CORNER=$(corner) \
 	  ARRIVAL_LIBS=$(KIT_LIBS)/$(TAP_KIT_$(corner)).lib ARRIVAL_SDC=constraints/lane.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) scripts/lane_clock_arrival.tcl | grep '^LANE_CLOCK' >> $@.new &&) true

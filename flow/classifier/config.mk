@@ -26,7 +26,7 @@ LANE_VIEWS = build/lane/abstract
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_VIEWS)/lane.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(name).gds) \
-                        build/lane/results/sky130hd/lane/base/6_final.gds
+                        build/lane/results/sky130hd/lane/eco/6_final.gds
 
 # CORNERS
 KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -82,9 +82,15 @@ export PRE_DETAIL_PLACE_TCL = flow/lib/tie_padding.tcl
 # Repair after global routing reroutes every changed net in the maze router,
 # so it is skipped, and the repair after the tree carries the margins. The
 # global route may end with overflow, which is then read before detailed
-# routing is started.
+# routing is started. Thirty congestion iterations took 15 minutes and left
+# 64 gcells over, about what ten left on the placement.
 export SKIP_INCREMENTAL_REPAIR = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = flow/classifier/pre_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/classifier/post_global_route.tcl
+# Each antenna repair after detailed routing costs another detailed route. The
+# lane took four of them (from 36, 15, 5 and 1 violations to none, 2 h 9 min
+# for the stage), so the top stops after two and reports what is left.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export POST_DETAIL_ROUTE_TCL = flow/classifier/spef_names.tcl

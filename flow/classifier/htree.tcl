@@ -261,6 +261,20 @@ foreach side {west east} north {0 1} south {2 3} {
   lappend htree_cells htree_tap_$side
 }
 
+# PCLK ROOT
+# The tree builder puts the root of the pclk tree among its registers, about
+# 600 um from the pin, and the pin's own driver then took that wire with a
+# 2.4 ns slew. A buffer at the pin drives it instead, and the pclk tree is
+# built below this buffer.
+set apb_port [$block findBTerm pclk]
+if {$apb_port eq "NULL"} {
+  utl::error FLW 939 "The design has no pclk port."
+}
+lassign [box_centre [[lindex [$apb_port getBPins] 0] getBBox]] apb_x apb_y
+set buffer [add_clock_buffer pclk {} pclk_root]
+place_clock_cell $buffer $apb_x [expr {$apb_y - 4 * [$clock_master getHeight]}]
+lappend htree_cells pclk_root
+
 # PROTECTION, RULE AND LAYERS
 # The tap nets are left free, because clock tree synthesis builds the top's
 # own subtrees below them. The lane stubs drop to the met2 pins, so they keep

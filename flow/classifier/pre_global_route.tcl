@@ -13,3 +13,18 @@ exec openroad -no_init -threads $::env(NUM_CORES) -exit [file join $hook_dir htr
 # REPAIR SETTINGS
 source flow/lib/tie_padding.tcl
 source flow/lib/hold_cells.tcl
+
+# INCREMENTAL ROUTES
+# The flow reroutes the nets of its power recovery with an incremental
+# route that has no -allow_congestion, which stopped on the gcells that the
+# main route had left over capacity (GRT-0116). Every route in this stage
+# may end with overflow, which is read before detailed routing.
+if {[info commands ::flow_global_route] eq ""} {
+  rename ::global_route ::flow_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::flow_global_route {*}$args
+  }
+}
