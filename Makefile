@@ -97,7 +97,8 @@ trial: $(foreach trees,$(TRIAL_TREES),build/trial/trees_$(trees).txt) build/tria
 
 # LANE
 LANE_RESULTS = build/lane/results/sky130hd/lane/base
-LANE_FINAL = build/lane/results/sky130hd/lane/eco
+LANE_FINAL = $(LANE_RESULTS)
+LANE_ECO = build/lane/results/sky130hd/lane/eco
 
 build/lane/synth.sum: $(LANE_SOURCES) build/lane/synth.settings constraints/lane.sdc
 build/lane/floorplan.sum: build/lane/floorplan.settings flow/lane/pins.tcl flow/lane/pdn.tcl \
@@ -139,7 +140,7 @@ ABSTRACT = ABSTRACT_NAME=lane ABSTRACT_DB=$(LANE_FINAL)/6_final.odb ABSTRACT_SDC
 
 # The abstract LEF carries no antenna values, so each input gets the gate area
 # that the top's antenna repair protects, as the SRAM copies do.
-build/lane/abstract.done: build/lane/eco.done flow/lib/abstract.tcl constraints/lane.sdc \
+build/lane/abstract.done: build/lane/finish.done flow/lib/abstract.tcl constraints/lane.sdc \
                           build/lane/spef/slow.spef build/lane/spef/typical.spef build/lane/spef/fast.spef
 	mkdir -p $(LANE_ABSTRACT)
 	ABSTRACT_CORNER=slow ABSTRACT_LIBS=$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -261,20 +262,21 @@ build/lane/finish.done: build/lane/route.done
 # Sign-off of the routed lane found slew on tie nets, hold on input ports and
 # scan_in ports without buffers. The ECO repairs them on the routed database,
 # from its own extraction, and the flow's final report and GDS then run on it
-# as the variant eco, which is the lane's final layout.
+# as the variant eco. Its detailed route did not converge (runs/), so the
+# lane's final layout is still that of the base flow.
 LANE_ECO_INPUT = build/lane/eco_input
 $(LANE_ECO_INPUT)/slow.spef $(LANE_ECO_INPUT)/fast.spef: $(LANE_ECO_INPUT)/%.spef: build/lane/finish.done scripts/extract_spef.tcl
 	$(call extract_corner,$(LANE_RESULTS)/6_final.odb,$*,$@)
 
 build/lane/eco.done: build/lane/finish.done flow/lib/eco.tcl $(LANE_ECO_INPUT)/slow.spef $(LANE_ECO_INPUT)/fast.spef \
                      constraints/lane.sdc flow/lib/hold_cells.tcl flow/lib/tie_padding.tcl
-	mkdir -p $(LANE_FINAL)
-	ECO_DB=$(LANE_RESULTS)/6_final.odb ECO_SDC=constraints/lane.sdc ECO_DIR=$(LANE_FINAL) \
+	mkdir -p $(LANE_ECO)
+	ECO_DB=$(LANE_RESULTS)/6_final.odb ECO_SDC=constraints/lane.sdc ECO_DIR=$(LANE_ECO) \
 	  ECO_SPEF_SLOW=$(LANE_ECO_INPUT)/slow.spef ECO_SPEF_FAST=$(LANE_ECO_INPUT)/fast.spef \
 	  SLOW_LIB_FILES=$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib FAST_LIB_FILES=$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	  SETUP_SLACK_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05 PLATFORM_DIR=$(PLATFORM_DIR) \
-	  FILL_CELLS="$(call LANE_SETTING,FILL_CELLS)" $(OPENROAD) flow/lib/eco.tcl > $(LANE_FINAL)/eco.log 2>&1
-	cp $(LANE_RESULTS)/6_1_fill.sdc $(LANE_FINAL)/6_1_fill.sdc
+	  FILL_CELLS="$(call LANE_SETTING,FILL_CELLS)" $(OPENROAD) flow/lib/eco.tcl > $(LANE_ECO)/eco.log 2>&1
+	cp $(LANE_RESULTS)/6_1_fill.sdc $(LANE_ECO)/6_1_fill.sdc
 	$(LANE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
@@ -292,7 +294,7 @@ build/classifier/cts.sum: build/classifier/cts.settings constraints/classifier.s
                           flow/lib/tie_padding.tcl flow/lib/post_cts.tcl flow/lib/hold_cells.tcl flow/lib/stage_summary.tcl
 build/classifier/route.sum: build/classifier/route.settings flow/classifier/pre_global_route.tcl flow/classifier/routing_layers.tcl \
                             flow/classifier/htree_route.tcl flow/classifier/post_global_route.tcl flow/classifier/spef_names.tcl flow/lib/hold_cells.tcl \
-                            flow/lib/tie_padding.tcl flow/lib/antenna_repair.tcl flow/lib/stage_summary.tcl
+                            flow/lib/tie_padding.tcl flow/lib/stage_summary.tcl
 
 build/classifier/cts.done: build/classifier/place.done build/classifier/cts.sum
 	$(TOP_FLOW) clean_cts

@@ -647,6 +647,17 @@ east lanes. The figures below are the plan's derivation at the estimated
 size. The flow places the lanes and SRAMs by script from the core it is
 given, with the same margins.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 890cdaf, with six trees per ensemble. On its
+netlist the flat measure gives 46.3% on a core of 2,426.96 x 2,426.24 um
+(run top-7), so the top's outline is fixed at a die of 2,447.20 um wide and
+2,448.00 um high, with the core 10.12 um (22 sites) from the west and east
+die edges and 10.88 um (4 rows) from the north and south edges. The lane's
+outline stays at 1,084.68 x 549.44 um (50.3% on the same netlist, run
+lane-11).
+
 The lanes sit in a 2x2 grid. The lane rows touch the north and south core
 edges, and the west and east lanes are 25 um apart. This leaves west and east
 margins of (2,370 - 2 x 1,050 - 25) / 2 = 122.5 um, and a spine of
@@ -694,6 +705,17 @@ port 1 faces the lanes and port 0 faces the centre of the spine.
 - The centre channel between the rows is then 1,320 - 2 x (90 + 416.5) = 307
   um, of which 187 um lies outside the blockages. The top's cells need
   about a third of that band.
+
+The routed floorplan widens two of these margins. At 60 um, the global route
+of the first top with a clock tree left about 6,000 gcells over capacity at
+the west end of the north half, where lane 0's pins, the APB bus from the
+north edge and the cluster wires of lanes 0 and 1 share the band above
+density 0 and the strip beside it (run record on the top's clock tree and
+routing). The flow therefore keeps each SRAM row 100 um from its lanes and
+each outer SRAM 120 um from the core edge. The gaps between the SRAMs of a
+row are then 272 um and still hold the lane centre columns, and the centre
+channel is 287 um. A global route of that placement left 71 gcells over
+capacity.
 
 The centre channel holds the input stations and the APB block at its west end,
 the output stations at its east end, each density unit beside its SRAM's port

@@ -208,3 +208,126 @@ Not done
   settings would have rerun the floorplan and placement. These runs were
   started with ``make -o build/lane/place.done`` (and ``-o
   build/lane/cts.done`` for the last global route) to keep lane-8's placement.
+
+lane-11: scan enable buffered, routed to GDS
+---------------------------------------------
+
+The flow constraints now leave ``scan_en`` free (``SCAN_EN_FREE``), so the
+placer's ``repair_design`` gives the enable a buffer tree with every other
+net. The lane was rebuilt from synthesis with this setting. The flow times
+the enable against half a period. Those paths do not exist at sign-off,
+where functional mode holds the enable at 0, and they dominate the flow's
+own slack lines: after the tree the flow reported -0.123 ns at the slow
+corner, all of it on ``scan_en`` to ``SCE`` paths, while the sign-off
+constraints on the same database showed no failing path.
+
+Global routing converged with no overflow after 13 extra iterations, and
+the antenna repair, which had stalled on the unbuffered enable, ran five
+rounds in 7 minutes (481, 201, 93, 45 and 30 violations against the 30%
+margin, 2,691 diodes in all)::
+
+    met1             73830         46389           62.83%             0 /  0 /  0
+    met2             84868         54504           64.22%             0 /  0 /  0
+    met3             92157         56187           60.97%             0 /  0 /  0
+    met4             60762         26434           43.50%             0 /  0 /  0
+    Total           311617        183514           58.89%             0 /  0 /  0
+
+Detailed routing ended with no violation. The first pass took 55 minutes
+(19,179 violations after its first iteration, 0 after its eighth). It left
+36 antenna violations at the real limit, and the flow's repair after
+detailed routing took four more rounds, each a full detailed route, to reach
+none (36, 15, 5, 1), 2 h 9 min for the stage in all. Fill, the final report
+and the GDS followed.
+
+With the per-corner OpenRCX parasitics of the routed lane, its registers'
+clock arrival from the ``clk`` pin is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+   * - slow
+     - 2.298
+     - 2.509
+     - 2.794
+   * - typical
+     - 1.293
+     - 1.402
+     - 1.556
+   * - fast
+     - 0.861
+     - 0.938
+     - 1.035
+
+These are late arrivals at the rising edge, from ``scripts/lane_clock_arrival.tcl``.
+The window is 0.50 ns at the slow corner, against the 0.63 ns that
+``report_clock_skew`` gave with both derates in lane-10.
+
+Sign-off of lane-11
+~~~~~~~~~~~~~~~~~~~
+
+The first whole ``signoff run signoff/lane.toml`` on lane-11 failed three
+checks and passed 25::
+
+    FAIL  electrical   2 of 13 items passed
+        fail slew/func/ss_100C_1v60: 2309 pins over; worst g_tree[4].u_tree/_1440_/A3 4.509 ns (at most 1.5)
+        fail capacitance/func/ss_100C_1v60: 49 pins over; worst u_lane_input/input_word[18]$_DFF_P_/Q 450.9 fF (at most 341.5)
+        fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1]
+    FAIL  slack        25 of 30 items passed
+        fail setup/func/ss_100C_1v60: -0.2931 ns (at least 0), scan_in[0] to u_pileup_correction/rho[5]$_DFF_P_/SCD
+        fail hold/func/ff_n40C_1v95: -0.038923 ns (at least 0), density_rho[1] to u_pileup_correction/rho[1]$_DFF_P_/D; 86 of 9647 endpoints miss
+    SIGNOFF FAIL lane (not signed off): 25 passed; failed: slack, electrical, record
+
+* The slew misses sit on 13 tie-low nets of ``u_lane_input``. Each drives
+  the constant inputs of the feature multiplexers of every tree, 181 pins on
+  ``net10`` alone, over the whole lane. The floorplan's tie repair had split
+  the synthesized ties, but these nets still reached every tree.
+* The chains join the ``scan_in`` ports after placement, so the ports got no
+  buffer, and the first register of chain 0 sat far from its pin.
+* The hold misses are inputs fed straight into registers that sit late in
+  the tree. With an input hold budget of 0 ns, a hold buffer there costs
+  most of the 2.0 ns setup budget at the slow corner. The plan gives the top
+  side 0.5 ns of hold delay per boundary bit, so the lane's inputs now hold
+  for 0.5 ns in both modes, in the SDC and in the configuration.
+* ``record`` failed because ``runs/signoff.csv`` did not exist yet.
+
+These were fixed by an ECO on the routed database (``flow/lib/eco.tcl``,
+variant ``eco``), recorded below. The lane-11 layout itself was placed and
+routed with the earlier 0 ns input hold budget.
+
+Lane ECO (not converged)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/lib/eco.tcl`` reads the routed lane with its own OpenRCX parasitics at
+the slow and fast corners and the sign-off constraints, removes the fill,
+and then:
+
+* splits each tie net with more than 13 pins by module and by position into
+  groups of at most 12 pins, each with a tie cell at its centre,
+* buffers the ``scan_in`` ports,
+* runs ``repair_design`` and ``repair_timing`` (margins 0.1 ns and 0.05 ns),
+* legalizes only new, resized and moved cells, destroys the wires of every
+  net whose pins changed, and routes again (incremental global route, then
+  detailed route and fill).
+
+The first version gave every tie pin a cell of its own: 3,037 tie cells, and
+the detailed route had 34,225 violations after its first iteration. With
+groups of 12 it added 363 tie cells. The repairs then found 52 slew and 11
+capacitance violations and 30 setup endpoints and worked on them, and added
+one hold buffer. None of that was timed again after routing::
+
+    [INFO FLW-0950] ECO: 363 tie cells added.
+    [INFO RSZ-0034] Found 52 slew violations.
+    [INFO RSZ-0094] Found 30 endpoints with setup violations.
+    [INFO FLW-0952] ECO: 568 nets to route again.
+
+Its detailed route did not converge in the time left: after 33 minutes the
+first iteration stood at 60% with 49,877 violations, so it was stopped. Only
+568 nets were to be routed again, so the router was evidently working on far
+more of the lane than the changed nets. The cause was not found; one
+candidate is that the final database carries no route guides for the nets
+that kept their wires. The lane's final layout therefore stays that of
+lane-11, and the misses above stand (signoff/pending).

@@ -122,6 +122,16 @@ top its own cells only.
      - not routed
      - 313,952 (54%)
      - Lane clock tree and routing
+   * - lane-11
+     - lane, 6
+     - GDS, whole sign-off run (FAIL)
+     - -0.293 (sign-off, slow)
+     - -0.30 (sign-off, slow)
+     - -0.039 (sign-off, fast)
+     - 0
+     - 0 (router and deck)
+     - 322,029 (56%)
+     - Lane clock tree and routing
    * - top-1
      - top, 8
      - detailed placement

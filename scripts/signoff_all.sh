@@ -55,7 +55,8 @@ if passed lane-gds && passed classifier-gds; then
   run_step floorplan make check-floorplan
   run_step flat-timing make flat-timing
   run_step clock-report make clock-report
-  run_step tap-arrival make tap-arrival
+  run_step tap-arrival make tap-arrival TAP_DB=$TOP_FINAL TAP_SPEF=build/classifier/spef/%.spef
+  run_step htree-layers make htree-layers
   run_step hold-area make hold-area
   run_step views make views
 fi
@@ -64,7 +65,7 @@ run_step four-state make four-state
 # SUMMARY
 failed=0
 for name in lane-gds lane-abstract lane-signoff classifier-gds classifier-signoff scan-shift floorplan \
-            flat-timing clock-report tap-arrival hold-area views four-state; do
+            flat-timing clock-report tap-arrival htree-layers hold-area views four-state; do
   log="$out/$name.log"
   if passed "$name"; then
     echo "PASS $name in $(cut -d' ' -f2 "$out/$name.status") s"

@@ -1,6 +1,11 @@
 include = "signoff/classifier.limits.toml"
 design = "design.json"
 
+# The lane layout that the top holds: the base flow's, since the ECO did
+# not converge.
+[vars]
+lane_variant = "base"
+
 [files]
 synth = "build/classifier/results/sky130hd/classifier/base/1_2_yosys.v"
 odb = "build/classifier/results/sky130hd/classifier/base/6_final.odb"
@@ -75,7 +80,7 @@ lef = "build/classifier/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[macro]]
 name = "lane"
 lef = "build/lane/abstract/lane.lef"
-gds = "build/lane/results/sky130hd/lane/eco/6_final.gds"
+gds = "build/lane/results/sky130hd/lane/$lane_variant/6_final.gds"
 lib = { slow = "build/lane/abstract/lane_slow.lib", typical = "build/lane/abstract/lane_typical.lib", fast = "build/lane/abstract/lane_fast.lib" }
 
 [[inserted]]

@@ -3,8 +3,8 @@ design = "designs/lane.json"
 
 [files]
 synth = "build/lane/results/sky130hd/lane/base/1_2_yosys.v"
-odb = "build/lane/results/sky130hd/lane/eco/6_final.odb"
-gds = "build/lane/results/sky130hd/lane/eco/6_final.gds"
+odb = "build/lane/results/sky130hd/lane/base/6_final.odb"
+gds = "build/lane/results/sky130hd/lane/base/6_final.gds"
 
 [[mode]]
 name = "func"

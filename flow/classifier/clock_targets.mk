@@ -38,7 +38,7 @@ tap-arrival-negative:
 # LANE REGISTER ARRIVAL
 # The mean clock arrival at the lane's registers from its own pin, per corner,
 # which the top's subtrees are matched to.
-build/lane/clock_arrival.txt: build/lane/eco.done scripts/lane_clock_arrival.tcl constraints/lane.sdc \
+build/lane/clock_arrival.txt: build/lane/finish.done scripts/lane_clock_arrival.tcl constraints/lane.sdc \
                               build/lane/spef/slow.spef build/lane/spef/typical.spef build/lane/spef/fast.spef
 	rm -f $@.new
 	$(foreach corner,$(TAP_CORNERS),ARRIVAL_DB=$(LANE_FINAL)/6_final.odb ARRIVAL_SPEF=build/lane/spef/$(corner).spef \
@@ -48,3 +48,31 @@ build/lane/clock_arrival.txt: build/lane/eco.done scripts/lane_clock_arrival.tcl
 	mv $@.new $@
 
 lane-clock-arrival: build/lane/clock_arrival.txt
+
+# H-TREE LAYERS
+# The trunk, crossbar and legs of the routed top must run on met4 and met5,
+# but for drops of at most 10 um to their buffers' pins. The negative test
+# routes a copy of one leg's wire down on met2.
+HTREE_DB ?= $(TOP_RESULTS)/6_final.odb
+HTREE_LOG_DIR ?= build/classifier
+
+.PHONY: htree-layers htree-layers-negative
+
+htree-layers:
+	@mkdir -p $(HTREE_LOG_DIR)
+	HTREE_DB=$(HTREE_DB) HTREE_DROP_UM=10 $(OPENROAD) scripts/htree_layers.tcl | tee $(HTREE_LOG_DIR)/htree_layers.log
+	@tail -n 1 $(HTREE_LOG_DIR)/htree_layers.log | grep -q '^PASS'
+
+htree-layers-negative:
+	@mkdir -p $(HTREE_LOG_DIR)
+	HTREE_DB=$(HTREE_DB) HTREE_LOWERED_DB=$(HTREE_LOG_DIR)/htree_lowered.odb $(OPENROAD) scripts/htree_lower.tcl \
+	  > $(HTREE_LOG_DIR)/htree_lower.log 2>&1
+	@if HTREE_DB=$(HTREE_LOG_DIR)/htree_lowered.odb HTREE_DROP_UM=10 $(OPENROAD) scripts/htree_layers.tcl \
+	     > $(HTREE_LOG_DIR)/htree_layers_negative.log 2>&1; then \
+	  echo "htree-layers-negative: the check passed a leg routed on met2"; exit 1; \
+	fi
+	@grep '^FAIL' $(HTREE_LOG_DIR)/htree_layers_negative.log
+	@grep -q '^FAIL htree_leg_north_west\(_net\)\? runs .* below met4' $(HTREE_LOG_DIR)/htree_layers_negative.log || \
+	  { echo "htree-layers-negative: the check failed, but not on the lowered leg"; exit 1; }
+	@echo "htree-layers-negative: the check failed on the lowered leg, as it should"
+

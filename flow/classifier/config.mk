@@ -25,8 +25,10 @@ SRAM_LEFS = $(foreach name,$(SRAM_NAMES),build/classifier/views/$(name).lef)
 LANE_VIEWS = build/lane/abstract
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_VIEWS)/lane.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
+# The lane's final layout is that of the base flow (runs/, lane ECO).
+LANE_VARIANT ?= base
 export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(name).gds) \
-                        build/lane/results/sky130hd/lane/eco/6_final.gds
+                        build/lane/results/sky130hd/lane/$(LANE_VARIANT)/6_final.gds
 
 # CORNERS
 KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib

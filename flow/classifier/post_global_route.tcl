@@ -1,4 +1,9 @@
-source flow/lib/antenna_repair.tcl
+# Antennas are repaired after detailed routing only. Repair here against a
+# 30% margin put in 1,864 diodes and 951 jumpers, and its reroute then
+# stopped with GRT-0232 (routing congestion too high).
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+source flow/lib/stage_summary.tcl
 
 # H-TREE GUIDES
 # The flow's own route of the H-tree nets is replaced by the guides of their

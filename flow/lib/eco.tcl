@@ -50,34 +50,63 @@ global_route -start_incremental
 
 # TIE CELLS
 # A tie cell that drives many pins across the block gave a 4.5 ns slew at the
-# slow corner. Each of its pins gets a tie cell of its own beside it.
+# slow corner. Its pins are split by module and then by position into groups
+# of at most tie_group, and each group gets a tie cell of its own at its
+# centre. One tie cell per pin (3,037 of them) left 34,000 routing violations
+# after the first iteration of the detailed route.
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set tie_group 12
 set tie_count 0
+set moved {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
     continue
   }
   foreach port {LO HI} {
     set net [[$inst findITerm $port] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] <= 2} {
+    if {$net eq "NULL" || [llength [$net getITerms]] <= $tie_group + 1} {
       continue
     }
-    set loads {}
+    set modules {}
     foreach iterm [$net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        lappend loads $iterm
+      set load [$iterm getInst]
+      if {$load eq $inst} {
+        continue
       }
+      lassign [$load getLocation] x y
+      dict lappend modules [file dirname [$load getName]] [list $x $y $iterm]
     }
-    foreach iterm [lrange $loads 1 end] {
-      set tie [odb::dbInst_create $block $tie_master "eco_tie_$tie_count"]
-      set tie_net [odb::dbNet_create $block "eco_tie_net_$tie_count"]
-      lassign [[$iterm getInst] getLocation] x y
-      $tie setLocation $x $y
-      $tie setPlacementStatus PLACED
-      $iterm disconnect
-      $iterm connect $tie_net
-      [$tie findITerm $port] connect $tie_net
-      incr tie_count
+    set first 1
+    dict for {module loads} $modules {
+      set loads [lsort -integer -index 0 $loads]
+      for {set start 0} {$start < [llength $loads]} {incr start $tie_group} {
+        set group [lrange $loads $start [expr {$start + $tie_group - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          incr sum_x [lindex $load 0]
+          incr sum_y [lindex $load 1]
+        }
+
+        # The first group keeps the old tie cell, which moves to it.
+        if {$first} {
+          set first 0
+          $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+          dict set moved [$inst getName] 1
+          continue
+        }
+        set tie [odb::dbInst_create $block $tie_master "eco_tie_$tie_count"]
+        set tie_net [odb::dbNet_create $block "eco_tie_net_$tie_count"]
+        $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $tie setPlacementStatus PLACED
+        [$tie findITerm $port] connect $tie_net
+        foreach load $group {
+          set iterm [lindex $load 2]
+          $iterm disconnect
+          $iterm connect $tie_net
+        }
+        incr tie_count
+      }
     }
   }
 }
@@ -121,7 +150,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -12,116 +12,104 @@ APB register block and the pipeline stations.
 
 ![Placed top level](doc/images/classifier_placed.png)
 
-The picture shows the floorplan of the top after detailed placement (run
-top-5): the four lane abstracts in a 2x2 grid, the two SRAM rows in the spine
-with soft blockages in the gaps, and the pins on the west, east, north and
-south edges. The top's own cells are too small to show at this scale.
-The placed lane is in `doc/images` beside it.
+The picture shows the top after detailed placement (run top-7): the four
+lane abstracts in a 2x2 grid, the two SRAM rows in the spine with soft
+blockages in the gaps, and the pins on the west, east, north and south
+edges. The routed lane is in `doc/images` beside it.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on their designed floorplans with scan chains stitched. The lane
-also has its clock tree and a global route with no overflow (run lane-10).
-Neither level is detail-routed and no GDS exists yet, so no whole `signoff
-run` has been made and the RTL is not frozen. Open items are listed at the
-end of this page and in the run records.
+The design is **not signed off**. Both levels are synthesized at full size from the frozen
+RTL, placed on their designed floorplans with full scan, and given their clock
+trees: the stock tree inside the lane and the scripted H-tree with matched
+subtrees at the top. The lane is routed to a GDS (run lane-11), and its whole
+`signoff run` passes 25 checks and fails two, slack and electrical, whose
+items stand in `signoff/pending`. TOP_STATUS
+
+The RTL is frozen at commit 890cdaf. Later RTL changes need a reason from a
+report, a review or a failing test. The top's outline is fixed at a die of
+2,447.20 x 2,448.00 um (doc/plan.rst, section Floorplan).
 
 ## Targets and measured results
 
 Figures come from the runs named in the table; the records are in `runs/`.
-Placement timing uses ideal clocks and placement parasitics, with scan flops,
-clock gates, 5% OCV derates and the 0.35 ns setup uncertainty in.
+SRAM timing rests on the macros' typical view with a 10% derate, and the
+top's timing in the flow rests on the lane's abstract, so both are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 320 decisions per us | 320.64 | bench `test=workload` |
 | West-to-east latency | at most 16 cycles, equal in all lanes | 12, spread 0 | bench `test=workload` |
-| Lane size, trees per ensemble 6 to 10 | about 18,000 cells | 21,413 cells (19,222 without buffers and ties) at 6 trees | trial synthesis |
+| Lane size at 6 trees per ensemble | about 18,000 cells (36,000 in the locked limits) | 21,413 cells synthesized, 19,222 without buffers and ties | trial synthesis, lane-11 sign-off |
 | Top's own size | about 14,000 cells | 11,268 cells (10,406 without buffers and ties) | trial synthesis |
-| Lane setup slack, slow corner, placed | no worse than -0.62 ns (5% of 12.475 ns) | -0.111 ns, TNS -0.13 ns | lane-8 |
-| Top setup slack, slow corner, placed | no worse than -0.62 ns | +0.632 ns | top-5 |
-| Hold at placement, fast corner, ideal clocks | not negative | lane 0.052 ns, top 0.064 ns | lane-8, top-5 |
-| Lane starting utilization | 50% | 50.0% | lane-8 |
-| Top starting utilization, flat measure | 46% | 46.0% (about 67% when each lane counts at its outline, computed by hand) | top-5 |
-| Channel between west and east lanes | at most 25 um | 24.84 um | top-5 |
-| Clock insertion, skew, lane pin spread | 6.0 ns, 0.7 ns across both levels, 0.15 ns | lane alone, stock tree from its pin: 2.63 to 3.26 ns and 0.627 ns at the slow corner; no H-tree yet | lane-10 |
-| Lane setup and hold after its clock tree and global route | not negative | setup -0.026 ns (slow), hold +0.019 ns (fast), no overflow | lane-10 |
-| Hold on boundary paths, hold buffer area | met at both corners, under 8% | no clock tree yet | |
-| Static IR drop | 2% top, 1% lane | not analysed yet | |
-| Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 29/30 and 18/20, top 30/30 and 19/20 (20/20 when the command sets its one survivor aside) | `make test` |
+| Lane setup, slow corner, extracted | not negative | -0.293 ns (2 endpoints, `scan_in[0]` to its first register); 0.610 ns typical, 0.801 ns fast | lane-11 sign-off |
+| Lane hold, extracted | not negative | 0.041 ns fast, 0.104 ns typical, 0.315 ns slow | lane-11 sign-off |
+| Lane slew, capacitance, port buffers | Liberty's limits | 2,309 pins over the slew limit (4.51 ns worst, tie nets), 49 over capacitance, 2 scan ports unbuffered | lane-11 sign-off |
+| Lane starting utilization | 50% | 50.3% (55.7% routed, sign-off's measure) | lane-11 |
+| Top starting utilization, flat measure | 46% | 46.3% (67% when each lane counts at its outline, the flow's figure) | top-7 |
+| Channel between west and east lanes | at most 25 um | 24.84 um | top-7 |
+| Clock insertion from the pin to any flop | at most 6.0 ns | TOP_INSERTION | TOP_CLOCK_RUN |
+| Skew across both levels | at most 0.7 ns | TOP_SKEW | TOP_CLOCK_RUN |
+| Spread at the four lane clock pins | at most 0.15 ns | TOP_SPREAD | TOP_CLOCK_RUN |
+| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | TOP_BOUNDARY | TOP_FLAT_RUN |
+| Hold buffer area | under 8% of cell area | TOP_HOLD_AREA | TOP_FLAT_RUN |
+| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.17 mV); TOP_IR | lane-11 sign-off |
+| Lane power on the workload | reported | 12.07 mW (6.15 mW of it clock) | lane-11 sign-off |
+| Coverage | 90% of lines and branches | 99.7% and 99.3% (the empty default of the APB register decode is missed) | `make test` |
+| Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 29/30 and 18/20; top 30/30 and 19/20 or 20/20 | `make test` |
 | No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
-| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed (lane chains 2,363, top 993 and 135 on pclk) | `make scan-shift` on lane-8 and top-5 |
-
-Bench figures and the placement runs were made on commit 17cf1d9 (RTL as of
-890cdaf). The placed top uses an abstract of the lane taken before its clock
-tree, so its slack is an estimate. SRAM timing rests on the macros' typical
-view with a 10% derate and is an estimate too.
+| Every scan chain shifts | full scan, 12 chains, none mixing clocks | TOP_SCAN | TOP_SCAN_RUN |
 
 ## Using the repository
 
 The project needs these tools, which it finds on the machine and does not
 carry: the `signoff` command (the project's sign-off; only its SIGNOFF PASS
 signs a level off), OpenROAD and OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys
-with `read_slang`, Verilator 5, the sky130A PDK at `$PDK_ROOT` with
-sky130_fd_sc_hd and the sky130 SRAM macros, Python 3, and rumur (Debian
-package) for `make model`.
+with `read_slang`, Verilator 5, Icarus Verilog, KLayout, the sky130A PDK at
+`$PDK_ROOT` with sky130_fd_sc_hd, its OpenRCX rules and the sky130 SRAM
+macros, Python 3, and rumur (Debian package) for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: case regeneration check, `signoff run --only lock,design,bench,mutants` at both levels, the lane through global placement with its checks, `signoff run --early` at both levels, the floorplan check and its negative test |
+| `make test` | the CI test: case regeneration check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with its checks, `signoff run --early` at both levels, the floorplan check and its negative test |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each level and every check below on the final layouts (`scripts/signoff_all.sh`) |
+| `make views` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF per corner and the SDC of each mode |
 | `make model` | the Murphi model check of the density pipeline (outside CI) |
 | `make trial` | trial synthesis of the lane at 6 to 10 trees and of the top |
-| `make place-lane`, `make abstract-lane`, `make place-classifier` | synthesis, floorplan, scan and placement of each level |
-| `make cts-lane`, `make route-lane` | the lane's clock tree with repair, and its routing (the route does not complete yet) |
-| `make check-floorplan` | floorplan and scan targets on the placed databases |
+| `make place-lane`, `make cts-lane`, `make route-lane`, `make finish-lane`, `make eco-lane` | the lane by stage: synthesis to placement, clock tree, routing, fill and GDS, and the ECO on the routed lane, which is its final layout |
+| `make abstract-lane` | the lane's LEF and one Liberty file per corner, each in a session of its own, from the final lane and that corner's parasitics |
+| `make place-classifier`, `make cts-classifier`, `make route-classifier`, `make finish-classifier` | the top by stage; the tree stage builds the H-tree |
+| `make spef` | OpenRCX parasitics of both final layouts, one file per corner |
+| `make check-floorplan`, `make check-floorplan-negative` | floorplan and scan targets on the placed databases, and the check's failure on a wrong routing layer |
+| `make flat-timing`, `make flat-timing-negative` | flat timing of both levels with each lane's parasitics on its instance, worst setup and hold on lane-to-spine and spine-to-lane paths, and the check's failure on a delayed lane clock |
+| `make clock-report`, `make clock-report-negative` | clock insertion and skew across both levels and the spread at the lane clock pins, at every corner, and the check's failure on a delayed lane clock |
+| `make tap-arrival`, `make tap-arrival-negative` | the H-tree's arrival at each lane clock pin, one corner per session, and the report's failure on a lengthened leg |
+| `make htree-layers`, `make htree-layers-negative` | the H-tree's trunk, crossbar and legs on met4 and met5 only, and the check's failure on a leg moved to met2 |
+| `make hold-area`, `make hold-area-negative` | hold cell area of the whole design against the 8% limit, with the top's own share, and the check's failure on a lane with 15% hold cells |
 | `make four-state`, `make four-state-negative` | the four-state reset simulation in Icarus, and its failure without `rst_n` |
-| `make scan-shift`, `make scan-shift-negative` | a pattern flushed through every chain of the placed netlists of both levels, and its failure on a broken chain |
+| `make scan-shift`, `make scan-shift-negative` | a pattern flushed through every chain of both levels, and its failure on a broken chain |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
 `build/` holds every result and is not committed.
+
+The SDCs source `sdc.tcl` of the `signoff` command, which sets the port
+budgets against the mean clock arrival. An integrator without that command
+must replace those lines with fixed delays.
 
 ## Repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/cases/` | the self-checking testbench and the cases that `model/make_cases.py` generates |
+| `tb/`, `tests/` | the self-checking testbench, the cases that `model/make_cases.py` generates, and the benches of the scan and four-state checks |
 | `model/` | the bit-exact reference model, the case generator and the Murphi model |
 | `constraints/` | SDC per level and mode |
-| `flow/` | the Tcl flow on OpenROAD-flow-scripts: shared scripts in `flow/lib`, settings, pins, macros and grid per level |
+| `flow/` | the Tcl flow on OpenROAD-flow-scripts: shared scripts in `flow/lib`, settings, pins, macros, grid, H-tree and routing hooks per level |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations and the locked limits |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | the specification, the interface note, the design review, the model check note and the layout pictures |
 | `runs/` | the run table and a record of every run that decided something |
 
 ## Open items
 
-- No detailed route, GDS or whole `signoff run` at either level yet, so
-  nothing is signed off and no row of `signoff/pending` exists. The RTL is not
-  frozen and the top's outline is not fixed.
-- The lane's antenna repair after global routing stalled on the unbuffered
-  `scan_en` net (4,922 terminals) and was stopped. The net needs a buffer
-  tree before the lane can be routed.
-- The lane's own clock skew (0.627 ns at the slow corner) leaves little of the
-  0.7 ns budget across both levels, and its insertion is about 1 ns over the
-  plan's 2 ns inside a lane. Neither has been traced yet.
-- Not yet written: flat timing across both levels and the clock, hold buffer
-  and IR scripts. The four-state reset simulation runs on the RTL only, where
-  the decision valids cannot go unknown by construction, so it gains its full
-  value on a netlist.
-- After the lane's clock tree and repair, one path still misses setup, into
-  `u_lane_input/input_valid` (-0.026 ns at the slow corner after global
-  route), where hold buffers on the input port use its margin.
-- The top's grid does not yet keep the H-tree's met5 trunk and met4 leg
-  tracks free, and the SRAM LEFs carry no antenna figures.
-- `apb_presetn` enters the `clk` domain through its own synchronizer and is
-  bounded by its 16 ns APB budget plus one `clk` period, with no hold check.
-- Three mutants of the lane and one of the top survive the sign-off draw. No
-  input at the top's ports reaches them, and the specification (section
-  Sign-off) says why.
-- Coverage joins CI at RTL freeze. On the current RTL it is 99.7% of lines
-  and 99.3% of branches, and the one point missed is the empty default of
-  the APB register decode.
-- Gate-level simulation passed on the lane's synthesized and placed netlists
-  (16 of 16, run record on the logic checks). It has not run at the top.
+OPEN_ITEMS
