@@ -220,13 +220,18 @@ check-floorplan-negative: build/lane/global_place.done
 	@echo "check-floorplan-negative: the check failed on the wrong setting, as it should"
 
 # LAYOUT PICTURES
-# Committed under doc/images, made from the placed databases by this target.
+# Committed under doc/images, made from the placed or routed databases by these targets.
 doc/images/%_placed.png: FORCE
 	@mkdir -p $(@D)
 	PICTURE_DB=build/$*/results/sky130hd/$*/base/3_place.odb PICTURE_FILE=$@ PICTURE_WIDTH=600 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
 
-pictures: doc/images/lane_placed.png doc/images/classifier_placed.png
+doc/images/%_routed.png: FORCE
+	@mkdir -p $(@D)
+	PICTURE_DB=build/$*/results/sky130hd/$*/base/6_final.odb PICTURE_FILE=$@ PICTURE_WIDTH=600 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+
+pictures: doc/images/lane_routed.png doc/images/classifier_placed.png
 
 # TEST
 # What CI runs: see scripts/run_tests.sh.

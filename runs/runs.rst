@@ -182,3 +182,53 @@ top its own cells only.
      - not routed
      - 222,084 (46.0% flat)
      - Top placement
+   * - top-6
+     - top, 6
+     - global placement, stopped (tool error)
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not reached
+     - Top clock tree and routing
+   * - top-7
+     - top, 6
+     - detailed placement
+     - not judged (flow slack on flow-only scan_en paths)
+     - not judged
+     - not judged
+     - 71 (global route of the placement, 10 iterations)
+     - not routed
+     - 46.3% flat
+     - Top clock tree and routing
+   * - top-8
+     - top, 6
+     - H-tree, subtrees and repair
+     - 0.673 (sign-off constraints, placement parasitics, slow)
+     - 0.00
+     - 0.052 (flow, fast)
+     - not routed
+     - not routed
+     - not recorded
+     - Top clock tree and routing
+   * - top-9
+     - top, 6
+     - global route, stopped (GRT-0116, then GRT-0232)
+     - not judged
+     - not judged
+     - not judged
+     - 64
+     - not routed
+     - not recorded
+     - Top clock tree and routing
+   * - top-10
+     - top, 6
+     - global route; detailed route not finished in the session
+     - not judged
+     - not judged
+     - 0.026 (flow, fast, global route)
+     - 234
+     - not finished
+     - not recorded
+     - Top clock tree and routing

@@ -170,3 +170,18 @@ Not covered
   given must be the one whose abstract the top was placed with.
 * The broken copies are of the lane only.
 * Neither target is part of CI or of ``scripts/run_tests.sh``.
+
+Routed lane
+-----------
+
+On the routed lane (lane-11) inside the placed top of the new floorplan
+(top-7), ``make scan-shift SCAN_SHIFT_LANE_DB=build/lane/results/sky130hd/lane/base/6_final.odb``
+flushed all 12 chains again::
+
+    chain 0  clk  length 2363  delay 2363  bits checked 2463  pass
+    chain 8  clk  length 993  delay 993  bits checked 1093  pass
+    chain 11  pclk  length 135  delay 135  bits checked 235  pass
+    SCAN-SHIFT PASS at both levels
+
+The routed top was not reached, so its chains have run on the placed top
+only.

@@ -147,3 +147,31 @@ flow's own route of the eight H-tree nets (11 to 22 guides each).
 
 Detailed routing was started with those 234 gcells over capacity, against
 the rule that it starts from none, to keep to the time left in the session.
+
+Tap arrival and scan chains
+---------------------------
+
+``make tap-arrival`` on the tree database (placement parasitics, one corner
+per session) gives the four lane clock pins within a few picoseconds::
+
+    spread  slow       0.004 ns  (2.256 to 2.261, limit 0.150, placement estimate)
+    spread  typical    0.003 ns  (1.318 to 1.321, limit 0.150, placement estimate)
+    spread  fast       0.002 ns  (0.924 to 0.926, limit 0.150, placement estimate)
+
+``make tap-arrival-negative`` put a delay cell on the leg of ``u_lane3`` in a
+copy of the database, and the report failed on a spread of 1.439 ns, as it
+should. ``make scan-shift`` on the routed lane (lane-11) inside the placed top
+(top-7) flushed all 12 chains: 2,363 registers in each lane chain, 993, 994
+and 992 on ``clk`` and 135 on ``pclk`` at the top.
+
+Not done
+--------
+
+* The top's detailed route was running at the end of the session (4
+  violations at the 17th iteration of its first antenna round), so there is
+  no routed top, no GDS and no whole sign-off run of the top.
+* ``make flat-timing``, ``make clock-report``, ``make htree-layers``, ``make
+  hold-area`` and ``make views`` have not run on final layouts of both
+  levels.
+* The H-tree's met4 and met5 guides are in the database, but whether the
+  detailed route keeps to them is not yet checked.

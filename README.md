@@ -24,7 +24,10 @@ RTL, placed on their designed floorplans with full scan, and given their clock
 trees: the stock tree inside the lane and the scripted H-tree with matched
 subtrees at the top. The lane is routed to a GDS (run lane-11), and its whole
 `signoff run` passes 25 checks and fails two, slack and electrical, whose
-items stand in `signoff/pending`. TOP_STATUS
+items stand in `signoff/pending`. The top has its H-tree and subtrees (run top-8) and a
+global route with 234 gcells over capacity (top-10). Its detailed route and
+GDS, and its whole `signoff run`, were not reached in this session, so no
+figure across both levels rests on a routed top yet.
 
 The RTL is frozen at commit 890cdaf. Later RTL changes need a reason from a
 report, a review or a failing test. The top's outline is fixed at a die of
@@ -48,17 +51,17 @@ top's timing in the flow rests on the lane's abstract, so both are estimates.
 | Lane starting utilization | 50% | 50.3% (55.7% routed, sign-off's measure) | lane-11 |
 | Top starting utilization, flat measure | 46% | 46.3% (67% when each lane counts at its outline, the flow's figure) | top-7 |
 | Channel between west and east lanes | at most 25 um | 24.84 um | top-7 |
-| Clock insertion from the pin to any flop | at most 6.0 ns | TOP_INSERTION | TOP_CLOCK_RUN |
-| Skew across both levels | at most 0.7 ns | TOP_SKEW | TOP_CLOCK_RUN |
-| Spread at the four lane clock pins | at most 0.15 ns | TOP_SPREAD | TOP_CLOCK_RUN |
-| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | TOP_BOUNDARY | TOP_FLAT_RUN |
-| Hold buffer area | under 8% of cell area | TOP_HOLD_AREA | TOP_FLAT_RUN |
-| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.17 mV); TOP_IR | lane-11 sign-off |
+| Clock insertion from the pin to any flop | at most 6.0 ns | lane registers 2.30 to 2.79 ns after the lane pin (routed, slow); H-tree to the lane pins 2.26 ns and top registers 4.52 to 4.93 ns (placement estimate, slow), so about 5.05 ns at most | lane-11, top-8 |
+| Skew across both levels | at most 0.7 ns | about 0.53 ns at the slow corner by the same estimate (4.52 to 5.05 ns over both levels); not measured on a routed top | lane-11, top-8 |
+| Spread at the four lane clock pins | at most 0.15 ns | 0.004 ns slow, 0.003 ns typical, 0.002 ns fast (placement estimate, `make tap-arrival`) | top-8 |
+| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | not measured: `make flat-timing` needs the routed top | |
+| Hold buffer area | under 8% of cell area | not measured on final layouts: the top's tree stage put in 93 hold buffers (top-8); `make hold-area` needs the routed top | |
+| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.17 mV); top not analysed | lane-11 sign-off |
 | Lane power on the workload | reported | 12.07 mW (6.15 mW of it clock) | lane-11 sign-off |
-| Coverage | 90% of lines and branches | 99.7% and 99.3% (the empty default of the APB register decode is missed) | `make test` |
+| Coverage | 90% of lines and branches | 99.7% and 99.3% (the empty default of the APB register decode is missed); the check passes in CI | earlier coverage run on the frozen RTL; `make test` |
 | Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 29/30 and 18/20; top 30/30 and 19/20 or 20/20 | `make test` |
 | No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
-| Every scan chain shifts | full scan, 12 chains, none mixing clocks | TOP_SCAN | TOP_SCAN_RUN |
+| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed (lane chains 2,363; top 993, 994, 992 on `clk` and 135 on `pclk`) | `make scan-shift` on the routed lane-11 and the placed top-7 |
 
 ## Using the repository
 
@@ -112,4 +115,38 @@ must replace those lines with fixed delays.
 
 ## Open items
 
-OPEN_ITEMS
+- The top is not detail-routed, has no GDS and no whole `signoff run`, so
+  `make flat-timing`, `make clock-report`, `make htree-layers`, `make
+  hold-area` and `make views` have not run on final layouts. Each was run on
+  development data only, and each negative test was seen to fail for its
+  reason there.
+- The lane fails sign-off on slack (`scan_in[0]` to its first register,
+  -0.293 ns at the slow corner) and electrical (slew on 13 tie-low nets that
+  reach every tree, capacitance on 49 pins, two unbuffered `scan_in` ports),
+  as listed in `signoff/pending`. The ECO that fixes them
+  (`flow/lib/eco.tcl`, `make eco-lane`) is written, but its detailed route
+  did not converge and was stopped, and its cause was not found.
+- The lane's layout (lane-11) was placed and routed with an input hold
+  budget of 0 ns. Its sign-off and the committed constraints use 0.5 ns, the
+  top side's budget in the plan. A rebuild from the committed files will
+  therefore differ from lane-11.
+- The top's placement (top-7) read the lane abstract of the placed lane. Its
+  tree and routing used the routed lane's views, started with `make -o` on
+  the placement.
+- The top's global route left 234 gcells over capacity, and its antenna
+  repair at global routing was dropped after its reroute stopped on
+  congestion (runs/, top's clock tree and routing).
+- The lane's internal clock window is 0.50 ns at the slow corner, which
+  leaves little of the 0.7 ns skew budget across both levels.
+- The flow times the free `scan_en` against half a period. Those paths do
+  not exist in sign-off's functional mode, but they fill the flow's own slack
+  lines (about -1.8 ns at the top, -0.5 ns in the lane).
+- Timing-driven global placement of the top stopped in its virtual repair
+  once `scan_en` was free, and the top places without it.
+- `apb_presetn` enters the `clk` domain through its own synchronizer and is
+  bounded by its 16 ns APB budget plus one `clk` period, with no hold check.
+- Three mutants of the lane and one of the top survive the sign-off draw. No
+  input at the top's ports reaches them, and the specification (section
+  Sign-off) says why.
+- The hand-off views' Liberty of the top leaves out the SDC's derates, which
+  OpenSTA's timing-model writer drops, and rests on the SRAMs' typical view.
