@@ -167,9 +167,12 @@ and 992 on ``clk`` and 135 on ``pclk`` at the top.
 Not done
 --------
 
-* The top's detailed route was running at the end of the session (4
-  violations at the 17th iteration of its first antenna round), so there is
-  no routed top, no GDS and no whole sign-off run of the top.
+* The top's detailed route was still running when the session ended. Its
+  first pass ended with one violation and 782 antenna violations at the
+  real limit. The first repair put in 2,192 diodes, and its route ended with
+  two violations and 106 antenna violations. The second repair put in 585
+  diodes, and its route stood at 93 violations after eight iterations. There
+  is therefore no routed top, no GDS and no whole sign-off run of the top.
 * ``make flat-timing``, ``make clock-report``, ``make htree-layers``, ``make
   hold-area`` and ``make views`` have not run on final layouts of both
   levels.

@@ -19,19 +19,20 @@ edges. The routed lane is in `doc/images` beside it.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size from the frozen
-RTL, placed on their designed floorplans with full scan, and given their clock
-trees: the stock tree inside the lane and the scripted H-tree with matched
-subtrees at the top. The lane is routed to a GDS (run lane-11), and its whole
-`signoff run` passes 25 checks and fails two, slack and electrical, whose
-items stand in `signoff/pending`. The top has its H-tree and subtrees (run top-8) and a
-global route with 234 gcells over capacity (top-10). Its detailed route and
-GDS, and its whole `signoff run`, were not reached in this session, so no
-figure across both levels rests on a routed top yet.
+The design is **not signed off**. Both levels are synthesized at full size
+from the frozen RTL, placed on their designed floorplans with full scan, and
+given their clock trees: the stock tree inside the lane and the scripted
+H-tree with matched subtrees at the top. The lane is routed to a GDS (run
+lane-11), and its whole `signoff run` passes 25 checks and fails two, slack
+and electrical, whose items stand in `signoff/pending`. The top has its
+H-tree and subtrees (run top-8) and a global route with 234 gcells over
+capacity (top-10). Its detailed route, its GDS and its whole `signoff run`
+were not reached, so no figure across both levels rests on a routed top
+yet.
 
 The RTL is frozen at commit 890cdaf. Later RTL changes need a reason from a
 report, a review or a failing test. The top's outline is fixed at a die of
-2,447.20 x 2,448.00 um (doc/plan.rst, section Floorplan).
+2,447.20 x 2,448.00 um (the specification, section Floorplan).
 
 ## Targets and measured results
 
@@ -116,16 +117,18 @@ must replace those lines with fixed delays.
 ## Open items
 
 - The top is not detail-routed, has no GDS and no whole `signoff run`, so
-  `make flat-timing`, `make clock-report`, `make htree-layers`, `make
-  hold-area` and `make views` have not run on final layouts. Each was run on
-  development data only, and each negative test was seen to fail for its
-  reason there.
+  `make flat-timing`, `make clock-report`, `make hold-area` and `make views`
+  have not run on final layouts. They were run on development data (the
+  routed lane with an unrouted top), where each negative test failed for its
+  reason. `make htree-layers` and its negative test need a routed top and
+  have not run at all. `make signoff` has not been run from a clean
+  checkout.
 - The lane fails sign-off on slack (`scan_in[0]` to its first register,
   -0.293 ns at the slow corner) and electrical (slew on 13 tie-low nets that
   reach every tree, capacitance on 49 pins, two unbuffered `scan_in` ports),
-  as listed in `signoff/pending`. The ECO that fixes them
+  as listed in `signoff/pending`. The ECO meant to fix them
   (`flow/lib/eco.tcl`, `make eco-lane`) is written, but its detailed route
-  did not converge and was stopped, and its cause was not found.
+  did not converge and was stopped, and the cause was not found.
 - The lane's layout (lane-11) was placed and routed with an input hold
   budget of 0 ns. Its sign-off and the committed constraints use 0.5 ns, the
   top side's budget in the plan. A rebuild from the committed files will
@@ -135,7 +138,7 @@ must replace those lines with fixed delays.
   the placement.
 - The top's global route left 234 gcells over capacity, and its antenna
   repair at global routing was dropped after its reroute stopped on
-  congestion (runs/, top's clock tree and routing).
+  congestion (run record on the top's clock tree and routing).
 - The lane's internal clock window is 0.50 ns at the slow corner, which
   leaves little of the 0.7 ns skew budget across both levels.
 - The flow times the free `scan_en` against half a period. Those paths do
