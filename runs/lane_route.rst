@@ -294,9 +294,18 @@ checks and passed 25::
   for 0.5 ns in both modes, in the SDC and in the configuration.
 * ``record`` failed because ``runs/signoff.csv`` did not exist yet.
 
-These were fixed by an ECO on the routed database (``flow/lib/eco.tcl``,
-variant ``eco``), recorded below. The lane-11 layout itself was placed and
-routed with the earlier 0 ns input hold budget.
+A second whole run, with the 0.5 ns input hold budget, passed hold at every
+corner (0.041 ns worst, fast) and recorded ``runs/signoff.csv``. Slack then
+failed on the two ``scan_in[0]`` setup endpoints alone, and electrical as
+before. With those items in ``signoff/pending``, a third whole run ended::
+
+    OPEN  slack        29 of 30 items passed
+    OPEN  electrical   2 of 13 items passed
+    SIGNOFF OPEN lane (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The lane-11 layout itself was placed and routed with the earlier 0 ns input
+hold budget. An ECO on the routed database (``flow/lib/eco.tcl``, variant
+``eco``) was written to clear the open items, and is recorded below.
 
 Lane ECO (not converged)
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -124,10 +124,10 @@ top its own cells only.
      - Lane clock tree and routing
    * - lane-11
      - lane, 6
-     - GDS, whole sign-off run (FAIL)
+     - GDS, whole sign-off run (OPEN)
      - -0.293 (sign-off, slow)
      - -0.30 (sign-off, slow)
-     - -0.039 (sign-off, fast)
+     - 0.041 (sign-off, fast)
      - 0
      - 0 (router and deck)
      - 322,029 (56%)

@@ -23,8 +23,9 @@ The design is **not signed off**. Both levels are synthesized at full size
 from the frozen RTL, placed on their designed floorplans with full scan, and
 given their clock trees: the stock tree inside the lane and the scripted
 H-tree with matched subtrees at the top. The lane is routed to a GDS (run
-lane-11), and its whole `signoff run` passes 25 checks and fails two, slack
-and electrical, whose items stand in `signoff/pending`. The top has its
+lane-11), and its whole `signoff run` ends SIGNOFF OPEN: 26 checks pass,
+drc and lvs among them, and slack and electrical are open on the items that
+stand in `signoff/pending`. The top has its
 H-tree and subtrees (run top-8) and a global route with 234 gcells over
 capacity (top-10). Its detailed route, its GDS and its whole `signoff run`
 were not reached, so no figure across both levels rests on a routed top
