@@ -1,6 +1,6 @@
-# The H-tree's trunk, crossbar arms and legs must run on met4 and met5. Below
-# met4 a net may only drop to its buffers' pins, in pieces of at most
-# HTREE_DROP_UM.
+# DATABASE
+# Below met4 a net of the H-tree may only drop to its buffers' pins, in
+# pieces of at most HTREE_DROP_UM.
 read_db $::env(HTREE_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

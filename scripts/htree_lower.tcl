@@ -1,5 +1,5 @@
-# A bad input for the H-tree layer check: a copy of the routed top in which
-# the wire of one leg is replaced by a straight met2 wire between its ends.
+# LOWERED LEG
+# The wire of one leg is replaced by a straight met2 wire between its ends.
 read_db $::env(HTREE_DB)
 set block [ord::get_db_block]
 set net ""

@@ -1,7 +1,5 @@
 #!/bin/bash
-# Rebuilds both levels to GDS, runs the sign-off command at each level and the
-# project's own checks on the final layouts, and prints one line per step. A
-# step that cannot run counts as failed.
+# A step that cannot run counts as failed.
 set -u
 cd "$(dirname "$0")/.."
 cores="${NUM_CORES:-8}"

@@ -1,6 +1,6 @@
-# Global route of the H-tree alone, on met4 and met5, in a session of its
-# own. The guides go to a file that the flow's global-route stage puts back
-# on these nets after its own route of every net.
+# DATABASE
+# The guides of this route go to a file that the flow's global-route stage
+# puts back on the H-tree nets after its own route of every net.
 read_db $::env(HTREE_DB)
 set block [ord::get_db_block]
 

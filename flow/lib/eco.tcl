@@ -1,5 +1,4 @@
-# ECO on a routed database: the repairs that sign-off asked for after the
-# final route, with only the changed nets routed again.
+# LIBRARIES AND DATABASE
 define_corners slow fast
 foreach corner {slow fast} {
   foreach file $::env([string toupper $corner]_LIB_FILES) {
