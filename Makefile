@@ -263,23 +263,33 @@ build/lane/finish.done: build/lane/route.done
 	$(LANE_FLOW) do-gds
 	touch $@
 
+# ECO ROUNDS
+# flow/lib/eco.tcl repairs a routed database from its own extraction: the
+# level's edits, repair, legalization of new and resized cells, a route of the
+# changed nets alone and antenna rounds. The flow's final report and GDS then
+# run on it as the variant eco. Settings of one ECO run, with its level's
+# libraries, parasitics and edits given per target.
+ECO_COMMON = SETUP_SLACK_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05 PLATFORM_DIR=$(PLATFORM_DIR) ECO_CORNERS="slow fast" \
+             ECO_ANTENNA_ROUNDS=3
+ECO_FILES = flow/lib/eco.tcl flow/lib/hold_cells.tcl flow/lib/tie_padding.tcl
+
 # LANE ECO
-# Sign-off of the routed lane found slew on tie nets, hold on input ports and
-# scan_in ports without buffers. The ECO repairs them on the routed database,
-# from its own extraction, and the flow's final report and GDS then run on it
-# as the variant eco. Its detailed route did not converge (runs/), so the
-# lane's final layout is still that of the base flow.
+# Sign-off of the routed lane found slew on tie nets, setup from the scan_in
+# ports, which had no buffers, and capacitance on some nets.
 LANE_ECO_INPUT = build/lane/eco_input
 $(LANE_ECO_INPUT)/slow.spef $(LANE_ECO_INPUT)/fast.spef: $(LANE_ECO_INPUT)/%.spef: build/lane/finish.done scripts/extract_spef.tcl
 	$(call extract_corner,$(LANE_RESULTS)/6_final.odb,$*,$@)
 
-build/lane/eco.done: build/lane/finish.done flow/lib/eco.tcl $(LANE_ECO_INPUT)/slow.spef $(LANE_ECO_INPUT)/fast.spef \
-                     constraints/lane.sdc flow/lib/hold_cells.tcl flow/lib/tie_padding.tcl
+build/lane/eco.done: build/lane/finish.done $(ECO_FILES) flow/lane/eco_edits.tcl flow/lane/eco_routing.tcl \
+                     flow/lib/pre_global_route.tcl constraints/lane.sdc $(LANE_ECO_INPUT)/slow.spef $(LANE_ECO_INPUT)/fast.spef
 	mkdir -p $(LANE_ECO)
-	ECO_DB=$(LANE_RESULTS)/6_final.odb ECO_SDC=constraints/lane.sdc ECO_DIR=$(LANE_ECO) \
+	ECO_DB=$(LANE_RESULTS)/6_final.odb ECO_SDC=constraints/lane.sdc ECO_DIR=$(LANE_ECO) $(ECO_COMMON) \
 	  ECO_SPEF_SLOW=$(LANE_ECO_INPUT)/slow.spef ECO_SPEF_FAST=$(LANE_ECO_INPUT)/fast.spef \
 	  SLOW_LIB_FILES=$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib FAST_LIB_FILES=$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
-	  SETUP_SLACK_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ECO_EDITS=flow/lane/eco_edits.tcl ECO_ROUTING_TCL=flow/lane/eco_routing.tcl \
+	  ECO_REPAIR_DESIGN_ARGS=-match_cell_footprint ECO_REPAIR_TIMING_ARGS=-match_cell_footprint \
+	  MIN_ROUTING_LAYER=$(call LANE_SETTING,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call LANE_SETTING,MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call LANE_SETTING,MIN_CLK_ROUTING_LAYER) \
 	  FILL_CELLS="$(call LANE_SETTING,FILL_CELLS)" $(OPENROAD) flow/lib/eco.tcl > $(LANE_ECO)/eco.log 2>&1
 	cp $(LANE_RESULTS)/6_1_fill.sdc $(LANE_ECO)/6_1_fill.sdc
 	$(LANE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
@@ -309,22 +319,54 @@ build/classifier/cts.done: build/classifier/place.done build/classifier/cts.sum
 build/classifier/global_route.done: build/classifier/cts.done build/classifier/route.sum
 	$(TOP_FLOW) clean_route
 	$(TOP_FLOW) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_1_grt_flow.sdc
 	touch $@
 
+# The detailed route's last hook renames cells for the SPEF reader and writes
+# 5_1_grt.sdc again with the new names; each new route starts from the copy.
 build/classifier/route.done: build/classifier/global_route.done
+	cp $(TOP_RESULTS)/5_1_grt_flow.sdc $(TOP_RESULTS)/5_1_grt.sdc
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-build/classifier/finish.done: build/classifier/route.done
+build/classifier/finish.done: build/classifier/route.done flow/classifier/pre_final_report.tcl flow/classifier/held_supplies.tcl \
+                              flow/classifier/lane_abstract.tcl
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 	touch $@
+
+# TOP ECO
+# Sign-off of the routed top found slew over the specification's 0.75 ns after
+# the diodes of the antenna repairs, clock pin slew at the typical corner, two
+# hold misses at input ports, 18 antenna nets and one short left by the router.
+TOP_ECO = build/classifier/results/sky130hd/classifier/eco
+TOP_SETTING = $(shell $(TOP_FLOW) print-$(1) | sed -n 's/^$(1): //p')
+TOP_ECO_SPEFS = build/classifier/spef/slow.spef build/classifier/spef/fast.spef
+
+build/classifier/eco.done: build/classifier/finish.done $(ECO_FILES) flow/classifier/eco_edits.tcl \
+                           flow/classifier/eco_routing.tcl flow/classifier/routing_layers.tcl constraints/classifier.sdc \
+                           flow/classifier/pre_final_report.tcl flow/classifier/held_supplies.tcl flow/classifier/lane_abstract.tcl \
+                           $(TOP_ECO_SPEFS) $(SRAM_FLOW_LIBS)
+	mkdir -p $(TOP_ECO)
+	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=constraints/classifier.sdc ECO_DIR=$(TOP_ECO) $(ECO_COMMON) \
+	  ECO_SPEF_SLOW=$(word 1,$(TOP_ECO_SPEFS)) ECO_SPEF_FAST=$(word 2,$(TOP_ECO_SPEFS)) \
+	  SLOW_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_slow.lib" \
+	  FAST_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_fast.lib" \
+	  ECO_EDITS=flow/classifier/eco_edits.tcl ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl \
+	  ECO_ROUTE_DRC=build/classifier/reports/sky130hd/classifier/base/5_route_drc.rpt \
+	  ECO_REPAIR_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" ECO_REPAIR_TIMING_ARGS= \
+	  FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" $(OPENROAD) flow/lib/eco.tcl > $(TOP_ECO)/eco.log 2>&1
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+eco-classifier: build/classifier/eco.done
 
 cts-classifier: build/classifier/cts.done
 route-classifier: build/classifier/route.done
 finish-classifier: build/classifier/finish.done
 
-.PHONY: cts-classifier route-classifier finish-classifier
+.PHONY: cts-classifier route-classifier finish-classifier eco-classifier
 
 # SIGN-OFF
 # Rebuilds both levels to GDS and runs the command and the project's checks:

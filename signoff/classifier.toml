@@ -1,15 +1,16 @@
 include = "signoff/classifier.limits.toml"
 design = "design.json"
 
-# The lane layout that the top holds: the base flow's, since the ECO did
-# not converge.
+# The layouts signed off: the flow's own (base) or its ECO round (eco), for
+# the lane that the top holds and for the top.
 [vars]
 lane_variant = "base"
+top_variant = "base"
 
 [files]
 synth = "build/classifier/results/sky130hd/classifier/base/1_2_yosys.v"
-odb = "build/classifier/results/sky130hd/classifier/base/6_final.odb"
-gds = "build/classifier/results/sky130hd/classifier/base/6_final.gds"
+odb = "build/classifier/results/sky130hd/classifier/$top_variant/6_final.odb"
+gds = "build/classifier/results/sky130hd/classifier/$top_variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,14 @@
 include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
+# The layout signed off: the flow's own (base) or its ECO round (eco).
+[vars]
+lane_variant = "base"
+
 [files]
 synth = "build/lane/results/sky130hd/lane/base/1_2_yosys.v"
-odb = "build/lane/results/sky130hd/lane/base/6_final.odb"
-gds = "build/lane/results/sky130hd/lane/base/6_final.gds"
+odb = "build/lane/results/sky130hd/lane/$lane_variant/6_final.odb"
+gds = "build/lane/results/sky130hd/lane/$lane_variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -96,3 +96,6 @@ export POST_GLOBAL_ROUTE_TCL = flow/classifier/post_global_route.tcl
 # for the stage), so the top stops after two and reports what is left.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export POST_DETAIL_ROUTE_TCL = flow/classifier/spef_names.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = flow/classifier/pre_final_report.tcl

@@ -1,21 +1,22 @@
 # NAMES FOR PARASITICS
 # The SPEF reader takes a bracket as a bus index and keeps instance and net
-# names in one map. A stray bracket in a name, or a net named like a cell,
-# lost thousands of parasitics on reading. Such names are changed here, after
-# the last step that finds the clock nets by name.
-proc without_stray_brackets {name} {
+# names in one map. A bracket without its backslash outside a bus index, or a
+# net named like a cell, lost thousands of parasitics on reading. Such names
+# are changed here, after the last step that finds the clock nets by name.
+# Escaped brackets (name\[3\]) stay: the SPEF writer escapes them again.
+proc without_unescaped_brackets {name} {
   set clean ""
   while {$name ne ""} {
-    if {[regexp {^\[[0-9]+\]} $name index]} {
-      append clean $index
-      set name [string range $name [string length $index] end]
-    } else {
-      set first [string index $name 0]
-      if {$first ni {[ ]}} {
-        append clean $first
-      }
-      set name [string range $name 1 end]
+    if {[regexp {^(\\.|\[[0-9]+\])} $name kept]} {
+      append clean $kept
+      set name [string range $name [string length $kept] end]
+      continue
     }
+    set first [string index $name 0]
+    if {$first ni {[ ]}} {
+      append clean $first
+    }
+    set name [string range $name 1 end]
   }
   return $clean
 }
@@ -25,18 +26,38 @@ set instance_names {}
 set renamed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set clean [without_stray_brackets $name]
-  if {$clean ne $name} {
+  set clean [without_unescaped_brackets $name]
+  if {$clean ne $name && [$block findInst $clean] eq "NULL"} {
     $inst rename $clean
+    set name $clean
     incr renamed_cells
   }
-  dict set instance_names $clean 1
+  dict set instance_names $name 1
 }
+
+set bracket_nets 0
 set renamed_nets 0
 foreach net [$block getNets] {
-  if {[dict exists $instance_names [$net getName]]} {
-    $net rename "[$net getName]_net"
+  set name [$net getName]
+  set clean [without_unescaped_brackets $name]
+  if {$clean ne $name && [$block findNet $clean] eq "NULL"} {
+    $net rename $clean
+    set name $clean
+    incr bracket_nets
+  }
+  if {[dict exists $instance_names $name]} {
+    $net rename "${name}_net"
     incr renamed_nets
   }
 }
-utl::info FLW 960 "Names: $renamed_cells cells lost a stray bracket, $renamed_nets nets named like a cell took _net."
+utl::info FLW 960 "Names: $renamed_cells cells and $bracket_nets nets lost a stray bracket,\
+  $renamed_nets nets named like a cell took _net."
+
+# CONSTRAINTS
+# The later steps read the global route's constraints file, whose pins still
+# carry the old names. It is written again with the new ones; the Makefile
+# keeps the global route's own copy for a new detailed route. Run alone on a
+# database, the script writes no constraints.
+if {[info exists ::env(RESULTS_DIR)]} {
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
+}
