@@ -270,7 +270,7 @@ build/lane/finish.done: build/lane/route.done
 # run on it as the variant eco. Settings of one ECO run, with its level's
 # libraries, parasitics and edits given per target.
 ECO_COMMON = SETUP_SLACK_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05 PLATFORM_DIR=$(PLATFORM_DIR) ECO_CORNERS="slow fast" \
-             ECO_ANTENNA_ROUNDS=3
+             ECO_ANTENNA_ROUNDS=3 ECO_DRT_ITERATIONS=10 ECO_DRT_PASSES=3
 ECO_FILES = flow/lib/eco.tcl flow/lib/hold_cells.tcl flow/lib/tie_padding.tcl
 
 # LANE ECO

@@ -77,10 +77,11 @@ proc take_snapshot {} {
 # its wire. The detailed router routes again each net that has a guide, and
 # the database keeps the guides of the whole first route: the first lane ECO
 # rerouted all 22,000 nets and stood at 49,877 violations after 33 minutes.
-# Only the changed nets keep their guides. The others keep their wires, and
-# their non-default rules are lifted for the route, since the router checked
+# Only the nets of a pass keep their guides. The others keep their wires, and
+# every non-default rule is lifted for the route, since the router checked
 # the kept clock wires against a rule that the global route had dropped
-# (1,170 spacing violations on the wires of untouched clock nets).
+# (1,170 spacing violations on the wires of untouched clock nets); the rules
+# are put back after it.
 proc route_changes {round} {
   set block [ord::get_db_block]
   set locked {}
@@ -117,27 +118,94 @@ proc route_changes {round} {
   utl::info FLW 952 "ECO round $round: $changed nets to route again."
   global_route -end_incremental -allow_congestion
 
-  set guided 0
-  set rules {}
+  # The guides of every net are kept aside; each pass gives guides only to
+  # the nets that it routes.
+  set ::eco_guides {}
+  set route_set {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-      set rule [$net getNonDefaultRule]
-      if {$rule ne "NULL"} {
-        dict set rules [$net getName] $rule
-        $net setNonDefaultRule NULL
-      }
-    } else {
-      incr guided
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isConnectedToTerm]]
+    }
+    dict set ::eco_guides [$net getName] $guides
+    if {[$net getWire] eq "NULL"} {
+      dict set route_set [$net getName] 1
     }
   }
-  utl::info FLW 953 "ECO round $round: $guided nets keep their guides, [dict size $rules] kept nets lose their rule for the route."
-  detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  set rules {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] ne "NULL"} {
+      dict set rules [$net getName] [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  utl::info FLW 953 "ECO round $round: [dict size $rules] nets lose their rule for the route."
+
+  # A pass routes its set; the next pass takes every net that the router's
+  # report names, kept nets among them, with their wires removed and their
+  # guides given back, since a kept wire that blocks a moved pin can only be
+  # mended by routing both again.
+  for {set pass 1} {1} {incr pass} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [$net getName]
+      $net clearGuides
+      if {[dict exists $route_set $name]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        foreach guide [dict get $::eco_guides $name] {
+          lassign $guide layer via x_min y_min x_max y_max to_term
+          set created [odb::dbGuide_create $net $layer $via [odb::new_Rect $x_min $y_min $x_max $y_max] 0]
+          $created setIsConnectedToTerm $to_term
+        }
+      }
+    }
+    set report $::env(ECO_DIR)/eco_route_drc_${round}_$pass.rpt
+    utl::info FLW 970 "ECO round $round pass $pass: [dict size $route_set] nets to route."
+    detailed_route -output_drc $report -droute_end_iter $::env(ECO_DRT_ITERATIONS) -verbose 1
+    set violations 0
+    set named {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr violations
+      }
+      foreach word [regexp -all -inline {net:\S+} $line] {
+        set name [string range $word 4 end]
+        if {[dict exists $::eco_guides $name]} {
+          dict set named $name 1
+        }
+      }
+    }
+    close $file
+    utl::info FLW 971 "ECO round $round pass $pass: $violations violations on [dict size $named] signal nets."
+    if {$violations == 0 || [dict size $named] == 0 || $pass >= $::env(ECO_DRT_PASSES)} {
+      break
+    }
+    set route_set $named
+  }
+  # Rules and guides go back as the global route left them, for the next
+  # round's global route.
   dict for {name rule} $rules {
     [$block findNet $name] setNonDefaultRule $rule
+  }
+  dict for {name guides} $::eco_guides {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via x_min y_min x_max y_max to_term
+      set created [odb::dbGuide_create $net $layer $via [odb::new_Rect $x_min $y_min $x_max $y_max] 0]
+      $created setIsConnectedToTerm $to_term
+    }
   }
 }
 
