@@ -220,7 +220,9 @@ check-floorplan-negative: build/lane/global_place.done
 	@echo "check-floorplan-negative: the check failed on the wrong setting, as it should"
 
 # LAYOUT PICTURES
-# Committed under doc/images, made from the placed or routed databases by these targets.
+# Committed under doc/images, made from the placed or routed databases by these
+# targets; PICTURE_VARIANT picks the flow's own layout (base) or its ECO (eco).
+PICTURE_VARIANT ?= base
 doc/images/%_placed.png: FORCE
 	@mkdir -p $(@D)
 	PICTURE_DB=build/$*/results/sky130hd/$*/base/3_place.odb PICTURE_FILE=$@ PICTURE_WIDTH=600 \
@@ -228,10 +230,10 @@ doc/images/%_placed.png: FORCE
 
 doc/images/%_routed.png: FORCE
 	@mkdir -p $(@D)
-	PICTURE_DB=build/$*/results/sky130hd/$*/base/6_final.odb PICTURE_FILE=$@ PICTURE_WIDTH=600 \
+	PICTURE_DB=build/$*/results/sky130hd/$*/$(PICTURE_VARIANT)/6_final.odb PICTURE_FILE=$@ PICTURE_WIDTH=600 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
 
-pictures: doc/images/lane_routed.png doc/images/classifier_placed.png
+pictures: doc/images/lane_routed.png doc/images/classifier_routed.png
 
 # TEST
 # What CI runs: see scripts/run_tests.sh.
@@ -270,7 +272,7 @@ build/lane/finish.done: build/lane/route.done
 # run on it as the variant eco. Settings of one ECO run, with its level's
 # libraries, parasitics and edits given per target.
 ECO_COMMON = SETUP_SLACK_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05 PLATFORM_DIR=$(PLATFORM_DIR) ECO_CORNERS="slow fast" \
-             ECO_ANTENNA_ROUNDS=3 ECO_DRT_ITERATIONS=10 ECO_DRT_PASSES=3
+             ECO_ANTENNA_ROUNDS=3 ECO_DRT_ITERATIONS=10 ECO_DRT_PASSES=3 ECO_FULL_ROUTE=0
 ECO_FILES = flow/lib/eco.tcl flow/lib/hold_cells.tcl flow/lib/tie_padding.tcl
 
 # LANE ECO
@@ -348,7 +350,7 @@ build/classifier/eco.done: build/classifier/finish.done $(ECO_FILES) flow/classi
                            flow/classifier/pre_final_report.tcl flow/classifier/held_supplies.tcl flow/classifier/lane_abstract.tcl \
                            $(TOP_ECO_SPEFS) $(SRAM_FLOW_LIBS)
 	mkdir -p $(TOP_ECO)
-	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=constraints/classifier.sdc ECO_DIR=$(TOP_ECO) $(ECO_COMMON) \
+	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=constraints/classifier.sdc ECO_DIR=$(TOP_ECO) $(ECO_COMMON) ECO_FULL_ROUTE=1 \
 	  ECO_SPEF_SLOW=$(word 1,$(TOP_ECO_SPEFS)) ECO_SPEF_FAST=$(word 2,$(TOP_ECO_SPEFS)) \
 	  SLOW_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_slow.lib" \
 	  FAST_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_fast.lib" \

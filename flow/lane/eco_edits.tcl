@@ -1,12 +1,14 @@
 # TIE CELLS
 # A tie cell that drives many pins across the block gave a 4.5 ns slew at the
-# slow corner. Its pins are split by module and then by position into groups
-# of at most tie_group, and each group gets a tie cell of its own at its
-# centre. One tie cell per pin (3,037 of them) left 34,000 routing violations
-# after the first iteration of the detailed route.
+# slow corner. Its pins are split by module and by square tiles of tile_um
+# into groups of at most tie_group, and each group gets a tie cell of its own
+# at its centre. Groups taken along x alone spanned the lane's height: the
+# ECO's route then had 25% more wire than the lane and 2,503 violations after
+# its second iteration.
 set block [ord::get_db_block]
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
 set tie_group 12
+set tile [expr {25 * [$block getDbUnitsPerMicron]}]
 set tie_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
@@ -24,7 +26,7 @@ foreach inst [$block getInsts] {
         continue
       }
       lassign [$load getLocation] x y
-      dict lappend modules [file dirname [$load getName]] [list $x $y $iterm]
+      dict lappend modules [list [file dirname [$load getName]] [expr {$x / $tile}] [expr {$y / $tile}]] [list $x $y $iterm]
     }
     set first 1
     dict for {module loads} $modules {

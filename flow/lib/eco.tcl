@@ -118,6 +118,22 @@ proc route_changes {round} {
   utl::info FLW 952 "ECO round $round: $changed nets to route again."
   global_route -end_incremental -allow_congestion
 
+  # FULL ROUTE
+  # Where the changes crowd the routing, as at the top (repair touched 1,300
+  # nets in the bands between SRAMs and lanes), routing them among kept wires
+  # left 713 violations after two passes. The level then routes every signal
+  # net again on its guides, with its non-default rules, as the flow does.
+  if {$::env(ECO_FULL_ROUTE)} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 972 "ECO round $round: every signal net is routed again."
+    detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc_$round.rpt -verbose 1
+    return
+  }
+
   # The guides of every net are kept aside; each pass gives guides only to
   # the nets that it routes.
   set ::eco_guides {}
@@ -219,10 +235,16 @@ repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_
 route_changes 1
 
 # ANTENNA ROUNDS
-# Each repair puts in diodes; their nets are routed again as above.
+# Each repair puts in diodes; their nets are routed again as above, or, after
+# a full route, by the router on the guides that it holds, as in the flow.
 set round 1
 while {[check_antennas] && $round <= $::env(ECO_ANTENNA_ROUNDS)} {
   incr round
+  if {$::env(ECO_FULL_ROUTE)} {
+    repair_antennas
+    detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc_$round.rpt -verbose 1
+    continue
+  }
   take_snapshot
   global_route -start_incremental
   repair_antennas
