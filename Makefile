@@ -103,7 +103,8 @@ LANE_ECO = build/lane/results/sky130hd/lane/eco
 build/lane/synth.sum: $(LANE_SOURCES) build/lane/synth.settings constraints/lane.sdc
 build/lane/floorplan.sum: build/lane/floorplan.settings flow/lane/pins.tcl flow/lane/pdn.tcl \
                           flow/lib/pins.tcl flow/lib/scan_insert.tcl
-build/lane/place.sum: build/lane/place.settings flow/lib/scan_stitch.tcl flow/lib/tie_padding.tcl
+build/lane/place.sum: build/lane/place.settings flow/lib/scan_stitch.tcl flow/lib/tie_padding.tcl flow/lane/post_global_place.tcl \
+                      flow/lib/tie_split.tcl flow/lib/scan_in_buffers.tcl
 
 build/lane/synth.done: build/lane/synth.sum
 	$(LANE_FLOW) clean_synth
@@ -282,7 +283,7 @@ LANE_ECO_INPUT = build/lane/eco_input
 $(LANE_ECO_INPUT)/slow.spef $(LANE_ECO_INPUT)/fast.spef: $(LANE_ECO_INPUT)/%.spef: build/lane/finish.done scripts/extract_spef.tcl
 	$(call extract_corner,$(LANE_RESULTS)/6_final.odb,$*,$@)
 
-build/lane/eco.done: build/lane/finish.done $(ECO_FILES) flow/lane/eco_edits.tcl flow/lane/eco_routing.tcl \
+build/lane/eco.done: build/lane/finish.done $(ECO_FILES) flow/lane/eco_edits.tcl flow/lane/eco_routing.tcl flow/lib/tie_split.tcl flow/lib/scan_in_buffers.tcl \
                      flow/lib/pre_global_route.tcl constraints/lane.sdc $(LANE_ECO_INPUT)/slow.spef $(LANE_ECO_INPUT)/fast.spef
 	mkdir -p $(LANE_ECO)
 	ECO_DB=$(LANE_RESULTS)/6_final.odb ECO_SDC=constraints/lane.sdc ECO_DIR=$(LANE_ECO) $(ECO_COMMON) \

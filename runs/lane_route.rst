@@ -334,9 +334,80 @@ one hold buffer. None of that was timed again after routing::
     [INFO FLW-0952] ECO: 568 nets to route again.
 
 Its detailed route did not converge in the time left: after 33 minutes the
-first iteration stood at 60% with 49,877 violations, so it was stopped. Only
-568 nets were to be routed again, so the router was evidently working on far
-more of the lane than the changed nets. The cause was not found; one
-candidate is that the final database carries no route guides for the nets
-that kept their wires. The lane's final layout therefore stays that of
-lane-11, and the misses above stand (signoff/pending).
+first iteration stood at 60% with 49,877 violations, so it was stopped.
+
+Why the first ECO rerouted the whole lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's log of that ECO showed guides on every layer for the whole lane
+(80,000 on met1, 47,000 on met2) and a track assignment of 214,000 wires, so
+it was routing all 22,000 nets and not the 568 changed ones: the database
+keeps the guides of the flow's global route, and the detailed router routes
+every net that has a guide. Probes on the routed lane-11, each with 14 nets'
+wires removed and four threads:
+
+* guides cleared on every other signal net: 1,170 violations after the first
+  iteration, and 1,163 after the second, all metal spacing on met1, met2 and
+  li1 between the kept wires of clock nets (``clknet_0_...word_clock``) and
+  their neighbours;
+* the same with the fill removed first: the same count;
+* guides cleared and the non-default rules of the kept nets lifted: 3
+  violations after the first iteration. The global route had dropped those
+  clock nets' rule (``GRT-0273 Disabled NDR (to reduce congestion)``), so
+  their wires were routed at the default spacing, and the router then held
+  them to the rule.
+
+``flow/lib/eco.tcl`` now keeps guides only on the nets that it routes and
+lifts every non-default rule for the route, putting rules and guides back
+after it. The ECO also sets the flow's routing layers and adjustments, which
+the first version left at the tool's defaults.
+
+lane-12: the ECO routes only its own nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With guides on the changed nets alone, the ECO's detailed route ran in passes
+of at most ten iterations (``flow/lib/eco.tcl``). Two starts with the tie
+groups of the first version were stopped early: their groups were taken
+along x alone, each spanned the lane's height, and the route had 25% more
+wire than the lane (1,604,202 um against 1,283,012) and 2,503 violations
+after its second iteration. With groups by module and 25 um tiles the ECO
+put in 2,924 tie cells, and the route converged to a floor::
+
+    [INFO FLW-0950] ECO: 2924 tie cells added.
+    [INFO FLW-0952] ECO round 1: 3129 nets to route again.
+    [INFO DRT-0199]   Number of violations = 4290.     (pass 1, iteration 0)
+    [INFO DRT-0199]   Number of violations = 214.      (pass 1, iteration 10)
+    [INFO FLW-0971] ECO round 1 pass 1: 214 violations on 210 signal nets.
+    [INFO DRT-0199]   Number of violations = 216.      (pass 2, iteration 6)
+
+The 216 are 152 shorts and 64 spacing violations on met1 and met2, each
+0.1 to 0.3 um across, most between a new tie net and the net on a
+neighbouring pin of the same cell (``nodes[1483]`` against
+``eco_tie_net_1575`` and ``eco_tie_net_2688`` at x = 941 to 943 um,
+y = 243.6 um). The second pass, which freed both nets of every marker, did
+not move them, so the cause lies in the pin access of those cells, not in
+the kept wires; it was not found in this session. The run was stopped before
+its antenna rounds, and the lane's final layout stays lane-11.
+
+lane-13: tie cells and scan_in buffers in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The large tie nets of lane-11 come from the flow itself: its tie repair at the
+floorplan found tie nets of few pins (it put in 15 tie cells), and global
+placement then removed the 2,189 synthesis buffers behind them, so that 13
+tie cells of ``u_lane_input`` came to drive 180 mux inputs each. The lane's
+hook after global placement (``flow/lane/post_global_place.tcl``) now gives
+every load of a tie net a tie cell of its own (``flow/lib/tie_split.tcl``),
+stitches the chains, and buffers the ``scan_in`` ports
+(``flow/lib/scan_in_buffers.tcl``); the ECO uses the same procedures. A
+placement from the lane-11 synthesis in a scratch folder, through detailed
+placement, passed the CI checks of the placed lane and the floorplan check::
+
+    [INFO FLW-0949] Global placement: 2327 tie cells added.
+    [INFO FLW-0951] Buffer placed_scan_in_0_buffer on scan_in[0].
+    [INFO FLW-0951] Buffer placed_scan_in_1_buffer on scan_in[1].
+    utilization (%)                              51.8, target 50 +- 3
+    FLOORPLAN CHECK PASSED
+
+The tie cells add 1.5 points of utilization. This placement was not taken
+further; the lane's layout stays lane-11 until the lane is rebuilt.

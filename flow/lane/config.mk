@@ -49,7 +49,7 @@ export PLACE_DENSITY = 0.60
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export SKIP_REPORT_METRICS = 1
 export SCAN_CHAINS = 0 clk 1 clk
-export POST_GLOBAL_PLACE_TCL = flow/lib/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/lane/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = flow/lib/tie_padding.tcl
 
 # CLOCK TREE
