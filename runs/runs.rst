@@ -224,11 +224,31 @@ top its own cells only.
      - Top clock tree and routing
    * - top-10
      - top, 6
-     - global route; detailed route not finished in the session
-     - not judged
-     - not judged
-     - 0.026 (flow, fast, global route)
+     - GDS, whole sign-off run (FAIL)
+     - 0.092 (sign-off, slow)
+     - 0.00
+     - -0.011 (sign-off, fast)
      - 234
-     - not finished
+     - 3 (router, one met5 short); deck passes
+     - 217,090 (sign-off's cell area)
+     - Top clock tree and routing
+   * - lane-12
+     - lane, 6
+     - ECO on lane-11, detailed route stopped at a floor
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 216 (router, after two passes)
+     - not recorded
+     - Lane clock tree and routing
+   * - top-11
+     - top, 6
+     - ECO on top-10, changed nets only, stopped
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 740 (router, after two passes)
      - not recorded
      - Top clock tree and routing

@@ -164,17 +164,139 @@ should. ``make scan-shift`` on the routed lane (lane-11) inside the placed top
 (top-7) flushed all 12 chains: 2,363 registers in each lane chain, 993, 994
 and 992 on ``clk`` and 135 on ``pclk`` at the top.
 
-Not done
---------
+top-10: detailed route, GDS and the first whole sign-off
+--------------------------------------------------------
 
-* The top's detailed route was still running when the session ended. Its
-  first pass ended with one violation and 782 antenna violations at the
-  real limit. The first repair put in 2,192 diodes, and its route ended with
-  two violations and 106 antenna violations. The second repair put in 585
-  diodes, and its route stood at 93 violations after eight iterations. There
-  is therefore no routed top, no GDS and no whole sign-off run of the top.
-* ``make flat-timing``, ``make clock-report``, ``make htree-layers``, ``make
-  hold-area`` and ``make views`` have not run on final layouts of both
-  levels.
-* The H-tree's met4 and met5 guides are in the database, but whether the
-  detailed route keeps to them is not yet checked.
+The detailed route of top-10 ended after 1 h 33 min with three router
+violations, all one short of ``net78`` against ``VSS`` on met5, and 18 nets
+over an antenna ratio. Its first pass took 21 minutes and left 782 antenna
+violations; the two repairs put in 2,192 and 585 diodes, and the routes after
+them took 45 and 22 minutes::
+
+    [INFO GRT-0012] Found 782 antenna violations.
+    [INFO GRT-0015] Inserted 2192 diodes.
+    [INFO GRT-0012] Found 106 antenna violations.
+    [INFO GRT-0015] Inserted 585 diodes.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO ANT-0002] Found 18 net violations.
+
+Two faults of the flow showed after it:
+
+* The fill step stopped on its constraints file (``STA-0130``): the hook
+  after detailed routing had renamed 3,067 cells, and the flow's SDC, whose
+  port budgets name register clock pins, still held the old names. The rename
+  itself was wrong for those cells: it dropped the brackets of escaped names
+  such as ``u_bridge/response_rdata\[0\]$_DFFE_PP_`` and left stray
+  backslashes, on which the flow's own SPEF reader then stopped
+  (``STA-1670``). The hook (``flow/classifier/spef_names.tcl``) now drops
+  only brackets without a backslash outside a bus index, in cell and net
+  names, and writes the SDC again with the new names; the Makefile keeps the
+  global route's SDC for a new detailed route. On top-10 the old names were
+  put back from the global route's database by instance number, and the
+  hook's new rule then renamed 82 delay-stage cells and their nets, which
+  carried a stray ``]`` from an earlier version of the subtree script.
+* Sign-off's grid check found 1,420 supply pins on no net: ``global_connect``
+  skips cells held against repair, so the H-tree's cells and the delay stages
+  had never been connected. The final report's hook
+  (``flow/classifier/held_supplies.tcl``) lifts the hold around one
+  connection.
+
+The whole ``signoff run signoff/classifier.toml`` on top-10 (34 min, 6 cores)
+ended SIGNOFF FAIL, with 20 checks passing, among them drc (the merged GDS
+with the lanes and SRAMs), equiv, gatesim, bench, coverage, mutants, power
+(131.49 mW), crossings, constrained and sdc::
+
+    FAIL  grid         6 of 7 items passed: 1420 supply pins are on no net of their kind
+    FAIL  antenna      0 of 1 items passed: 18 nets break an antenna rule
+    FAIL  electrical   7 of 19 items passed: slew/func/ss_100C_1v60: 1585 pins over;
+                       worst decision0_record[26] 2.102 ns (at most 0.75)
+    FAIL  slack        34 of 36 items passed: hold/func/ff_n40C_1v95: -0.010587 ns,
+                       cluster0_word[53] to u_station0/cluster_word[53]$_DFF_P_/D
+    ERROR ir           the current of htree_root, ... cannot be counted
+    FAIL  macros       14 of 15 items passed: lef/lane: 7 differences from the LEF
+                       that the layout was made with
+    FAIL  clocks       slew/func/tt_025C_1v80: 160.99 ps (at most 150),
+                       u_density0/result3_rho[17]$_DFF_P_/CLK; 15 of 3114 pins over
+    FAIL  routing      rules/Short/met5: VSS and net78 at 476.100 1384.480 um
+    FAIL  lvs          11 of 12 items passed: 1 short, VSS with net78
+    PASS  drc          3 of 3 items passed, 2062 s
+    OPEN  levels       lane: build/signoff/lane/report.json says OPEN
+    ERROR record       runs/signoff.csv has no row for classifier
+    SIGNOFF FAIL classifier (not signed off): 20 passed
+
+Setup passed at every corner (0.092 ns at the slow corner). The slew misses
+follow the diodes of the two antenna repairs, which load nets that the
+flow's repair before routing had sized for the 0.75 ns limit, and the
+routed wires, which are longer than the global route's estimate. The lane
+abstract in the top's database was the placed lane's (top-7 read it at the
+floorplan), whose obstructions stop 0.395 um short of the routed lane's on
+each side; the merged GDS passes drc, so no wire of the top reaches into a
+lane.
+
+The project's own checks on top-10 with the routed lane (lane-11), from
+OpenRCX parasitics of each layout at each corner:
+
+* ``make flat-timing``: FLAT-TIMING FAIL. The lane-to-spine and
+  spine-to-lane paths pass in both modes at both corners: setup 8.349 and
+  6.093 ns at the slow corner, hold 0.128 and 0.106 ns at the fast corner.
+  The whole design misses hold by 0.004 ns at the fast corner, on the same
+  input path as sign-off (``u_station0/cluster_word[53]``); setup is 0.092 ns
+  at the slow corner.
+* ``make clock-report``: CLOCK-REPORT PASS. Insertion from the ``clk`` pin
+  to the registers and SRAM clock pins of both levels 4.468 to 5.051 ns at
+  the slow corner (limit 6.0), skew 0.575 / 0.326 / 0.214 ns at slow /
+  typical / fast (limit 0.7), spread at the lane clock pins 0.073 / 0.042 /
+  0.031 ns (limit 0.15).
+* ``make htree-layers``: FAIL. Every H-tree net runs on met4 and met5 except
+  its drops to the buffer pins, and ``htree_centre_east_net`` has one piece of
+  11.5 um below met4, over the 10 um that the check allows a drop.
+  ``make htree-layers-negative`` failed on the leg that it moves to met2, as
+  it should.
+* ``make hold-area``: HOLD AREA CHECK PASSED, 0.17% of the design's cell area
+  (2,452 um2 of 1,431,927), the top's own share 0.44% (93 hold cells).
+* ``make scan-shift`` on the routed lane-11 and the routed top-10:
+  SCAN-SHIFT PASS at both levels, all 12 chains flushed (4 min 35 s).
+* ``make views`` on lane-11 and top-10: 22 files in ``build/views``, the
+  top's Liberty one corner per session from its extracted parasitics, with
+  every driver that has loads annotated (1 min 40 s).
+* ``make power-sources`` wrote 176 feed points for each supply net, the met5
+  strap ends at the west and east edges, into ``signoff/classifier.toml``.
+  Sign-off's ir check has not yet run with them, since on top-10 it stopped
+  on the unconnected supply pins first.
+
+top-11: ECO on the changed nets
+-------------------------------
+
+The ECO (``make eco-classifier``, ``flow/lib/eco.tcl`` with
+``flow/classifier/eco_edits.tcl``) read top-10 with OpenRCX parasitics of
+the slow and fast corners and sign-off's constraints. Its edits:
+
+* ``net78``, the net of the router's three markers, is routed again;
+* clock buffers with a register pin over 0.22 ns at the slow corner are
+  mended. On the worst pin the typical slew was 0.64 of the slow one (161 ps
+  against 253 ps), so 0.22 ns stands for about 140 ps at typical. Both
+  drivers found were clkbuf_16 already, on long leaf nets with 12 and 5
+  loads, and each got a twin on the same input for the half of its loads on
+  the side of its worst pin.
+
+``repair_design`` (slew margin 20%, capacitance margin 10%) and
+``repair_timing`` then worked on the extracted parasitics::
+
+    [INFO RSZ-0034] Found 1052 slew violations.
+    [INFO RSZ-0036] Found 43 capacitance violations.
+    [INFO RSZ-0039] Resized 748 instances.
+    [INFO RSZ-0038] Inserted 261 buffers in 573 nets.
+    [INFO RSZ-0046] Found 16 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 16 hold buffers.
+    [INFO FLW-0952] ECO round 1: 2398 nets to route again.
+
+The first legalization stopped on the padding check of three antenna diodes
+that the flow had put beside tie cells after detailed routing
+(``DPL-0033``); the ECO now checks placement without the tie padding, which
+still holds for every cell that it places. With guides on the changed nets
+alone, the route stood at 713 violations on 453 nets after eleven iterations
+(598 of them met1 shorts, in the bands between the SRAM rows and the
+lanes), and at 740 after a second pass that freed every net of every marker.
+The run was stopped. The changes sit where the routing is most crowded, so
+the ECO of the top now routes every signal net again on its guides, with
+its non-default rules, as the flow's own detailed route does (top-12).

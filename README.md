@@ -10,26 +10,34 @@ lane is one hardened partition placed four times around a spine that holds
 the six SRAMs (four density memories and two copies of the model memory), the
 APB register block and the pipeline stations.
 
-![Placed top level](doc/images/classifier_placed.png)
+![Routed top level](doc/images/classifier_routed.png)
 
-The picture shows the top after detailed placement (run top-7): the four
-lane abstracts in a 2x2 grid, the two SRAM rows in the spine with soft
-blockages in the gaps, and the pins on the west, east, north and south
-edges. The routed lane is in `doc/images` beside it.
+The picture shows the routed top (run top-10): the four lane abstracts in a
+2x2 grid, the two SRAM rows in the spine and the top's own routing in the
+bands between them. The routed lane and the placed top are in `doc/images`
+beside it.
 
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full size
-from the frozen RTL, placed on their designed floorplans with full scan, and
-given their clock trees: the stock tree inside the lane and the scripted
-H-tree with matched subtrees at the top. The lane is routed to a GDS (run
-lane-11), and its whole `signoff run` ends SIGNOFF OPEN: 26 checks pass,
-drc and lvs among them, and slack and electrical are open on the items that
-stand in `signoff/pending`. The top has its
-H-tree and subtrees (run top-8) and a global route with 234 gcells over
-capacity (top-10). Its detailed route, its GDS and its whole `signoff run`
-were not reached, so no figure across both levels rests on a routed top
-yet.
+from the frozen RTL, placed on their designed floorplans with full scan,
+given their clock trees (the stock tree inside the lane, the scripted H-tree
+with matched subtrees at the top) and routed to a GDS.
+
+- Lane (run lane-11): the whole `signoff run` ends SIGNOFF OPEN. 26 checks
+  pass, drc and lvs among them; slack and electrical stand open on the items
+  of `signoff/pending`.
+- Top (run top-10): detailed route with three router violations (one met5
+  short) and 18 antenna nets left, fill and GDS. Its whole `signoff run` ends
+  SIGNOFF FAIL: 20 checks pass, drc on the merged GDS among them; grid, ir,
+  macros, antenna, routing, lvs (the one short), slack (hold, -0.011 ns on
+  one input path), clocks (clock pin slew at the typical corner) and
+  electrical (slew over the specification's 0.75 ns after the diodes of the
+  antenna repairs) fail, and levels is open on the lane. The project's own
+  checks ran on these final layouts: flat timing, the clock report, the
+  H-tree layers, hold buffer area and the views (table below).
+- The ECO rounds that mend these misses on the routed databases
+  (`flow/lib/eco.tcl`) are recorded in `runs/`, with what they reached.
 
 The RTL is frozen at commit 890cdaf. Later RTL changes need a reason from a
 report, a review or a failing test. The top's outline is fixed at a die of
@@ -50,20 +58,24 @@ top's timing in the flow rests on the lane's abstract, so both are estimates.
 | Lane setup, slow corner, extracted | not negative | -0.293 ns (2 endpoints, `scan_in[0]` to its first register); 0.610 ns typical, 0.801 ns fast | lane-11 sign-off |
 | Lane hold, extracted | not negative | 0.041 ns fast, 0.104 ns typical, 0.315 ns slow | lane-11 sign-off |
 | Lane slew, capacitance, port buffers | Liberty's limits | 2,309 pins over the slew limit (4.51 ns worst, tie nets), 49 over capacitance, 2 scan ports unbuffered | lane-11 sign-off |
+| Top setup and hold, extracted | not negative | setup 0.092 ns (slow); hold -0.011 ns at the fast corner on 2 endpoints (input `cluster0_word[53]`) | top-10 sign-off |
+| Top slew and capacitance | 0.75 ns and Liberty's limits | 1,585 pins over the slew limit at the slow corner (2.10 ns worst, `decision0_record[26]`), 28 over capacitance; clock pin slew 161 ps at the typical corner on 15 pins (limit 150) | top-10 sign-off |
+| Top power on the workload | reported | 131.49 mW | top-10 sign-off |
+| H-tree on met4 and met5 | only, drops to the buffer pins aside | every net on met4 and met5; one drop of 11.5 um below met4 on `htree_centre_east_net`, over the check's 10 um | `make htree-layers`, top-10 |
 | Lane starting utilization | 50% | 50.3% (55.7% routed, sign-off's measure) | lane-11 |
 | Top starting utilization, flat measure | 46% | 46.3% (67% when each lane counts at its outline, the flow's figure) | top-7 |
 | Channel between west and east lanes | at most 25 um | 24.84 um | top-7 |
-| Clock insertion from the pin to any flop | at most 6.0 ns | lane registers 2.30 to 2.79 ns after the lane pin (routed, slow); H-tree to the lane pins 2.26 ns and top registers 4.52 to 4.93 ns (placement estimate, slow), so about 5.05 ns at most | lane-11, top-8 |
-| Skew across both levels | at most 0.7 ns | about 0.53 ns at the slow corner by the same estimate (4.52 to 5.05 ns over both levels); not measured on a routed top | lane-11, top-8 |
-| Spread at the four lane clock pins | at most 0.15 ns | 0.004 ns slow, 0.003 ns typical, 0.002 ns fast (placement estimate, `make tap-arrival`) | top-8 |
-| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | not measured: `make flat-timing` needs the routed top | |
-| Hold buffer area | under 8% of cell area | not measured on final layouts: the top's tree stage put in 93 hold buffers (top-8); `make hold-area` needs the routed top | |
-| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.17 mV); top not analysed | lane-11 sign-off |
+| Clock insertion from the pin to any flop | at most 6.0 ns | 4.468 to 5.051 ns at the slow corner (2.478 to 2.804 typical, 1.663 to 1.876 fast), registers and SRAM clock pins of both levels | `make clock-report`, top-10 with lane-11 |
+| Skew across both levels | at most 0.7 ns | 0.575 ns slow, 0.326 ns typical, 0.214 ns fast | `make clock-report`, top-10 with lane-11 |
+| Spread at the four lane clock pins | at most 0.15 ns | 0.073 ns slow, 0.042 ns typical, 0.031 ns fast (routed); 0.004 / 0.003 / 0.002 ns at placement (`make tap-arrival`, top-8) | `make clock-report`, top-10 with lane-11 |
+| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.128 ns, spine to lane 0.106 ns (fast, both modes); setup 8.349 and 6.093 ns (slow). The whole design misses hold by 0.004 ns at one top input (`cluster0_word[53]`), so the check fails | `make flat-timing`, top-10 with lane-11 |
+| Hold buffer area | under 8% of cell area | 0.17% (2,452 of 1,431,927 um2), the top's own share 0.44% | `make hold-area`, top-10 with lane-11 |
+| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.17 mV); the top's analysis stopped on the unconnected supply pins of its held clock cells | lane-11 and top-10 sign-off |
 | Lane power on the workload | reported | 12.07 mW (6.15 mW of it clock) | lane-11 sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.3% (the empty default of the APB register decode is missed); the check passes in CI | earlier coverage run on the frozen RTL; `make test` |
 | Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 29/30 and 18/20; top 30/30 and 19/20 or 20/20 | `make test` |
 | No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
-| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed (lane chains 2,363; top 993, 994, 992 on `clk` and 135 on `pclk`) | `make scan-shift` on the routed lane-11 and the placed top-7 |
+| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed (lane chains 2,363; top 993, 994, 992 on `clk` and 135 on `pclk`) | `make scan-shift` on the routed lane-11 and the routed top-10 |
 
 ## Using the repository
 
@@ -81,9 +93,11 @@ macros, Python 3, and rumur (Debian package) for `make model`.
 | `make views` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF per corner and the SDC of each mode |
 | `make model` | the Murphi model check of the density pipeline (outside CI) |
 | `make trial` | trial synthesis of the lane at 6 to 10 trees and of the top |
-| `make place-lane`, `make cts-lane`, `make route-lane`, `make finish-lane`, `make eco-lane` | the lane by stage: synthesis to placement, clock tree, routing, fill and GDS, and the ECO on the routed lane, which is its final layout |
+| `make place-lane`, `make cts-lane`, `make route-lane`, `make finish-lane`, `make eco-lane` | the lane by stage: synthesis to placement, clock tree, routing, fill and GDS, and the ECO on the routed lane (variant `eco`) |
 | `make abstract-lane` | the lane's LEF and one Liberty file per corner, each in a session of its own, from the final lane and that corner's parasitics |
-| `make place-classifier`, `make cts-classifier`, `make route-classifier`, `make finish-classifier` | the top by stage; the tree stage builds the H-tree |
+| `make place-classifier`, `make cts-classifier`, `make route-classifier`, `make finish-classifier`, `make eco-classifier` | the top by stage; the tree stage builds the H-tree; the ECO on the routed top (variant `eco`) |
+| `make power-sources` | writes the top's supply feed points, the met5 strap ends at the west and east edges, into `signoff/classifier.toml` |
+| `make pictures` | the layout pictures in `doc/images` |
 | `make spef` | OpenRCX parasitics of both final layouts, one file per corner |
 | `make check-floorplan`, `make check-floorplan-negative` | floorplan and scan targets on the placed databases, and the check's failure on a wrong routing layer |
 | `make flat-timing`, `make flat-timing-negative` | flat timing of both levels with each lane's parasitics on its instance, worst setup and hold on lane-to-spine and spine-to-lane paths, and the check's failure on a delayed lane clock |
@@ -117,31 +131,37 @@ must replace those lines with fixed delays.
 
 ## Open items
 
-- The top is not detail-routed, has no GDS and no whole `signoff run`, so
-  `make flat-timing`, `make clock-report`, `make hold-area` and `make views`
-  have not run on final layouts. They were run on development data (the
-  routed lane with an unrouted top), where each negative test failed for its
-  reason. `make htree-layers` and its negative test need a routed top and
-  have not run at all. `make signoff` has not been run from a clean
-  checkout.
-- The lane fails sign-off on slack (`scan_in[0]` to its first register,
-  -0.293 ns at the slow corner) and electrical (slew on 13 tie-low nets that
-  reach every tree, capacitance on 49 pins, two unbuffered `scan_in` ports),
-  as listed in `signoff/pending`. The ECO meant to fix them
-  (`flow/lib/eco.tcl`, `make eco-lane`) is written, but its detailed route
-  did not converge and was stopped, and the cause was not found.
+Every miss below stands in `signoff/pending` with its figure.
+
+- Neither level is signed off. The lane (lane-11) misses slack and
+  electrical: `scan_in[0]` to its first register (-0.293 ns, slow), slew on 13
+  tie nets of 180 pins each, capacitance on 49 pins, two unbuffered `scan_in`
+  ports. The top (top-10) fails grid, ir, macros, antenna, routing, lvs,
+  slack, clocks and electrical, as in Status.
+- The lane ECO (lane-12) converged to 216 router violations, most between a
+  new tie net and the net on a neighbouring pin of the same cell, and was
+  stopped. The cause of that floor was not found. The lane's flow now splits
+  the tie nets and buffers the `scan_in` ports itself (lane-13, placed only),
+  which mends the lane's misses at their source once the lane is rebuilt.
+- `make signoff` has not been run from a clean checkout. Its stages took
+  about 8 hours in all across sessions (lane about 2.5 h, top about 4.5 h,
+  sign-off about 1 h), more than one session holds.
 - The lane's layout (lane-11) was placed and routed with an input hold
-  budget of 0 ns. Its sign-off and the committed constraints use 0.5 ns, the
-  top side's budget in the plan. A rebuild from the committed files will
-  therefore differ from lane-11.
+  budget of 0 ns and without the tie and `scan_in` changes; its sign-off and
+  the committed constraints use 0.5 ns, the top side's budget in the plan. A
+  rebuild from the committed files will therefore differ from lane-11.
 - The top's placement (top-7) read the lane abstract of the placed lane. Its
   tree and routing used the routed lane's views, started with `make -o` on
-  the placement.
+  the placement, and its final database took the routed lane's abstract in
+  the final report's hook.
 - The top's global route left 234 gcells over capacity, and its antenna
   repair at global routing was dropped after its reroute stopped on
-  congestion (run record on the top's clock tree and routing).
-- The lane's internal clock window is 0.50 ns at the slow corner, which
-  leaves little of the 0.7 ns skew budget across both levels.
+  congestion. The two antenna repairs after detailed routing put in 2,777
+  diodes, whose load broke the 0.75 ns slew limit on 1,585 pins.
+- `make htree-layers` fails on one 11.5 um drop below met4, against the 10 um
+  that the check allows a drop to a buffer pin.
+- `make flat-timing` fails on the whole design's hold (-0.004 ns at one top
+  input); the boundary paths that it is written for pass.
 - The flow times the free `scan_en` against half a period. Those paths do
   not exist in sign-off's functional mode, but they fill the flow's own slack
   lines (about -1.8 ns at the top, -0.5 ns in the lane).
