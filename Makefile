@@ -274,7 +274,7 @@ build/lane/finish.done: build/lane/route.done
 # libraries, parasitics and edits given per target.
 ECO_COMMON = SETUP_SLACK_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05 PLATFORM_DIR=$(PLATFORM_DIR) ECO_CORNERS="slow fast" \
              ECO_ANTENNA_ROUNDS=3 ECO_DRT_ITERATIONS=10 ECO_DRT_PASSES=3 ECO_FULL_ROUTE=0
-ECO_FILES = flow/lib/eco.tcl flow/lib/hold_cells.tcl flow/lib/tie_padding.tcl
+ECO_FILES = flow/lib/eco.tcl flow/lib/eco_fill.tcl flow/lib/hold_cells.tcl flow/lib/tie_padding.tcl
 
 # LANE ECO
 # Sign-off of the routed lane found slew on tie nets, setup from the scan_in

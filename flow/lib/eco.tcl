@@ -43,6 +43,14 @@ proc check_legal_placement {} {
 }
 set ::eco_lib_dir [file dirname [info script]]
 
+# CHECKPOINT
+# Each route is saved, so that a later round that stops leaves the last one
+# for flow/lib/eco_fill.tcl.
+proc eco_checkpoint {round} {
+  write_db $::env(ECO_DIR)/eco_route.odb
+  utl::info FLW 973 "ECO round $round: route saved in $::env(ECO_DIR)/eco_route.odb."
+}
+
 # SNAPSHOT
 # Each net's pins and each cell's master and place, to find what a round
 # changes. Edits add the names of nets to route again, pins unchanged, to
@@ -131,6 +139,7 @@ proc route_changes {round} {
     }
     utl::info FLW 972 "ECO round $round: every signal net is routed again."
     detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc_$round.rpt -verbose 1
+    eco_checkpoint $round
     return
   }
 
@@ -241,8 +250,13 @@ set round 1
 while {[check_antennas] && $round <= $::env(ECO_ANTENNA_ROUNDS)} {
   incr round
   if {$::env(ECO_FULL_ROUTE)} {
+    # The repair's own global route would mark congested guides, which the
+    # detailed router then refuses (DRT-0352), as the global route of the
+    # level allowed its overflow.
+    grt::set_allow_congestion 1
     repair_antennas
     detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc_$round.rpt -verbose 1
+    eco_checkpoint $round
     continue
   }
   take_snapshot
@@ -253,7 +267,4 @@ while {[check_antennas] && $round <= $::env(ECO_ANTENNA_ROUNDS)} {
 check_antennas -report_file $::env(ECO_DIR)/eco_antennas.log
 
 # FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_legal_placement
-write_db $::env(ECO_DIR)/6_1_fill.odb
+source [file join $::eco_lib_dir eco_fill.tcl]
