@@ -158,6 +158,9 @@ abstract-lane: build/lane/abstract.done
 
 # TOP
 TOP_RESULTS = build/classifier/results/sky130hd/classifier/base
+# The top's final layout is its ECO round on the flow's layout.
+TOP_ECO = build/classifier/results/sky130hd/classifier/eco
+TOP_FINAL = $(TOP_ECO)
 
 build/classifier/synth.sum: $(TOP_SOURCES) $(LANE_SOURCES) build/classifier/synth.settings \
                             flow/classifier/blackbox.tcl constraints/classifier.sdc
@@ -342,13 +345,16 @@ build/classifier/finish.done: build/classifier/route.done flow/classifier/pre_fi
 # Sign-off of the routed top found slew over the specification's 0.75 ns after
 # the diodes of the antenna repairs, clock pin slew at the typical corner, two
 # hold misses at input ports, 18 antenna nets and one short left by the router.
-TOP_ECO = build/classifier/results/sky130hd/classifier/eco
 TOP_SETTING = $(shell $(TOP_FLOW) print-$(1) | sed -n 's/^$(1): //p')
-TOP_ECO_SPEFS = build/classifier/spef/slow.spef build/classifier/spef/fast.spef
+TOP_ECO_INPUT = build/classifier/eco_input
+TOP_ECO_SPEFS = $(TOP_ECO_INPUT)/slow.spef $(TOP_ECO_INPUT)/fast.spef
+$(TOP_ECO_SPEFS): $(TOP_ECO_INPUT)/%.spef: build/classifier/finish.done scripts/extract_spef.tcl
+	$(call extract_corner,$(TOP_RESULTS)/6_final.odb,$*,$@)
 
 build/classifier/eco.done: build/classifier/finish.done $(ECO_FILES) flow/classifier/eco_edits.tcl \
                            flow/classifier/eco_routing.tcl flow/classifier/routing_layers.tcl constraints/classifier.sdc \
                            flow/classifier/pre_final_report.tcl flow/classifier/held_supplies.tcl flow/classifier/lane_abstract.tcl \
+                           flow/lib/eco_antennas.tcl \
                            $(TOP_ECO_SPEFS) $(SRAM_FLOW_LIBS)
 	mkdir -p $(TOP_ECO)
 	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=constraints/classifier.sdc ECO_DIR=$(TOP_ECO) $(ECO_COMMON) ECO_FULL_ROUTE=1 \
@@ -359,17 +365,25 @@ build/classifier/eco.done: build/classifier/finish.done $(ECO_FILES) flow/classi
 	  ECO_ROUTE_DRC=build/classifier/reports/sky130hd/classifier/base/5_route_drc.rpt \
 	  ECO_REPAIR_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" ECO_REPAIR_TIMING_ARGS= \
 	  FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" $(OPENROAD) flow/lib/eco.tcl > $(TOP_ECO)/eco.log 2>&1
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
-	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) --no-print-directory eco-classifier-antennas
 	touch $@
 
 eco-classifier: build/classifier/eco.done
+
+# The antenna rounds after the top ECO's full route, in a session of their
+# own on its saved route, then fill, the final report and the GDS.
+eco-classifier-antennas: flow/lib/eco_antennas.tcl flow/lib/eco_fill.tcl
+	ECO_ANTENNA_DB=$(TOP_ECO)/eco_route.odb ECO_DIR=$(TOP_ECO) ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl \
+	  ECO_ANTENNA_ROUNDS=2 FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" \
+	  $(OPENROAD) flow/lib/eco_antennas.tcl > $(TOP_ECO)/eco_antennas.log 2>&1
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 cts-classifier: build/classifier/cts.done
 route-classifier: build/classifier/route.done
 finish-classifier: build/classifier/finish.done
 
-.PHONY: cts-classifier route-classifier finish-classifier eco-classifier
+.PHONY: cts-classifier route-classifier finish-classifier eco-classifier eco-classifier-antennas
 
 # SIGN-OFF
 # Rebuilds both levels to GDS and runs the command and the project's checks:

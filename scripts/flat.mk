@@ -2,7 +2,7 @@
 # Paths can be overridden on the command line to run the checks on other
 # databases and netlists.
 FLAT_LANE_DB ?= $(LANE_FINAL)/6_final.odb
-FLAT_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+FLAT_TOP_DB ?= $(TOP_FINAL)/6_final.odb
 LANE_SPEF_DIR ?= build/lane/spef
 TOP_SPEF_DIR ?= build/classifier/spef
 FLAT_LANE_NETLIST ?= $(LANE_SPEF_DIR)/lane.v

@@ -53,7 +53,7 @@ lane-clock-arrival: build/lane/clock_arrival.txt
 # The trunk, crossbar and legs of the routed top must run on met4 and met5,
 # but for drops of at most 10 um to their buffers' pins. The negative test
 # routes a copy of one leg's wire down on met2.
-HTREE_DB ?= $(TOP_RESULTS)/6_final.odb
+HTREE_DB ?= $(TOP_FINAL)/6_final.odb
 HTREE_LOG_DIR ?= build/classifier
 
 .PHONY: htree-layers htree-layers-negative

@@ -44,8 +44,8 @@ proc check_legal_placement {} {
 set ::eco_lib_dir [file dirname [info script]]
 
 # CHECKPOINT
-# Each route is saved, so that a later round that stops leaves the last one
-# for flow/lib/eco_fill.tcl.
+# A full route is saved for the antenna rounds that follow it in a session of
+# their own (flow/lib/eco_antennas.tcl).
 proc eco_checkpoint {round} {
   write_db $::env(ECO_DIR)/eco_route.odb
   utl::info FLW 973 "ECO round $round: route saved in $::env(ECO_DIR)/eco_route.odb."
@@ -244,21 +244,17 @@ repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_
 route_changes 1
 
 # ANTENNA ROUNDS
-# Each repair puts in diodes; their nets are routed again as above, or, after
-# a full route, by the router on the guides that it holds, as in the flow.
+# Each repair puts in diodes; their nets are routed again as above. After a
+# full route, the rounds and the fill run in a session of their own
+# (flow/lib/eco_antennas.tcl): in this one, the detailed route after the
+# first repair stopped twice with DRT-0352 (input route guides are
+# congested), since the session's global route had ended with overflow.
+if {$::env(ECO_FULL_ROUTE)} {
+  exit
+}
 set round 1
 while {[check_antennas] && $round <= $::env(ECO_ANTENNA_ROUNDS)} {
   incr round
-  if {$::env(ECO_FULL_ROUTE)} {
-    # The repair's own global route would mark congested guides, which the
-    # detailed router then refuses (DRT-0352), as the global route of the
-    # level allowed its overflow.
-    grt::set_allow_congestion 1
-    repair_antennas
-    detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc_$round.rpt -verbose 1
-    eco_checkpoint $round
-    continue
-  }
   take_snapshot
   global_route -start_incremental
   repair_antennas
