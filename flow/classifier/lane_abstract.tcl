@@ -52,7 +52,11 @@ foreach box [$master getObstructions] {
 if {[lsort $held] eq [lsort $wanted]} {
   utl::info FLW 963 "The lane abstract in the database matches $lane_lef."
 } else {
-  set copy [file join $::env(RESULTS_DIR) lane_signoff.lef]
+  # Not beside the final DEF: the GDS merge reads every LEF in that folder,
+  # and stopped on the lane macro named twice.
+  set copy_dir [file join $::env(OBJECTS_DIR) lane_abstract]
+  file mkdir $copy_dir
+  set copy [file join $copy_dir lane_signoff.lef]
   file copy -force $lane_lef $copy
   set libs [[ord::get_db] getLibs]
   read_lef -library $copy
