@@ -158,9 +158,10 @@ abstract-lane: build/lane/abstract.done
 
 # TOP
 TOP_RESULTS = build/classifier/results/sky130hd/classifier/base
-# The top's final layout is its ECO round on the flow's layout.
+# The top's final layout is the flow's own: its ECO round (top-12) came out
+# worse on slew, setup and antennas (runs/).
 TOP_ECO = build/classifier/results/sky130hd/classifier/eco
-TOP_FINAL = $(TOP_ECO)
+TOP_FINAL = $(TOP_RESULTS)
 
 build/classifier/synth.sum: $(TOP_SOURCES) $(LANE_SOURCES) build/classifier/synth.settings \
                             flow/classifier/blackbox.tcl constraints/classifier.sdc

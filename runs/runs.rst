@@ -252,3 +252,23 @@ top its own cells only.
      - 740 (router, after two passes)
      - not recorded
      - Top clock tree and routing
+   * - top-12
+     - top, 6
+     - ECO on top-10, full route; sign-off stopped after its first checks
+     - -3.366 (sign-off, slow)
+     - not recorded
+     - -0.012 (sign-off, fast)
+     - not judged
+     - 2 (router, one met5 short)
+     - not recorded
+     - Top clock tree and routing
+   * - top-13
+     - top, 6
+     - top-10's route, final report and GDS again with the hooks; whole sign-off run
+     - see the record
+     - see the record
+     - see the record
+     - 234
+     - 3 (router, one met5 short)
+     - 217,090 (sign-off's cell area)
+     - Top clock tree and routing

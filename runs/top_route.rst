@@ -300,3 +300,58 @@ lanes), and at 740 after a second pass that freed every net of every marker.
 The run was stopped. The changes sit where the routing is most crowded, so
 the ECO of the top now routes every signal net again on its guides, with
 its non-default rules, as the flow's own detailed route does (top-12).
+
+top-12: ECO with a full route
+-----------------------------
+
+The same edits and repairs as top-11 (13 hold buffers this time), then every
+signal net routed again on its guides with its non-default rules, as the
+flow's detailed route does, and antenna rounds in a session of their own on
+the saved route (``make eco-classifier-antennas``)::
+
+    [INFO DRT-0199]   Number of violations = 14452.    (iteration 0)
+    [INFO DRT-0199]   Number of violations = 1.        (full route, 20 minutes)
+    [INFO ANT-0002] Found 149 net violations.
+    [INFO GRT-0015] Inserted 434 diodes.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO ANT-0002] Found 24 net violations.
+    [INFO GRT-0015] Inserted 149 diodes.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO ANT-0002] Found 3 net violations.
+
+In the ECO's own session the route after the first antenna repair stopped
+twice with ``DRT-0352`` (input route guides are congested); in a new session
+on the saved route it started. The last route again left one signal net
+(``net1431``) shorted to the ``VSS`` strap on met5 at y = 1,384.5 um, the
+strap where top-10's short of ``net78`` also lay. The GDS merge first
+stopped on the lane macro named twice, since the LEF copy that the lanes'
+new master was read from lay beside the final DEF; the copy now goes to the
+objects folder.
+
+A whole ``signoff run`` on top-12 was stopped after its first checks, which
+showed the ECO worse than top-10:
+
+    OPEN  electrical   slew/func/ss_100C_1v60: 1005 pins over; worst u_lane0/density_cut[6] 15.74 ns
+                       capacitance/func/ss_100C_1v60: 127 pins over; worst u_registers/wire4106/X 800 fF
+    FAIL  slack        setup/func/ss_100C_1v60: -3.3658 ns, u_density2/result1_rho[17] to result1_rho[18];
+                       48 of 7580 endpoints miss
+                       hold/func/ff_n40C_1v95: -0.012466 ns, cluster0_word[48] to u_station0; 3 endpoints
+    OPEN  antenna      211 nets break an antenna rule: config_data[16] on met2 at u_lane0/config_data[16]
+                       (ratio 4271.49, at most 400.00) and 208 more
+    FAIL  clocks       pending/slew/*: nothing fails under the pending row classifier:clocks:slew/*
+    FAIL  grid         pending/pins: nothing fails under the pending row classifier:grid:pins
+    PASS  power, placement, parasitics, corners, gatesim, coverage, bench, equiv ...
+
+Clocks and grid failed only on pending rows that no longer matched a miss:
+the clock buffer twins removed the clock pin slew, and the hook connected
+the held cells' supplies.
+
+The repairs were made on the routed wires of top-10, and the full route then
+laid other wires: a repair buffer ended up driving 800 fF. The antenna
+figure counts the lanes' inputs for the first time: the lane master that the
+top was placed and routed with (the placed lane's abstract) had no antenna
+gate areas, so no repair of the top ever protected those inputs, and the
+final report's hook now gives the database the signed-off LEF, which has
+them. top-10 stays the top's final layout; its final report and GDS were
+made again with the two hooks (supplies of held cells, lane abstract),
+without a change to its wires (top-13).

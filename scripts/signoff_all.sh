@@ -24,7 +24,7 @@ passed() {
 }
 
 LANE_FINAL=build/lane/results/sky130hd/lane/base/6_final.odb
-TOP_FINAL=build/classifier/results/sky130hd/classifier/eco/6_final.odb
+TOP_FINAL=build/classifier/results/sky130hd/classifier/base/6_final.odb
 
 # LANE
 run_step lane-gds make finish-lane NUM_CORES="$cores"
@@ -37,21 +37,18 @@ if passed lane-gds; then
   run_step lane-signoff signoff run signoff/lane.toml -j "$half" &
 fi
 if passed lane-abstract; then
-  { run_step classifier-gds make finish-classifier NUM_CORES="$half"
-    if passed classifier-gds; then
-      run_step classifier-eco make eco-classifier NUM_CORES="$half"
-    fi; } &
+  run_step classifier-gds make finish-classifier NUM_CORES="$half" &
 fi
 wait
 
 # TOP SIGN-OFF
 # The top's levels check reads the lane's run.
-if passed classifier-eco; then
+if passed classifier-gds; then
   run_step classifier-signoff signoff run signoff/classifier.toml -j "$cores"
 fi
 
 # OWN CHECKS ON THE FINAL LAYOUTS
-if passed lane-gds && passed classifier-eco; then
+if passed lane-gds && passed classifier-gds; then
   run_step scan-shift make scan-shift SCAN_SHIFT_LANE_DB=$LANE_FINAL SCAN_SHIFT_TOP_DB=$TOP_FINAL
   run_step floorplan make check-floorplan
   run_step flat-timing make flat-timing
@@ -65,7 +62,7 @@ run_step four-state make four-state
 
 # SUMMARY
 failed=0
-for name in lane-gds lane-abstract lane-signoff classifier-gds classifier-eco classifier-signoff scan-shift floorplan \
+for name in lane-gds lane-abstract lane-signoff classifier-gds classifier-signoff scan-shift floorplan \
             flat-timing clock-report tap-arrival htree-layers hold-area views four-state; do
   log="$out/$name.log"
   if passed "$name"; then
