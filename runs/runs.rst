@@ -264,10 +264,10 @@ top its own cells only.
      - Top clock tree and routing
    * - top-13
      - top, 6
-     - top-10's route, final report and GDS again with the hooks; whole sign-off run
-     - see the record
-     - see the record
-     - see the record
+     - top-10's route, final report and GDS again with the hooks; whole sign-off run (FAIL)
+     - 0.092 (sign-off, slow)
+     - 0.00
+     - -0.011 (sign-off, fast)
      - 234
      - 3 (router, one met5 short)
      - 217,090 (sign-off's cell area)

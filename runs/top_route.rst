@@ -355,3 +355,38 @@ final report's hook now gives the database the signed-off LEF, which has
 them. top-10 stays the top's final layout; its final report and GDS were
 made again with the two hooks (supplies of held cells, lane abstract),
 without a change to its wires (top-13).
+
+top-13: top-10's route with the final report's hooks, and its sign-off
+-----------------------------------------------------------------------
+
+The final report and GDS of top-10 were made again with the two hooks,
+without a change to its wires::
+
+    [INFO FLW-0938] Supplies connected on 355 held cells.
+    [INFO FLW-0964] The lane abstract's 7 obstructions differed from the 7 of
+                    build/lane/abstract/lane.lef: 4 lanes took its master.
+
+The whole ``signoff run signoff/classifier.toml --record`` on top-13, with
+the supply fed at the 176 met5 strap ends of each net::
+
+    PASS  grid         7 of 7 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  ir           2 of 2 items passed (VDD 0.28%, 5.06 mV; VSS 0.26%, 4.76 mV)
+    PASS  power        4 of 4 items passed
+    OPEN  electrical   7 of 19 items passed (slew 1,585 pins at the slow corner, as top-10)
+    OPEN  slack        34 of 36 items passed (hold -0.010587 ns, fast, as top-10)
+    OPEN  antenna      213 nets break an antenna rule
+    OPEN  clocks       14 of 16 items passed (clock pin slew 160.99 ps, typical)
+    FAIL  routing      3 of 7 items passed: the met5 short of net78, and
+                       rules/Metal_Spacing/met1 and met2: inst:u_lane0 and station_word[54]
+                       at 131.5, 1888.9 um
+    OPEN  lvs          11 of 12 items passed (the same short)
+    PASS  drc          3 of 3 items passed, 2015 s
+    OPEN  levels       lane: build/signoff/lane/report.json says OPEN
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL classifier (not signed off): 23 passed; failed: routing;
+                 open: antenna, lvs, slack, clocks, electrical, levels
+
+The run took 34 minutes on 10 cores. The three spacing markers came with the
+wider lane obstruction and were not yet on the pending list when the run
+started; they stand there now.

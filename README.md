@@ -27,17 +27,25 @@ with matched subtrees at the top) and routed to a GDS.
 - Lane (run lane-11): the whole `signoff run` ends SIGNOFF OPEN. 26 checks
   pass, drc and lvs among them; slack and electrical stand open on the items
   of `signoff/pending`.
-- Top (run top-10): detailed route with three router violations (one met5
-  short) and 18 antenna nets left, fill and GDS. Its whole `signoff run` ends
-  SIGNOFF FAIL: 20 checks pass, drc on the merged GDS among them; grid, ir,
-  macros, antenna, routing, lvs (the one short), slack (hold, -0.011 ns on
-  one input path), clocks (clock pin slew at the typical corner) and
+- Top (run top-10, its final report and GDS made again with the hooks that
+  connect the held clock cells' supplies and give the database the routed
+  lane's abstract, top-13): detailed route with one met5 short left, fill
+  and GDS. Its whole `signoff run` ends SIGNOFF FAIL, recorded in `runs/`
+  and `runs/signoff.csv`: 23 checks pass, grid, ir (0.28% with the supply
+  fed at the met5 strap ends), macros and drc among them; routing fails on
+  the short and on three spacing markers against the lane's wider abstract
+  (now pending); lvs is open on the same short; slack (hold, -0.011 ns on
+  one input path), clocks (clock pin slew at the typical corner),
   electrical (slew over the specification's 0.75 ns after the diodes of the
-  antenna repairs) fail, and levels is open on the lane. The project's own
-  checks ran on these final layouts: flat timing, the clock report, the
-  H-tree layers, hold buffer area and the views (table below).
-- The ECO rounds that mend these misses on the routed databases
-  (`flow/lib/eco.tcl`) are recorded in `runs/`, with what they reached.
+  antenna repairs) and antenna (213 nets, most of their pins at lane inputs that no repair
+  of the top saw) stand open on `signoff/pending`, and levels is open on the
+  lane. The project's own checks ran on these final layouts: flat timing,
+  the clock report, the H-tree layers, hold buffer area, scan shift and the
+  views (table below).
+- The ECO rounds on the routed databases (`flow/lib/eco.tcl`) are recorded
+  in `runs/`: the lane's (lane-12) stopped at 216 router violations, and the
+  top's with a full route (top-12) came out worse than top-10 on slew, setup
+  and antennas, so neither is a final layout.
 
 The RTL is frozen at commit 890cdaf. Later RTL changes need a reason from a
 report, a review or a failing test. The top's outline is fixed at a die of
@@ -60,7 +68,7 @@ top's timing in the flow rests on the lane's abstract, so both are estimates.
 | Lane slew, capacitance, port buffers | Liberty's limits | 2,309 pins over the slew limit (4.51 ns worst, tie nets), 49 over capacitance, 2 scan ports unbuffered | lane-11 sign-off |
 | Top setup and hold, extracted | not negative | setup 0.092 ns (slow); hold -0.011 ns at the fast corner on 2 endpoints (input `cluster0_word[53]`) | top-10 sign-off |
 | Top slew and capacitance | 0.75 ns and Liberty's limits | 1,585 pins over the slew limit at the slow corner (2.10 ns worst, `decision0_record[26]`), 28 over capacitance; clock pin slew 161 ps at the typical corner on 15 pins (limit 150) | top-10 sign-off |
-| Top power on the workload | reported | 131.49 mW | top-10 sign-off |
+| Top power on the workload | reported | 131.49 mW, each lane at the 12.07 mW of its own run | top-10 sign-off |
 | H-tree on met4 and met5 | only, drops to the buffer pins aside | every net on met4 and met5; one drop of 11.5 um below met4 on `htree_centre_east_net`, over the check's 10 um | `make htree-layers`, top-10 |
 | Lane starting utilization | 50% | 50.3% (55.7% routed, sign-off's measure) | lane-11 |
 | Top starting utilization, flat measure | 46% | 46.3% (67% when each lane counts at its outline, the flow's figure) | top-7 |
@@ -70,7 +78,7 @@ top's timing in the flow rests on the lane's abstract, so both are estimates.
 | Spread at the four lane clock pins | at most 0.15 ns | 0.073 ns slow, 0.042 ns typical, 0.031 ns fast (routed); 0.004 / 0.003 / 0.002 ns at placement (`make tap-arrival`, top-8) | `make clock-report`, top-10 with lane-11 |
 | Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.128 ns, spine to lane 0.106 ns (fast, both modes); setup 8.349 and 6.093 ns (slow). The whole design misses hold by 0.004 ns at one top input (`cluster0_word[53]`), so the check fails | `make flat-timing`, top-10 with lane-11 |
 | Hold buffer area | under 8% of cell area | 0.17% (2,452 of 1,431,927 um2), the top's own share 0.44% | `make hold-area`, top-10 with lane-11 |
-| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.17 mV); the top's analysis stopped on the unconnected supply pins of its held clock cells | lane-11 and top-10 sign-off |
+| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.17 mV); top 0.28% on VDD (5.06 mV) and 0.26% on VSS (4.76 mV), fed at the 176 met5 strap ends of each net | lane-11 and top-13 sign-off |
 | Lane power on the workload | reported | 12.07 mW (6.15 mW of it clock) | lane-11 sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.3% (the empty default of the APB register decode is missed); the check passes in CI | earlier coverage run on the frozen RTL; `make test` |
 | Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 29/30 and 18/20; top 30/30 and 19/20 or 20/20 | `make test` |
@@ -136,8 +144,11 @@ Every miss below stands in `signoff/pending` with its figure.
 - Neither level is signed off. The lane (lane-11) misses slack and
   electrical: `scan_in[0]` to its first register (-0.293 ns, slow), slew on 13
   tie nets of 180 pins each, capacitance on 49 pins, two unbuffered `scan_in`
-  ports. The top (top-10) fails grid, ir, macros, antenna, routing, lvs,
-  slack, clocks and electrical, as in Status.
+  ports. The top (top-13) misses routing and lvs on one met5 short of
+  `net78` to `VSS` that the router left, routing also on three spacing
+  markers where `station_word[54]` runs along the wider obstruction of the
+  routed lane's abstract, and slack, clocks, electrical and antenna as in
+  Status.
 - The lane ECO (lane-12) converged to 216 router violations, most between a
   new tie net and the net on a neighbouring pin of the same cell, and was
   stopped. The cause of that floor was not found. The lane's flow now splits
