@@ -1,6 +1,12 @@
-# Antennas are repaired after detailed routing only. Repair here against a
-# 30% margin put in 1,864 diodes and 951 jumpers, and its reroute then
-# stopped with GRT-0232 (routing congestion too high).
+# ANTENNAS
+# A repair here against a 30% margin put in 1,864 diodes and 951 jumpers,
+# and its reroute stopped with GRT-0232 (routing congestion too high). The
+# repair now puts in diodes only, against a 10% margin, and its reroutes may
+# end with overflow; the lanes' inputs count with the gate area of the lane
+# abstract. The detailed route's own repairs take what is left.
+repair_antennas -diode_only -ratio_margin 10 -iterations 3 -allow_congestion
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 source flow/lib/stage_summary.tcl
@@ -30,3 +36,19 @@ dict for {name net_guides} $guides {
   }
   utl::info FLW 944 "H-tree: $name takes [llength $net_guides] guides on its own route."
 }
+
+# A diode that the repair put on an H-tree net would have no guide of the
+# H-tree's own route: those diodes are taken out, and the detailed route's
+# repair judges the H-tree nets on their final wires.
+set removed 0
+dict for {name net_guides} $guides {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+utl::info FLW 972 "Diodes taken off the H-tree nets: $removed."
