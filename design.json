@@ -67,7 +67,8 @@
       "+test=stop_drain",
       "+test=apb_access",
       "+test=broadcast",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=broadcast_end"
     ]
   },
   "spec": "doc/plan.rst",

@@ -976,6 +976,11 @@ model. Its runs are:
    * - ``test=extremes``
      - pileup correction at the extremes of energy, rho and area factor, score
        saturation, cut equality, blend shifts 1 and 8
+   * - ``test=broadcast_end``
+     - a model window read set up 12 cycles before the end of a broadcast
+       (32T + 7 cycles after the setup of its ``BROADCAST`` write) is refused,
+       a window read and a ``BROADCAST`` write set up 9 cycles after the end
+       are taken, and words 323 to 383 are written but never used
 
 Three mutants of the lane's sign-off draw survive (29 of 30 and 18 of 20
 caught), and we found no input sequence at the top's ports that shows them,
@@ -997,7 +1002,10 @@ when its analysis finishes in time, and otherwise lists it as a survivor, so
 the top's figure is 20 or 19 of 20 control mutants from run to run.
 
 A bench of the lane alone could drive these words, but the lane is tested
-where it stands, so they stay listed here.
+where it stands, so they stay listed here. The top's testbench cannot force
+them onto ``u_lane0``'s broadcast port either, because the sign-off command
+fails a bench that reaches inside the design, and its netlist simulation of the
+top renames the lane instance.
 
 The project's own scripts cover what the sign-off command does not measure:
 
