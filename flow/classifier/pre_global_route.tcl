@@ -10,6 +10,26 @@ set ::env(HTREE_DB) $::env(RESULTS_DIR)/4_cts.odb
 set ::env(HTREE_GUIDES) $::env(RESULTS_DIR)/htree_guides.txt
 exec openroad -no_init -threads $::env(NUM_CORES) -exit [file join $hook_dir htree_route.tcl] >@ stdout 2>@ stderr
 
+# CLOCK NET RULES
+# The global router drops the tree's non-default rule from one congested
+# clock net at a time and then starts its overflow iterations again: with
+# thirty iterations it restarted three times in 35 minutes. The subtrees and
+# the pclk tree route with the default rule, and only the H-tree keeps its own.
+set htree_nets {}
+set file [open $::env(HTREE_GUIDES)]
+while {[gets $file line] >= 0} {
+  lappend htree_nets [lindex $line 0]
+}
+close $file
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getName] ni $htree_nets} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 973 "Non-default rule taken off $cleared clock nets outside the H-tree."
+
 # REPAIR SETTINGS
 source flow/lib/tie_padding.tcl
 source flow/lib/hold_cells.tcl
