@@ -914,7 +914,8 @@ Sign-off
   ``pclk``. These names are fixed by the locked limits.
 - The lane is run whole before the top, and the top's levels check needs that
   run on the same GDS and RTL. The lane is tested where it stands, by the top's
-  testbench, and its power comes from the top's workload run.
+  testbench, and by a testbench of the lane alone for bus words that the top
+  never sends. Its power comes from the top's workload run.
 - The size check holds each synthesized netlist to 1.5 times the cell count in
   its locked limits (36,000 for the lane, 28,000 for the top).
 
@@ -982,10 +983,9 @@ model. Its runs are:
        a window read and a ``BROADCAST`` write set up 9 cycles after the end
        are taken, and words 323 to 383 are written but never used
 
-Three mutants of the lane's sign-off draw survive (29 of 30 and 18 of 20
-caught), and we found no input sequence at the top's ports that shows them,
-because each changes only what a lane does with a configuration word that the
-broadcast engine never sends:
+The top's testbench leaves three mutants of the lane's draw alive, because
+each changes only what a lane does with a configuration word that the
+broadcast engine never sends, and no input at the top's ports shows them:
 
 - bit 4 of the row stuck at 0 in the compare of set-0 tree 3. The tree then
   also takes row 19 (words 304 to 319), which the broadcast never sends.
@@ -994,18 +994,32 @@ broadcast engine never sends:
   short, and the run bit is then refused until a complete broadcast ends on
   word 322.
 
+The top's testbench cannot force such words onto ``u_lane0``'s broadcast
+port, because the sign-off command fails a bench that reaches inside the
+design. The lane's sign-off therefore also runs a testbench of the lane alone
+(``tb/lane_tb.sv``, two runs). It loads a model over the lane's own
+``config_*`` port, checks 240 clusters against expectations computed from
+this specification, then sends every address with the valid low and every
+address outside the broadcast (96 to 159, 256 to 319 and 323 to 511) with the
+valid high, carrying zero thresholds and a leaf of 400, and checks after a
+reset that the same clusters give the same records. The second run uses the
+full leaf range, so the score saturates. With it the lane's draw is caught in
+full (30 of 30 and 20 of 20).
+
 At the top one mutant of the draw is never caught by a run: bit 4 of the
 broadcast engine's read address inverted once the last parameter word is
 reached, so that the address rests at 338 with the bus valid low, which the
 lanes ignore. The sign-off command sets it aside by its rule for idle RAM pins
 when its analysis finishes in time, and otherwise lists it as a survivor, so
-the top's figure is 20 or 19 of 20 control mutants from run to run.
+the top's figure is 20 or 19 of 20 control mutants from run to run. This
+specification does not define the bus address while its valid is low, so no
+test can hold it.
 
-A bench of the lane alone could drive these words, but the lane is tested
-where it stands, so they stay listed here. The top's testbench cannot force
-them onto ``u_lane0``'s broadcast port either, because the sign-off command
-fails a bench that reaches inside the design, and its netlist simulation of the
-top renames the lane instance.
+Some rules that the lane testbench needs are not stated above, and it takes
+them as follows: a word is in use 16 edges after it is on the bus (no latency
+is specified), valid words at addresses outside the broadcast change nothing,
+and the bus stays idle while ``rst_n`` is low. It does not check the density
+request fields while their valid is low, nor ``scan_out``.
 
 The project's own scripts cover what the sign-off command does not measure:
 

@@ -37,6 +37,12 @@ output_ns = [0.0, 20.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 15
 
+# The lane alone, for bus words that the top never sends it.
+[[extra_bench]]
+top = "lane_tb"
+files = ["tb/lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +full_leaves"]
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 

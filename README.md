@@ -81,7 +81,7 @@ top's timing in the flow rests on the lane's abstract, so both are estimates.
 | Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.17 mV); top 0.28% on VDD (5.06 mV) and 0.26% on VSS (4.76 mV), fed at the 176 met5 strap ends of each net | lane-11 and top-13 sign-off |
 | Lane power on the workload | reported | 12.07 mW (6.15 mW of it clock) | lane-11 sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.3% (the empty default of the APB register decode is missed); the check passes in CI | earlier coverage run on the frozen RTL; `make test` |
-| Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 29/30 and 18/20; top 30/30 and 19/20 or 20/20 | `make test` |
+| Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 with the lane testbench (29/30 and 18/20 without it); top 30/30 and 19/20 or 20/20 | `make test` |
 | No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
 | Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed (lane chains 2,363; top 993, 994, 992 on `clk` and 135 on `pclk`) | `make scan-shift` on the routed lane-11 and the routed top-10 |
 
@@ -180,8 +180,10 @@ Every miss below stands in `signoff/pending` with its figure.
   once `scan_en` was free, and the top places without it.
 - `apb_presetn` enters the `clk` domain through its own synchronizer and is
   bounded by its 16 ns APB budget plus one `clk` period, with no hold check.
-- Three mutants of the lane and one of the top survive the sign-off draw. No
-  input at the top's ports reaches them, and the specification (section
-  Sign-off) says why.
+- One mutant of the top survives the sign-off draw (or is set aside, from run
+  to run): it changes the broadcast bus address only while its valid is low,
+  which the specification leaves undefined (section Sign-off). The lane's
+  three survivors of the top's testbench are caught by the lane testbench
+  (`tb/lane_tb.sv`).
 - The hand-off views' Liberty of the top leaves out the SDC's derates, which
   OpenSTA's timing-model writer drops, and rests on the SRAMs' typical view.
