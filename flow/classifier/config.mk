@@ -83,13 +83,14 @@ export PRE_DETAIL_PLACE_TCL = flow/lib/tie_padding.tcl
 # ROUTING
 # The global route of top-10 read 1,540 pins over the 0.75 ns slew limit,
 # where detours in the crowded bands made wires longer than placement had
-# estimated, and the flow then skipped its repair there; the routed top kept
-# 1,576 of them. The flow's repair after global routing now runs, with the
-# margins that the global-route hook sets, and every incremental route in the
-# stage may end with overflow, which is read before detailed routing. Ten
-# congestion iterations left 234 gcells over capacity (top-10), thirty left
-# 64 (top-9).
-export SKIP_INCREMENTAL_REPAIR = 0
+# estimated, and the routed top kept 1,576 of them. The flow's own repair in
+# this stage works on global-route parasitics and reroutes each net it
+# changes: it took over five minutes for each 1,000 of 17,054 nets. The hook
+# after global routing repairs instead, on placement parasitics with wide
+# margins. Every incremental route in the stage may end with overflow, which
+# is read before detailed routing. Ten congestion iterations left 234 gcells
+# over capacity (top-10), thirty left 64 (top-9).
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = flow/classifier/pre_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1

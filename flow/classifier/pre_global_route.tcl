@@ -33,12 +33,6 @@ utl::info FLW 973 "Non-default rule taken off $cleared clock nets outside the H-
 # REPAIR SETTINGS
 source flow/lib/tie_padding.tcl
 source flow/lib/hold_cells.tcl
-# The flow's repair in this stage judges slew and capacitance with these
-# margins below the limits, for the longer wires of detailed routing and the
-# diodes of the antenna repairs. A slew margin of 30% was seen to leave
-# misses at a top after the diodes, and 50% not; placement keeps none.
-set ::env(SLEW_MARGIN) 50
-set ::env(CAP_MARGIN) 20
 
 # INCREMENTAL ROUTES
 # The flow reroutes the nets of its power recovery with an incremental
