@@ -85,9 +85,10 @@ export PRE_DETAIL_PLACE_TCL = flow/lib/tie_padding.tcl
 # where detours in the crowded bands made wires longer than placement had
 # estimated, and the routed top kept 1,576 of them. The flow's own repair in
 # this stage works on global-route parasitics and reroutes each net it
-# changes: it took over five minutes for each 1,000 of 17,054 nets. The hook
-# after global routing repairs instead, on placement parasitics with wide
-# margins. Every incremental route in the stage may end with overflow, which
+# changes: it took over five minutes for each 1,000 of 17,054 nets. The
+# hooks repair instead: with wide margins on placement parasitics before the
+# route, then what still misses on its parasitics. Every incremental route in
+# the stage may end with overflow, which
 # is read before detailed routing. Ten congestion iterations left 234 gcells
 # over capacity (top-10), thirty left 64 (top-9).
 export SKIP_INCREMENTAL_REPAIR = 1
