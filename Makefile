@@ -315,6 +315,7 @@ build/classifier/cts.sum: build/classifier/cts.settings constraints/classifier.s
                           flow/classifier/htree.tcl flow/classifier/clock_subtrees.tcl build/lane/clock_arrival.txt \
                           flow/lib/tie_padding.tcl flow/lib/post_cts.tcl flow/lib/hold_cells.tcl flow/lib/stage_summary.tcl
 build/classifier/route.sum: build/classifier/route.settings flow/classifier/pre_global_route.tcl flow/classifier/routing_layers.tcl \
+                            flow/classifier/pre_route_repair.tcl \
                             flow/classifier/htree_route.tcl flow/classifier/post_global_route.tcl flow/classifier/spef_names.tcl flow/lib/hold_cells.tcl \
                             flow/lib/tie_padding.tcl flow/lib/stage_summary.tcl
 
@@ -323,8 +324,14 @@ build/classifier/cts.done: build/classifier/place.done build/classifier/cts.sum
 	$(TOP_FLOW) do-cts
 	touch $@
 
+# Slew and capacitance are repaired on the tree's database in a session of
+# one corner, which writes the database that the global route reads.
+TOP_REPAIR_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_slow.lib
 build/classifier/global_route.done: build/classifier/cts.done build/classifier/route.sum
 	$(TOP_FLOW) clean_route
+	RESULTS_DIR=$(TOP_RESULTS) REPAIR_LIBS="$(TOP_REPAIR_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DONT_USE_CELLS="$(call TOP_SETTING,DONT_USE_CELLS)" \
+	  $(OPENROAD) flow/classifier/pre_route_repair.tcl > build/classifier/pre_route_repair.log 2>&1
 	$(TOP_FLOW) do-5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_1_grt_flow.sdc
 	touch $@

@@ -86,9 +86,10 @@ export PRE_DETAIL_PLACE_TCL = flow/lib/tie_padding.tcl
 # estimated, and the routed top kept 1,576 of them. The flow's own repair in
 # this stage works on global-route parasitics and reroutes each net it
 # changes: it took over five minutes for each 1,000 of 17,054 nets. The
-# hooks repair instead: with wide margins on placement parasitics before the
-# route, then what still misses on its parasitics. Every incremental route in
-# the stage may end with overflow, which
+# Makefile repairs slew and capacitance before the route instead, with wide
+# margins on placement parasitics (flow/classifier/pre_route_repair.tcl), and
+# the hook after the route repairs hold. Every incremental route in the stage
+# may end with overflow, which
 # is read before detailed routing. Ten congestion iterations left 234 gcells
 # over capacity (top-10), thirty left 64 (top-9).
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -1,29 +1,20 @@
-# REPAIR
-# The hook before global routing repaired slew and capacitance with wide
-# margins on placement parasitics. What still misses on the global route's
-# parasitics is repaired on them, without margins, since each net changed
-# there is routed again. Hold is then repaired on the same parasitics, on
-# which the routed clock wires arrive later.
+# HOLD
+# Hold is repaired on the global route's parasitics, on which the routed
+# clock wires arrive later. Slew and capacitance were repaired before the
+# route (pre_route_repair.tcl), and what still misses is counted here.
 proc count_violators {} {
   return "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over"
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-utl::info FLW 974 "Global route before repair: [count_violators]."
-
-repair_design -match_cell_footprint -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-estimate_parasitics -global_routing
+utl::info FLW 974 "Global route before hold repair: [count_violators]."
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
 estimate_parasitics -global_routing
-utl::info FLW 975 "Global route after repair: [count_violators]."
+utl::info FLW 975 "Global route after hold repair: [count_violators]."
 
 # ANTENNAS
 # A repair here against a 30% margin put in 1,864 diodes and 951 jumpers,

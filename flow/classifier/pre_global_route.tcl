@@ -7,25 +7,10 @@ set_routing_layers -signal met1-met5 -clock met1-met5
 source flow/lib/tie_padding.tcl
 source flow/lib/hold_cells.tcl
 
-# REPAIR
-# Slew and capacitance are repaired here on placement parasitics, with
-# margins for the global route's detours, the longer wires of detailed
-# routing and the diodes of the antenna repairs. A slew margin of 30% was
-# seen to leave misses at a top after the diodes, and 50% not. The flow's own
-# repair after global routing reroutes every net it changes and took over
-# five minutes for each 1,000 of 17,054 nets; run inside an incremental
-# route, the same repair on placement parasitics crashed (signal 11).
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_design -slew_margin 50 -cap_margin 20 -match_cell_footprint -verbose
-detailed_placement
-check_placement -verbose
-
 # H-TREE
 # Its guides come from a route of its own nets on met4 and met5, in a
-# separate session on the repaired database.
-set ::env(HTREE_DB) $::env(RESULTS_DIR)/5_0_repaired.odb
-write_db $::env(HTREE_DB)
+# separate session on the same database.
+set ::env(HTREE_DB) $::env(RESULTS_DIR)/4_cts.odb
 set ::env(HTREE_GUIDES) $::env(RESULTS_DIR)/htree_guides.txt
 exec openroad -no_init -threads $::env(NUM_CORES) -exit [file join $hook_dir htree_route.tcl] >@ stdout 2>@ stderr
 

@@ -1,0 +1,32 @@
+# LIBRARIES AND DATABASE
+# Slew and capacitance are repaired ahead of the global route, at the slow
+# corner. The tree's database is read and the repaired one is written where
+# the global route reads it.
+foreach file $::env(REPAIR_LIBS) {
+  read_liberty $file
+}
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+read_sdc $::env(RESULTS_DIR)/4_cts.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/lib/tie_padding.tcl
+source flow/lib/hold_cells.tcl
+
+# REPAIR
+# The repair aims at 0.4 ns, 47% below the specification's 0.75 ns, for the
+# global route's detours, the longer wires of detailed routing and the
+# diodes of the antenna repairs. A slew margin of 30% was seen to leave misses
+# at a top after the diodes, and 50% not. With -slew_margin 50 and
+# -cap_margin 20 the repair stalled after 1,000 of 17,054 nets, and in the
+# flow's own session it then crashed (signal 11); a set limit with a 10%
+# capacitance margin took under a minute.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+utl::info FLW 976 "Before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over."
+set_max_transition 0.4 [current_design]
+repair_design -cap_margin 10 -match_cell_footprint -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+utl::info FLW 977 "After repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over."
+write_db $::env(RESULTS_DIR)/4_cts.odb
