@@ -411,3 +411,41 @@ placement, passed the CI checks of the placed lane and the floorplan check::
 
 The tie cells add 1.5 points of utilization. This placement was not taken
 further; the lane's layout stays lane-11 until the lane is rebuilt.
+
+lane-14: rebuilt with a tie cell for each load and buffered scan_in ports
+-------------------------------------------------------------------------
+
+The lane was rebuilt from synthesis (the input hold budget of 0.5 ns had
+changed the constraints that synthesis reads) with the hook of lane-13 after
+global placement. The stages at six threads::
+
+    [INFO FLW-0949] Global placement: 2327 tie cells added.
+    [INFO FLW-0951] Buffer placed_scan_in_0_buffer on scan_in[0].
+    STAGE slow setup wns -0.274 tns -22.84 hold wns 0.368     (after the tree, flow constraints)
+    [INFO GRT-0015] Inserted 1362 diodes.                     (global route, five rounds to 11)
+    [INFO DRT-0199]   Number of violations = 0.               (detailed route, 1 h 20 min)
+    [INFO ANT-0002] Found 0 net violations.
+
+The flow's slack after the tree is again that of the ``scan_en`` paths,
+which only the flow times. The sign-off constraints on the same database gave
++0.11 ns at the slow corner, with ``scan_in[0]`` at +0.12 ns.
+
+The whole ``signoff run signoff/lane.toml --record`` on lane-14 (with the
+lane's pending rows of lane-11 taken out) ended SIGNOFF FAIL with 25 checks
+passing, drc, lvs, antenna, gatesim and mutants among them::
+
+    FAIL  electrical   5 of 13 items passed
+          slew/func/ss_100C_1v60: 286 pins over; worst u_node_registers/_538_/Y 2.796 ns (at most 1.473)
+          capacitance/func/ss_100C_1v60: 46 pins over; worst u_lane_input/input_word[18]$_DFF_P_/Q 391.6 fF (at most 341.5)
+    FAIL  slack        29 of 30 items passed
+          setup/func/ss_100C_1v60: -0.11515 ns, scan_in[0] to u_pileup_correction/rho[5]$_DFF_P_/SCD
+    PASS  drc          3 of 3 items passed, 872 s
+    SIGNOFF FAIL lane (not signed off): 25 passed; failed: slack, electrical
+
+The tie nets no longer appear. The ``scan_in[0]`` buffer drives 23 pins and
+185 fF: the chain's first register is far from the port, and the antenna
+repair put 22 diodes on the long net. The slew misses sit on a few nets that
+the flow's repair before routing had judged on placement parasitics (90 of
+the pins are diodes), and the capacitance misses on the ``input_word``
+registers, which drive every tree. No stage after the tree repairs the lane
+(``SKIP_INCREMENTAL_REPAIR``), so the ECO on the routed database takes them.
