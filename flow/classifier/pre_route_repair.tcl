@@ -10,7 +10,11 @@ read_sdc $::env(RESULTS_DIR)/4_cts.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/lib/tie_padding.tcl
-source flow/lib/hold_cells.tcl
+
+# The first run of this repair strung chains of up to 40 clkdlybuf4s25_1 on
+# long nets of u_density1 (-20.8 ns of setup): delay and clock cells are kept
+# out of it.
+set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkbuf_*}
 
 # REPAIR
 # The repair aims at 0.4 ns, 47% below the specification's 0.75 ns, for the
