@@ -248,7 +248,7 @@ test:
 # LANE CLOCK TREE AND ROUTING
 build/lane/cts.sum: build/lane/cts.settings constraints/lane.sdc flow/lib/tie_padding.tcl \
                     flow/lib/post_cts.tcl flow/lib/hold_cells.tcl flow/lib/stage_summary.tcl
-build/lane/route.sum: build/lane/route.settings flow/lib/pre_global_route.tcl flow/lib/hold_cells.tcl \
+build/lane/route.sum: build/lane/route.settings flow/lib/pre_global_route.tcl flow/lib/hold_cells.tcl flow/lane/pre_route_repair.tcl \
                       flow/lib/antenna_repair.tcl flow/lib/stage_summary.tcl
 
 build/lane/cts.done: build/lane/place.done build/lane/cts.sum
@@ -258,6 +258,9 @@ build/lane/cts.done: build/lane/place.done build/lane/cts.sum
 
 build/lane/global_route.done: build/lane/cts.done build/lane/route.sum
 	$(LANE_FLOW) clean_route
+	RESULTS_DIR=$(LANE_RESULTS) REPAIR_LIBS=$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DONT_USE_CELLS="$(call LANE_SETTING,DONT_USE_CELLS)" \
+	  $(OPENROAD) flow/lane/pre_route_repair.tcl > build/lane/pre_route_repair.log 2>&1
 	$(LANE_FLOW) do-5_1_grt
 	touch $@
 

@@ -64,8 +64,9 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
 # Repair after global routing reroutes every changed net in the maze router,
-# and took 4 minutes over the first 8,000 of 22,000 nets. It is skipped, and
-# the hook's repair after the tree carries the margins instead.
+# and took 4 minutes over the first 8,000 of 22,000 nets. It is skipped: the
+# Makefile repairs slew and capacitance with wide margins on the tree's
+# database before the route (flow/lane/pre_route_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/lib/pre_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
