@@ -248,7 +248,7 @@ test:
 # LANE CLOCK TREE AND ROUTING
 build/lane/cts.sum: build/lane/cts.settings constraints/lane.sdc flow/lib/tie_padding.tcl \
                     flow/lib/post_cts.tcl flow/lib/hold_cells.tcl flow/lib/stage_summary.tcl
-build/lane/route.sum: build/lane/route.settings flow/lib/pre_global_route.tcl flow/lib/hold_cells.tcl flow/lane/pre_route_repair.tcl \
+build/lane/route.sum: build/lane/route.settings flow/lib/pre_global_route.tcl flow/lib/hold_cells.tcl flow/lane/pre_route_repair.tcl constraints/lane.sdc \
                       flow/lib/antenna_repair.tcl flow/lib/stage_summary.tcl
 
 build/lane/cts.done: build/lane/place.done build/lane/cts.sum
@@ -258,7 +258,7 @@ build/lane/cts.done: build/lane/place.done build/lane/cts.sum
 
 build/lane/global_route.done: build/lane/cts.done build/lane/route.sum
 	$(LANE_FLOW) clean_route
-	RESULTS_DIR=$(LANE_RESULTS) REPAIR_LIBS=$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib PLATFORM_DIR=$(PLATFORM_DIR) \
+	RESULTS_DIR=$(LANE_RESULTS) REPAIR_LIBS=$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SDC=constraints/lane.sdc \
 	  DONT_USE_CELLS="$(call LANE_SETTING,DONT_USE_CELLS)" \
 	  $(OPENROAD) flow/lane/pre_route_repair.tcl > build/lane/pre_route_repair.log 2>&1
 	$(LANE_FLOW) do-5_1_grt
@@ -318,7 +318,7 @@ build/classifier/cts.sum: build/classifier/cts.settings constraints/classifier.s
                           flow/classifier/htree.tcl flow/classifier/clock_subtrees.tcl build/lane/clock_arrival.txt \
                           flow/lib/tie_padding.tcl flow/lib/post_cts.tcl flow/lib/hold_cells.tcl flow/lib/stage_summary.tcl
 build/classifier/route.sum: build/classifier/route.settings flow/classifier/pre_global_route.tcl flow/classifier/routing_layers.tcl \
-                            flow/classifier/pre_route_repair.tcl \
+                            flow/classifier/pre_route_repair.tcl constraints/classifier.sdc \
                             flow/classifier/htree_route.tcl flow/classifier/post_global_route.tcl flow/classifier/spef_names.tcl flow/lib/hold_cells.tcl \
                             flow/lib/tie_padding.tcl flow/lib/stage_summary.tcl
 
@@ -332,7 +332,7 @@ build/classifier/cts.done: build/classifier/place.done build/classifier/cts.sum
 TOP_REPAIR_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_slow.lib
 build/classifier/global_route.done: build/classifier/cts.done build/classifier/route.sum
 	$(TOP_FLOW) clean_route
-	RESULTS_DIR=$(TOP_RESULTS) REPAIR_LIBS="$(TOP_REPAIR_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	RESULTS_DIR=$(TOP_RESULTS) REPAIR_LIBS="$(TOP_REPAIR_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SDC=constraints/classifier.sdc \
 	  DONT_USE_CELLS="$(call TOP_SETTING,DONT_USE_CELLS)" \
 	  $(OPENROAD) flow/classifier/pre_route_repair.tcl > build/classifier/pre_route_repair.log 2>&1
 	$(TOP_FLOW) do-5_1_grt

@@ -1,12 +1,14 @@
 # LIBRARIES AND DATABASE
-# Slew and capacitance are repaired ahead of the global route, at the slow
-# corner. The tree's database is read and the repaired one is written where
-# the global route reads it.
+# Slew, capacitance and setup are repaired ahead of the global route, at the
+# slow corner and with the functional constraints (the scan enable held at
+# 0), so that the flow's scan enable paths are not chased. The tree's database
+# is read and the repaired one is written where the global route reads it.
 foreach file $::env(REPAIR_LIBS) {
   read_liberty $file
 }
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
-read_sdc $::env(RESULTS_DIR)/4_cts.sdc
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkbuf_*}
@@ -36,7 +38,16 @@ utl::info FLW 976 "Before repair: [sta::max_slew_violation_count] slew and [sta:
 set_max_transition 0.75 [current_design]
 repair_design -cap_margin 30 -match_cell_footprint -verbose
 detailed_placement
+
+# SETUP
+# The repair to the low slew target strings buf_1 chains on long nets; on
+# the top one such chain of 15 took 2.4 ns from a path of u_density1.
+estimate_parasitics -placement
+utl::info FLW 979 "Setup before repair: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns."
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+utl::info FLW 980 "Setup after repair: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns."
 utl::info FLW 977 "After repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over (against 0.75 ns)."
 write_db $::env(RESULTS_DIR)/4_cts.odb
