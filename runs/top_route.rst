@@ -390,3 +390,47 @@ the supply fed at the 176 met5 strap ends of each net::
 The run took 34 minutes on 10 cores. The three spacing markers came with the
 wider lane obstruction and were not yet on the pending list when the run
 started; they stand there now.
+
+top-14 to top-18: a new placement, and repair before the global route
+---------------------------------------------------------------------
+
+The top was placed again from its floorplan with the routed lane's
+abstract (lane-11's LEF, with the antenna gate areas on the lane inputs),
+so that its cells keep clear of the wider lane obstructions that gave
+top-13 its three spacing markers. Its clock tree was built as before. The
+global route then took several runs, each stopped on what it showed:
+
+* top-14: thirty congestion iterations, with extra free tracks on met1 to
+  met3 at the two crowded corners of ``u_density0``. The region adjustment
+  comes off the layer's already reduced capacity, and under the SRAM it
+  underflowed (``GRT-0113``, 137 gcells left with a capacity of 65,532), so
+  the run was stopped and the adjustment taken out. The router also dropped
+  the tree's non-default rule from one congested subtree net at a time and
+  started its iterations again, three times in 35 minutes
+  (``GRT-0273``); the 60 subtree and ``pclk`` nets now route with the
+  default rule, and only the H-tree keeps its own.
+* top-15: the global route left 2 gcells over capacity (234 in top-10) in
+  7 minutes. The flow's own repair after it, on global-route parasitics,
+  reroutes every net it changes and had covered 1,000 of 17,054 nets after
+  5 minutes, so it was stopped. It had counted 1,764 slew and 48
+  capacitance misses on those parasitics.
+* top-16: ``repair_design -slew_margin 50 -cap_margin 20`` on placement
+  parasitics in the hook before the route stalled after 1,000 nets and
+  crashed (signal 11), twice. In a session of one corner the same margins
+  stalled at the same net, and a set limit of 0.4 ns with a 10% capacitance
+  margin finished in under a minute. That repair now runs in its own
+  session on the tree's database (``flow/classifier/pre_route_repair.tcl``).
+* top-17: that repair strung chains of up to 40 ``clkdlybuf4s25_1`` on long
+  nets of ``u_density1``, and the stage's slack read -20.8 ns. Delay and
+  clock cells are now kept out of the repair.
+* top-18: with buffers only, the sign-off constraints on the global route's
+  database gave -1.69 ns at the slow corner: a chain of 15 ``buf_1`` on one
+  long net of ``u_density1`` took 2.4 ns. The repair session now reads the
+  functional constraints and runs a setup repair after the slew repair,
+  which in a trial brought the same paths back to +0.092 ns on placement
+  parasitics in 30 s.
+
+The antenna repair before detailed routing now puts in diodes only, against
+a 10% margin. On top-18 it found 1,066 violations and put in 4,712, 2,425 and
+1,343 diodes in three rounds, leaving 96 nets for the detailed route's own
+repairs; the lanes' inputs now count with their gate area.
