@@ -449,3 +449,24 @@ the flow's repair before routing had judged on placement parasitics (90 of
 the pins are diodes), and the capacitance misses on the ``input_word``
 registers, which drive every tree. No stage after the tree repairs the lane
 (``SKIP_INCREMENTAL_REPAIR``), so the ECO on the routed database takes them.
+
+lane-15: ECO on lane-14 (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-lane`` on lane-14 found no tie net to split and both ``scan_in``
+ports buffered, so its edits did nothing, and its repairs on the extracted
+parasitics worked on few cells::
+
+    [INFO RSZ-0039] Resized 45 instances.
+    [INFO RSZ-0038] Inserted 5 buffers in 49 nets.
+    [WARNING RSZ-0075] makeBufferedNet failed for driver input146/X
+    [INFO FLW-0952] ECO round 1: 128 nets to route again.
+    [INFO FLW-0971] ECO round 1 pass 1: 22 violations on 13 signal nets.
+    [INFO FLW-0971] ECO round 1 pass 2: 22 violations on 13 signal nets.
+
+The 22 markers are met1 shorts and spacing between new or resized cells in
+``u_node_registers`` and their neighbours' wires or obstructions (for
+example ``net2942`` against ``u_node_registers/_221_``). A pass that freed
+every named net left them as they were, as on lane-12, so the run was
+stopped during its third pass. The repair moved into the flow instead
+(lane-16).
