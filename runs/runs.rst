@@ -272,3 +272,73 @@ top its own cells only.
      - 3 (router, one met5 short)
      - 217,090 (sign-off's cell area)
      - Top clock tree and routing
+   * - lane-14
+     - lane, 6
+     - GDS, whole sign-off run (FAIL)
+     - -0.115 (sign-off, slow)
+     - -0.12
+     - 0.054 (sign-off, fast)
+     - 0
+     - 0 (router); deck passes
+     - 319,210 (sign-off's cell area)
+     - Lane clock tree and routing
+   * - lane-15
+     - lane, 6
+     - ECO on lane-14, detailed route stopped at a floor
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 22 (router, after two passes)
+     - not recorded
+     - Lane clock tree and routing
+   * - top-14
+     - top, 6
+     - global route with region adjustments, stopped (capacity underflow)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not recorded
+     - Top clock tree and routing
+   * - top-15
+     - top, 6
+     - global route, then the flow's repair on its parasitics, stopped (slow)
+     - not judged
+     - not judged
+     - not judged
+     - 2
+     - not routed
+     - not recorded
+     - Top clock tree and routing
+   * - top-16
+     - top, 6
+     - repair before the global route with 50% and 20% margins, crashed
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not recorded
+     - Top clock tree and routing
+   * - top-17
+     - top, 6
+     - global route after a repair with delay cells, stopped
+     - -20.8 (flow, slow)
+     - not judged
+     - not judged
+     - 126
+     - not routed
+     - not recorded
+     - Top clock tree and routing
+   * - top-18
+     - top, 6
+     - global route after a repair with buffers only, stopped
+     - -1.69 (sign-off constraints, placement parasitics)
+     - not judged
+     - not judged
+     - 31
+     - not routed
+     - not recorded
+     - Top clock tree and routing
