@@ -1,13 +1,17 @@
 # LIBRARIES AND DATABASE
 # Slew, capacitance and setup are repaired ahead of the global route, at the
-# slow corner and with the functional constraints (the scan enable held at
-# 0), so that the flow's scan enable paths are not chased. The tree's database
-# is read and the repaired one is written where the global route reads it.
+# slow corner. The slew repair reads the constraints with the scan enable
+# free, so that its net is repaired too (held at 0, it was left alone, and
+# 55 scan enable pins of lane-16 ended over the limit); the setup repair then
+# holds it at 0, as the functional mode does, so that the flow's scan enable
+# paths are not chased. The tree's database is read and the repaired one is
+# written where the global route reads it.
 foreach file $::env(REPAIR_LIBS) {
   read_liberty $file
 }
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 set ::clock_tree_built 1
+set ::env(SCAN_EN_FREE) 1
 read_sdc $::env(LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -42,6 +46,7 @@ detailed_placement
 # SETUP
 # The repair to the low slew target strings buf_1 chains on long nets; on
 # the top one such chain of 15 took 2.4 ns from a path of u_density1.
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 utl::info FLW 979 "Setup before repair: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns."
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
