@@ -470,3 +470,82 @@ example ``net2942`` against ``u_node_registers/_221_``). A pass that freed
 every named net left them as they were, as on lane-12, so the run was
 stopped during its third pass. The repair moved into the flow instead
 (lane-16).
+
+lane-16: repair before the global route, rebuilt from the tree
+--------------------------------------------------------------
+
+The lane was taken again from lane-14's tree. Before the global route, a
+session of one corner (``flow/lane/pre_route_repair.tcl``) reads the tree's
+database with the functional constraints, makes the ``scan_in`` buffers
+buf_16, repairs slew to 0.75 ns (half the limit) with a 30% capacitance
+margin, keeps delay and clock cells out of that repair, and runs a setup
+repair after it::
+
+    [INFO FLW-0976] Before repair: 13 slew and 7 capacitance pins over.
+    [INFO RSZ-0038] Inserted 317 buffers in 614 nets.
+    [INFO FLW-0979] Setup before repair: 0.099 ns.
+    [INFO FLW-0980] Setup after repair: 0.111 ns.
+
+Its own count after the repair (2,118 pins over 0.75 ns) is of the scan
+enable's pins, which the functional constraints hold constant and the
+repair leaves alone; against the lane's own limits none were over. A first
+start of this run, without the setup repair, was stopped in its global route
+once the top had shown what the slew repair alone does to long nets.
+
+The global route left no gcell over capacity (8 min 48 s), the antenna
+repair put in 1,770 diodes in five rounds, and the detailed route with two
+antenna rounds ended with no violation and no antenna net (1 h 18 min at six
+threads)::
+
+    met1-met4 total      311591        171412           55.01%             0 /  0 /  0
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The whole ``signoff run signoff/lane.toml --record`` on lane-16 ended
+SIGNOFF FAIL on electrical alone, with 26 checks passing. With the two
+misses in ``signoff/pending`` it was run again and recorded::
+
+    PASS  slack        30 of 30 items passed      (setup 0.055 ns slow, hold 0.055 ns fast)
+    OPEN  electrical   9 of 13 items passed
+          slew/func/ss_100C_1v60: 55 pins over; worst u_lane_parameters/u_min_energy_gate/u_cell/SCE 1.658 ns (at most 1.5)
+          capacitance/func/ss_100C_1v60: 1 pins over; worst g_tree[9].u_tree/_1775_/X 113.2 fF (at most 105.3)
+    PASS  drc, lvs, antenna, routing, gatesim, mutants (30 of 30, 20 of 20), ir (0.009%), power (12.26 mW)
+    SIGNOFF OPEN lane (not signed off): 26 passed; open: electrical
+
+The slew misses are all on the scan enable's net and its diodes. The repair
+before the route read the constraints with the enable held at 0, so that
+net was left alone; the script now repairs slew with the enable free and
+holds it at 0 only for the setup repair (commit 1621495). The lane was not
+routed again with that change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-11
+     - lane-14
+     - lane-16
+   * - Setup, slow (ns, sign-off)
+     - -0.293
+     - -0.115
+     - 0.055
+   * - Hold, fast (ns, sign-off)
+     - 0.041
+     - 0.054
+     - 0.055
+   * - Slew misses, slow
+     - 2,309
+     - 286
+     - 55
+   * - Capacitance misses, slow
+     - 49
+     - 46
+     - 1
+   * - Router violations, antenna nets
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - Cell area (um2, sign-off)
+     - not recorded here
+     - 319,206
+     - 327,160

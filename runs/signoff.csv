@@ -18,15 +18,15 @@ classifier,wire_length_um,2.32387e+06
 lane,bench_decisions_per_us,320.64
 lane,bench_latency_cycles,12
 lane,bench_latency_spread_cycles,0
-lane,cell_area_um2,319206
+lane,cell_area_um2,327160
 lane,core_area_um2,578220
 lane,die_area_um2,595967
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.054362
+lane,hold_slack_ns,0.055371
 lane,period_ns,12.475
-lane,power_mw,12.0207
-lane,setup_slack_ns,-0.11515
+lane,power_mw,12.2576
+lane,setup_slack_ns,0.054921
 lane,synth_cells,21413
 lane,timed_endpoints,19408
-lane,wire_length_um,1.19126e+06
+lane,wire_length_um,1.2031e+06
