@@ -280,7 +280,7 @@ top its own cells only.
      - 0.054 (sign-off, fast)
      - 0
      - 0 (router); deck passes
-     - 319,210 (sign-off's cell area)
+     - 319,206 (sign-off's cell area)
      - Lane clock tree and routing
    * - lane-15
      - lane, 6
@@ -341,4 +341,24 @@ top its own cells only.
      - 31
      - not routed
      - not recorded
+     - Top clock tree and routing
+   * - lane-16
+     - lane, 6
+     - GDS, whole sign-off run (OPEN, electrical only)
+     - 0.055 (sign-off, slow)
+     - 0.00
+     - 0.055 (sign-off, fast)
+     - 0
+     - 0 (router); deck passes
+     - 327,160 (sign-off's cell area)
+     - Lane clock tree and routing
+   * - top-19
+     - top, 6
+     - GDS, whole sign-off run (OPEN)
+     - -0.137 (sign-off, slow; -1.451 on one output)
+     - -1.69 (3 endpoints and one output)
+     - 0.041 (sign-off)
+     - 14
+     - 0 (router); deck passes
+     - 260,879 (sign-off's cell area)
      - Top clock tree and routing

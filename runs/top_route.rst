@@ -434,3 +434,75 @@ The antenna repair before detailed routing now puts in diodes only, against
 a 10% margin. On top-18 it found 1,066 violations and put in 4,712, 2,425 and
 1,343 diodes in three rounds, leaving 96 nets for the detailed route's own
 repairs; the lanes' inputs now count with their gate area.
+
+top-19: the top's final layout
+------------------------------
+
+The run of top-18 was taken again with the setup repair in the session
+before the global route (``flow/classifier/pre_route_repair.tcl`` as of
+commit 58a79a2)::
+
+    [INFO FLW-0976] Before repair: 133 slew and 0 capacitance pins over.
+    [INFO RSZ-0038] Inserted 1976 buffers in 2132 nets.
+    [INFO FLW-0979] Setup before repair: -1.686 ns.
+    [INFO FLW-0980] Setup after repair: 0.092 ns.
+    met1-met5 total     1326103        379105           28.59%             1 /  1 / 14
+    [INFO FLW-0974] Global route before hold repair: 254 slew and 24 capacitance pins over.
+    [INFO RSZ-0032] Inserted 34 hold buffers.
+    [INFO GRT-0012] Found 1074 antenna violations.      (4,653, 2,262 and 1,130 diodes)
+    [INFO DRT-0199]   Number of violations = 0.         (each of three routes)
+    [INFO GRT-0015] Inserted 1304 diodes.
+    [INFO GRT-0015] Inserted 396 diodes.
+    [INFO ANT-0002] Found 22 net violations.
+
+The global route left 14 gcells over capacity (19 min for the stage), and
+the detailed route with its two antenna repairs took 41 minutes and left no
+router violation, so the met5 short of earlier routes is gone. The slew
+counts of the flow include the scan enable's pins, which the functional
+constraints hold constant. The final report and the GDS were made again
+once the lane's final layout (lane-16) and its views existed.
+
+Its first whole ``signoff run signoff/classifier.toml --record``, with the
+top's rows taken out of the pending list, was stopped during drc after lvs
+had ended in an error: the lane's run had ended SIGNOFF FAIL, so nothing
+showed that the lane macro was clean (``inside/lane``). With the lane's and
+the top's misses in ``signoff/pending`` and the lane's run OPEN, the whole
+run ended::
+
+    OPEN  antenna      22 nets break an antenna rule: net1086 on met5 at u_lane3/density_cut[5]
+                       (ratio 16761.60, at most 12537.08), u_density1/bin_valid[38] (829.71, at most 400) ...
+    OPEN  electrical   slew/func/ss_100C_1v60: 1464 pins over; worst wire912/A 5.059 ns (at most 0.75)
+                       capacitance/func/ss_100C_1v60: 31 pins over; worst u_registers/_406_/X 884.9 fF (at most 339.7)
+    OPEN  slack        setup/func/ss_100C_1v60: -0.13706 ns, u_density1/select_result2 to u_density1/result1_rho[17]
+                       output_setup/func/ss_100C_1v60: -1.4513 ns, apb_presetn to apb_pslverr
+    OPEN  clocks       slew/func/tt_025C_1v80: 186.65 ps (at most 150), u_density0/result3_rho[17]; 15 of 3114 pins over
+    PASS  routing      5 of 5 items passed
+    PASS  lvs          12 of 12 items passed, 912 s
+    PASS  drc          3 of 3 items passed, 1565 s
+    PASS  ir           2 of 2 items passed (VDD 0.28%, 5.09 mV; VSS 0.27%)
+    PASS  power        4 of 4 items passed (133.04 mW)
+    OPEN  levels       lane: OPEN
+    SIGNOFF OPEN classifier (not signed off): 25 passed; open: antenna, slack, clocks, electrical, levels
+
+Hold passes at every corner (0.041 ns worst). The slew misses are on long
+routed nets: 1,205 of the 1,464 pins are diodes, most on nets to lane inputs,
+and the worst net (``u_registers/_406_`` to the buffer ``wire912``) carries
+885 fF, several times what placement estimated. The same net makes the
+``apb_pslverr`` output path miss by 1.45 ns. The repair before the route
+judged these nets on placement parasitics, and the wires that the congested
+bands gave them are much longer. The clock pin slew sits on the same 15
+registers of ``u_density0`` as in top-10, whose leaf nets the ECO of top-12
+had mended with clock buffer twins.
+
+Compared with top-13, routing and lvs now pass and the antenna nets fell
+from 213 to 22; setup, the output path and clock slew are worse.
+
+The project's own checks on top-19 with lane-16: ``make clock-report``
+PASS (insertion 4.500 to 5.107 ns slow, skew 0.607 / 0.323 / 0.201 ns,
+lane pin spread 0.064 / 0.035 / 0.023 ns), ``make flat-timing`` FAIL only on
+the whole design's setup (-1.442 ns on the ``apb_pslverr`` path; boundary
+hold 0.126 and 0.122 ns fast, setup 8.467 and 5.289 ns slow), ``make
+htree-layers`` FAIL (10.8 um below met4 on ``htree_centre_east_net``),
+``make hold-area`` PASS (0.11%, the top's share 0.57%), ``make scan-shift``
+PASS at both levels, ``make views`` 22 files and ``make check-floorplan``
+PASS (46.9% flat, channel 24.84 um).

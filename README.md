@@ -12,10 +12,10 @@ APB register block and the pipeline stations.
 
 ![Routed top level](doc/images/classifier_routed.png)
 
-The picture shows the routed top (run top-10): the four lane abstracts in a
+The picture shows the routed top (run top-19): the four lane abstracts in a
 2x2 grid, the two SRAM rows in the spine and the top's own routing in the
-bands between them. The routed lane and the placed top are in `doc/images`
-beside it.
+bands between them. The routed lane (lane-16) and the placed top are in
+`doc/images` beside it.
 
 ## Status
 
@@ -24,28 +24,28 @@ from the frozen RTL, placed on their designed floorplans with full scan,
 given their clock trees (the stock tree inside the lane, the scripted H-tree
 with matched subtrees at the top) and routed to a GDS.
 
-- Lane (run lane-11): the whole `signoff run` ends SIGNOFF OPEN. 26 checks
-  pass, drc and lvs among them; slack and electrical stand open on the items
-  of `signoff/pending`.
-- Top (run top-10, its final report and GDS made again with the hooks that
-  connect the held clock cells' supplies and give the database the routed
-  lane's abstract, top-13): detailed route with one met5 short left, fill
-  and GDS. Its whole `signoff run` ends SIGNOFF FAIL, recorded in `runs/`
-  and `runs/signoff.csv`: 23 checks pass, grid, ir (0.28% with the supply
-  fed at the met5 strap ends), macros and drc among them; routing fails on
-  the short and on three spacing markers against the lane's wider abstract
-  (now pending); lvs is open on the same short; slack (hold, -0.011 ns on
-  one input path), clocks (clock pin slew at the typical corner),
-  electrical (slew over the specification's 0.75 ns after the diodes of the
-  antenna repairs) and antenna (213 nets, most of their pins at lane inputs that no repair
-  of the top saw) stand open on `signoff/pending`, and levels is open on the
-  lane. The project's own checks ran on these final layouts: flat timing,
-  the clock report, the H-tree layers, hold buffer area, scan shift and the
-  views (table below).
-- The ECO rounds on the routed databases (`flow/lib/eco.tcl`) are recorded
-  in `runs/`: the lane's (lane-12) stopped at 216 router violations, and the
-  top's with a full route (top-12) came out worse than top-10 on slew, setup
-  and antennas, so neither is a final layout.
+- Lane (run lane-16): the whole `signoff run` ends SIGNOFF OPEN on
+  electrical alone, with 26 checks passing, slack, drc, lvs, antenna and
+  mutants among them. 55 pins of the scan enable's net are over the 1.5 ns
+  slew limit (1.658 ns worst) and one pin over its capacitance limit; both
+  stand in `signoff/pending`. The repair before the global route, which took
+  the lane's slew, capacitance and `scan_in` setup misses of lane-14, left
+  the scan enable's net alone; it now repairs it, but the lane has not been
+  routed again with that change.
+- Top (run top-19): placed again with the routed lane's abstract, repaired
+  before its global route, routed with no router violation and no short. Its
+  whole `signoff run` ends SIGNOFF OPEN with 25 checks passing, routing,
+  drc, lvs, grid, ir, power, macros, gatesim and mutants among them; antenna (22 nets), electrical (1,464 pins over
+  the specification's 0.75 ns slew at the slow corner, most of them diodes on
+  long routed nets), slack (setup -0.137 ns on 3 endpoints, and -1.451 ns on
+  the `apb_pslverr` output) and clocks (clock pin slew 186.65 ps at the
+  typical corner on 15 pins) stand open, and levels reads the lane's OPEN.
+  Every one of these stands in `signoff/pending`. The project's own checks ran on
+  these final layouts (table below).
+- Both final layouts were built with the flow as of commit 58a79a2. The
+  repair before the global route was changed after them to repair the scan
+  enable's net as well (commit 1621495), so `make` now builds the lane and
+  the top again from their trees with that change.
 
 The RTL is frozen at commit 890cdaf. Later RTL changes need a reason from a
 report, a review or a failing test. The top's outline is fixed at a die of
@@ -61,29 +61,29 @@ top's timing in the flow rests on the lane's abstract, so both are estimates.
 |---|---|---|---|
 | Throughput | at least 320 decisions per us | 320.64 | bench `test=workload` |
 | West-to-east latency | at most 16 cycles, equal in all lanes | 12, spread 0 | bench `test=workload` |
-| Lane size at 6 trees per ensemble | about 18,000 cells (36,000 in the locked limits) | 21,413 cells synthesized, 19,222 without buffers and ties | trial synthesis, lane-11 sign-off |
+| Lane size at 6 trees per ensemble | about 18,000 cells (36,000 in the locked limits) | 21,413 cells synthesized, 19,222 without buffers and ties | trial synthesis, lane-16 sign-off |
 | Top's own size | about 14,000 cells | 11,268 cells (10,406 without buffers and ties) | trial synthesis |
-| Lane setup, slow corner, extracted | not negative | -0.293 ns (2 endpoints, `scan_in[0]` to its first register); 0.610 ns typical, 0.801 ns fast | lane-11 sign-off |
-| Lane hold, extracted | not negative | 0.041 ns fast, 0.104 ns typical, 0.315 ns slow | lane-11 sign-off |
-| Lane slew, capacitance, port buffers | Liberty's limits | 2,309 pins over the slew limit (4.51 ns worst, tie nets), 49 over capacitance, 2 scan ports unbuffered | lane-11 sign-off |
-| Top setup and hold, extracted | not negative | setup 0.092 ns (slow); hold -0.011 ns at the fast corner on 2 endpoints (input `cluster0_word[53]`) | top-10 sign-off |
-| Top slew and capacitance | 0.75 ns and Liberty's limits | 1,585 pins over the slew limit at the slow corner (2.10 ns worst, `decision0_record[26]`), 28 over capacitance; clock pin slew 161 ps at the typical corner on 15 pins (limit 150) | top-10 sign-off |
-| Top power on the workload | reported | 131.49 mW, each lane at the 12.07 mW of its own run | top-10 sign-off |
-| H-tree on met4 and met5 | only, drops to the buffer pins aside | every net on met4 and met5; one drop of 11.5 um below met4 on `htree_centre_east_net`, over the check's 10 um | `make htree-layers`, top-10 |
-| Lane starting utilization | 50% | 50.3% (55.7% routed, sign-off's measure) | lane-11 |
-| Top starting utilization, flat measure | 46% | 46.3% (67% when each lane counts at its outline, the flow's figure) | top-7 |
-| Channel between west and east lanes | at most 25 um | 24.84 um | top-7 |
-| Clock insertion from the pin to any flop | at most 6.0 ns | 4.468 to 5.051 ns at the slow corner (2.478 to 2.804 typical, 1.663 to 1.876 fast), registers and SRAM clock pins of both levels | `make clock-report`, top-10 with lane-11 |
-| Skew across both levels | at most 0.7 ns | 0.575 ns slow, 0.326 ns typical, 0.214 ns fast | `make clock-report`, top-10 with lane-11 |
-| Spread at the four lane clock pins | at most 0.15 ns | 0.073 ns slow, 0.042 ns typical, 0.031 ns fast (routed); 0.004 / 0.003 / 0.002 ns at placement (`make tap-arrival`, top-8) | `make clock-report`, top-10 with lane-11 |
-| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.128 ns, spine to lane 0.106 ns (fast, both modes); setup 8.349 and 6.093 ns (slow). The whole design misses hold by 0.004 ns at one top input (`cluster0_word[53]`), so the check fails | `make flat-timing`, top-10 with lane-11 |
-| Hold buffer area | under 8% of cell area | 0.17% (2,452 of 1,431,927 um2), the top's own share 0.44% | `make hold-area`, top-10 with lane-11 |
-| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.17 mV); top 0.28% on VDD (5.06 mV) and 0.26% on VSS (4.76 mV), fed at the 176 met5 strap ends of each net | lane-11 and top-13 sign-off |
-| Lane power on the workload | reported | 12.07 mW (6.15 mW of it clock) | lane-11 sign-off |
+| Lane setup, slow corner, extracted | not negative | 0.055 ns (`rst_n` to `u_lane_input/input_valid`); `scan_in[0]` now passes | lane-16 sign-off |
+| Lane hold, extracted | not negative | 0.055 ns fast, 0.136 ns typical, 0.341 ns slow | lane-16 sign-off |
+| Lane slew, capacitance, port buffers | Liberty's limits | 55 pins over the slew limit at the slow corner (1.658 ns worst, all on the scan enable's net), 1 over capacitance; both `scan_in` ports buffered (buf_16) | lane-16 sign-off |
+| Top setup and hold, extracted | not negative | setup -0.137 ns (slow) on 3 endpoints of `u_density1`, and -1.451 ns on the `apb_pslverr` output; hold 0.041 ns worst | top-19 sign-off |
+| Top slew and capacitance | 0.75 ns and Liberty's limits | 1,464 pins over the slew limit at the slow corner (5.06 ns worst, `wire912/A`; 1,205 of them diode pins), 31 over capacitance; clock pin slew 186.65 ps at the typical corner on 15 pins (limit 150) | top-19 sign-off |
+| Top power on the workload | reported | 133.04 mW, each lane at the 12.26 mW of its own run | top-19 sign-off |
+| H-tree on met4 and met5 | only, drops to the buffer pins aside | every net on met4 and met5; one drop of 10.8 um below met4 on `htree_centre_east_net`, over the check's 10 um | `make htree-layers`, top-19 |
+| Lane starting utilization | 50% | 51.8% with a tie cell for each load (58.2% routed, sign-off's measure) | lane-14 placement, lane-16 |
+| Top starting utilization, flat measure | 46% | 46.9% (placement of top-14, used by top-19) | `make check-floorplan` |
+| Channel between west and east lanes | at most 25 um | 24.84 um | `make check-floorplan`, top-14 placement |
+| Clock insertion from the pin to any flop | at most 6.0 ns | 4.500 to 5.107 ns at the slow corner (2.497 to 2.820 typical, 1.674 to 1.875 fast), registers and SRAM clock pins of both levels | `make clock-report`, top-19 with lane-16 |
+| Skew across both levels | at most 0.7 ns | 0.607 ns slow, 0.323 ns typical, 0.201 ns fast | `make clock-report`, top-19 with lane-16 |
+| Spread at the four lane clock pins | at most 0.15 ns | 0.064 ns slow, 0.035 ns typical, 0.023 ns fast (routed); 0.004 / 0.003 / 0.002 ns at placement (`make tap-arrival`, top-8) | `make clock-report`, top-19 with lane-16 |
+| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.126 ns, spine to lane 0.122 ns (fast, both modes); setup 8.467 and 5.289 ns (slow). The whole design misses setup by 1.442 ns on the `apb_pslverr` output path, so the check fails | `make flat-timing`, top-19 with lane-16 |
+| Hold buffer area | under 8% of cell area | 0.11%, the top's own share 0.57% | `make hold-area`, top-19 with lane-16 |
+| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.16 mV); top 0.28% on VDD (5.09 mV) and 0.27% on VSS (4.79 mV), fed at the 176 met5 strap ends of each net | lane-16 and top-19 sign-off |
+| Lane power on the workload | reported | 12.26 mW (6.19 mW of it clock) | lane-16 sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.3% (the empty default of the APB register decode is missed); the check passes in CI | earlier coverage run on the frozen RTL; `make test` |
 | Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 with the lane testbench (29/30 and 18/20 without it); top 30/30 and 19/20 or 20/20 | `make test` |
 | No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
-| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed (lane chains 2,363; top 993, 994, 992 on `clk` and 135 on `pclk`) | `make scan-shift` on the routed lane-11 and the routed top-10 |
+| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed | `make scan-shift` on the routed lane-16 and the routed top-19 |
 
 ## Using the repository
 
@@ -141,38 +141,33 @@ must replace those lines with fixed delays.
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- Neither level is signed off. The lane (lane-11) misses slack and
-  electrical: `scan_in[0]` to its first register (-0.293 ns, slow), slew on 13
-  tie nets of 180 pins each, capacitance on 49 pins, two unbuffered `scan_in`
-  ports. The top (top-13) misses routing and lvs on one met5 short of
-  `net78` to `VSS` that the router left, routing also on three spacing
-  markers where `station_word[54]` runs along the wider obstruction of the
-  routed lane's abstract, and slack, clocks, electrical and antenna as in
-  Status.
-- The lane ECO (lane-12) converged to 216 router violations, most between a
-  new tie net and the net on a neighbouring pin of the same cell, and was
-  stopped. The cause of that floor was not found. The lane's flow now splits
-  the tie nets and buffers the `scan_in` ports itself (lane-13, placed only),
-  which mends the lane's misses at their source once the lane is rebuilt.
-- `make signoff` has not been run from a clean checkout. Its stages took
-  about 8 hours in all across sessions (lane about 2.5 h, top about 4.5 h,
-  sign-off about 1 h), more than one session holds.
-- The lane's layout (lane-11) was placed and routed with an input hold
-  budget of 0 ns and without the tie and `scan_in` changes; its sign-off and
-  the committed constraints use 0.5 ns, the top side's budget in the plan. A
-  rebuild from the committed files will therefore differ from lane-11.
-- The top's placement (top-7) read the lane abstract of the placed lane. Its
-  tree and routing used the routed lane's views, started with `make -o` on
-  the placement, and its final database took the routed lane's abstract in
-  the final report's hook.
-- The top's global route left 234 gcells over capacity, and its antenna
-  repair at global routing was dropped after its reroute stopped on
-  congestion. The two antenna repairs after detailed routing put in 2,777
-  diodes, whose load broke the 0.75 ns slew limit on 1,585 pins.
-- `make htree-layers` fails on one 11.5 um drop below met4, against the 10 um
+- Neither level is signed off. The lane (lane-16) misses electrical only: 55
+  pins of the scan enable's net over the slew limit and one pin over
+  capacitance. The top (top-19) misses antenna, electrical, slack and clocks
+  as in Status, and its levels check reads the lane's result.
+- The top's slew and output-path misses come from routed nets several times
+  longer than placement estimated (885 fF on `u_registers/_406_`), in the
+  bands between the SRAM rows and the lanes, and from the diodes on nets to
+  lane inputs, whose gate area of 0.06 um2 makes their antenna ratios large:
+  the antenna repairs put in about 9,700 diodes, up to 24 on one net. A repair
+  on the routed wires would mend them where they are; the top's ECO on
+  routed wires (top-11, top-12) did not converge or made slew and setup
+  worse, and the lane's ECO (lane-12, lane-15) stopped at a floor of router
+  violations whose cause was not found.
+- The repair before the global route now repairs the scan enable's net too,
+  which the lane's remaining slew misses need; neither level has been routed
+  with that change.
+- `make signoff` has not been run from a clean checkout. Its stages take
+  about 4.5 hours in sequence, which this session spent on the runs recorded
+  in `runs/`.
+- The top's clock tree was balanced against the lane-11 clock arrival
+  (`build/lane/clock_arrival.txt` of lane-11); the lane was rebuilt after it,
+  and the routed pair still meets the skew and spread targets (table above).
+- `make htree-layers` fails on one 10.8 um drop below met4, against the 10 um
   that the check allows a drop to a buffer pin.
-- `make flat-timing` fails on the whole design's hold (-0.004 ns at one top
-  input); the boundary paths that it is written for pass.
+- `make flat-timing` fails on the whole design's setup (-1.442 ns on the
+  `apb_pslverr` output path); the boundary paths that it is written for
+  pass.
 - The flow times the free `scan_en` against half a period. Those paths do
   not exist in sign-off's functional mode, but they fill the flow's own slack
   lines (about -1.8 ns at the top, -0.5 ns in the lane).
