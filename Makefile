@@ -139,9 +139,10 @@ LANE_ABSTRACT = build/lane/abstract
 ABSTRACT = ABSTRACT_NAME=lane ABSTRACT_DB=$(LANE_FINAL)/6_final.odb ABSTRACT_SDC=constraints/lane.sdc \
            ABSTRACT_DIR=$(LANE_ABSTRACT) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) flow/lib/abstract.tcl
 
-# The abstract LEF carries no antenna values, so each input gets the gate area
-# that the top's antenna repair protects, as the SRAM copies do.
-build/lane/abstract.done: build/lane/finish.done flow/lib/abstract.tcl constraints/lane.sdc \
+# The abstract LEF carries no antenna values, so each pin gets the gate and
+# diffusion areas that its net holds inside the routed lane
+# (flow/lib/pin_antenna.py).
+build/lane/abstract.done: build/lane/finish.done flow/lib/abstract.tcl constraints/lane.sdc flow/lib/pin_antenna.py \
                           build/lane/spef/slow.spef build/lane/spef/typical.spef build/lane/spef/fast.spef
 	mkdir -p $(LANE_ABSTRACT)
 	ABSTRACT_CORNER=slow ABSTRACT_LIBS=$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -151,7 +152,9 @@ build/lane/abstract.done: build/lane/finish.done flow/lib/abstract.tcl constrain
 	  $(ABSTRACT) > $(LANE_ABSTRACT)/typical.log 2>&1
 	ABSTRACT_CORNER=fast ABSTRACT_LIBS=$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	  ABSTRACT_SPEF=build/lane/spef/fast.spef $(ABSTRACT) > $(LANE_ABSTRACT)/fast.log 2>&1
-	sed -e "/DIRECTION INPUT ;/a\\    ANTENNAGATEAREA 0.06 ;" $(LANE_ABSTRACT)/lane_flow.lef > $(LANE_ABSTRACT)/lane.lef
+	PIN_ANTENNA_DB=$(LANE_FINAL)/6_final.odb PIN_ANTENNA_LEF=$(LANE_ABSTRACT)/lane_flow.lef \
+	  PIN_ANTENNA_OUT=$(LANE_ABSTRACT)/lane.lef openroad -no_init -python -exit flow/lib/pin_antenna.py \
+	  > $(LANE_ABSTRACT)/pin_antenna.log 2>&1
 	touch $@
 
 abstract-lane: build/lane/abstract.done
@@ -167,7 +170,8 @@ build/classifier/synth.sum: $(TOP_SOURCES) $(LANE_SOURCES) build/classifier/synt
                             flow/classifier/blackbox.tcl constraints/classifier.sdc
 build/classifier/floorplan.sum: build/classifier/floorplan.settings flow/classifier/pins.tcl flow/classifier/macros.tcl \
                                 flow/classifier/pdn.tcl flow/lib/pins.tcl flow/lib/scan_insert.tcl
-build/classifier/place.sum: build/classifier/place.settings flow/lib/scan_stitch.tcl flow/lib/tie_padding.tcl
+build/classifier/place.sum: build/classifier/place.settings flow/lib/scan_stitch.tcl flow/lib/tie_padding.tcl \
+                            flow/classifier/post_global_place.tcl flow/classifier/unit_places.tcl
 
 # The top's netlist is linked once the lane abstract exists, so the database
 # of synthesis is written with the floorplan.

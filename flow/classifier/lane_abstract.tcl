@@ -48,37 +48,39 @@ foreach box [$master getObstructions] {
 }
 # The database keeps read masters fixed, so the LEF is read again as a
 # library of its own under another name, the lanes take its master, and the
-# old master is removed.
+# old master is removed. This is done even when the obstructions match,
+# since the pins' antenna values come from the routed lane
+# (flow/lib/pin_antenna.py) and may have changed with it.
 if {[lsort $held] eq [lsort $wanted]} {
-  utl::info FLW 963 "The lane abstract in the database matches $lane_lef."
+  utl::info FLW 963 "The lane abstract's obstructions in the database match $lane_lef; its pins are read again."
 } else {
-  # Not beside the final DEF: the GDS merge reads every LEF in that folder,
-  # and stopped on the lane macro named twice.
-  set copy_dir [file join $::env(OBJECTS_DIR) lane_abstract]
-  file mkdir $copy_dir
-  set copy [file join $copy_dir lane_signoff.lef]
-  file copy -force $lane_lef $copy
-  set libs [[ord::get_db] getLibs]
-  read_lef -library $copy
-  set new_master {}
-  foreach lib [[ord::get_db] getLibs] {
-    if {$lib ni $libs} {
-      set new_master [$lib findMaster lane]
-    }
-  }
-  if {$new_master eq {} || $new_master eq "NULL"} {
-    utl::error FLW 965 "The lane master was not read again from $copy."
-  }
-  set swapped 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getMaster] eq $master} {
-      if {![$inst swapMaster $new_master]} {
-        utl::error FLW 966 "[$inst getName] did not take the lane master of $copy."
-      }
-      incr swapped
-    }
-  }
-  odb::dbMaster_destroy $master
-  utl::info FLW 964 "The lane abstract's [llength $held] obstructions differed from the [llength $wanted] of\
-    $lane_lef: $swapped lanes took its master."
+  utl::info FLW 967 "The lane abstract's [llength $held] obstructions differ from the [llength $wanted] of $lane_lef."
 }
+# Not beside the final DEF: the GDS merge reads every LEF in that folder,
+# and stopped on the lane macro named twice.
+set copy_dir [file join $::env(OBJECTS_DIR) lane_abstract]
+file mkdir $copy_dir
+set copy [file join $copy_dir lane_signoff.lef]
+file copy -force $lane_lef $copy
+set libs [[ord::get_db] getLibs]
+read_lef -library $copy
+set new_master {}
+foreach lib [[ord::get_db] getLibs] {
+  if {$lib ni $libs} {
+    set new_master [$lib findMaster lane]
+  }
+}
+if {$new_master eq {} || $new_master eq "NULL"} {
+  utl::error FLW 965 "The lane master was not read again from $copy."
+}
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getMaster] eq $master} {
+    if {![$inst swapMaster $new_master]} {
+      utl::error FLW 966 "[$inst getName] did not take the lane master of $copy."
+    }
+    incr swapped
+  }
+}
+odb::dbMaster_destroy $master
+utl::info FLW 964 "$swapped lanes took the master of $lane_lef."
