@@ -506,3 +506,51 @@ htree-layers`` FAIL (10.8 um below met4 on ``htree_centre_east_net``),
 ``make hold-area`` PASS (0.11%, the top's share 0.57%), ``make scan-shift``
 PASS at both levels, ``make views`` 22 files and ``make check-floorplan``
 PASS (46.9% flat, channel 24.84 um).
+
+Routed nets of top-19 against their pins
+----------------------------------------
+
+The routed database of top-19 was read net by net (routed length against
+the half perimeter of each net's pins, diodes left out). Of 17,585 signal
+nets, 83 were routed at more than 2.5 times their half perimeter plus
+300 um, 161 mm of wire beyond their pins' extent; the worst is the net
+from ``u_registers/_406_`` to ``wire912``, 4,629 um for 248 um, which runs
+from the band above the north-west SRAM east to the gap beside model A,
+down into the centre channel, west along it and up the west margin. The
+diodes (9,725) sit mostly on nets with more than five of them (8,736), and
+3,845 of them in the north band. The congestion reports of the global
+route put its first overflow (iteration 5) over the north-west SRAM and in
+the band above it, and the routed band there used 63% of its met3 tracks
+and 36% of met1, while the band above model A used 22% and 26%. In that
+band sat 245 cells of ``u_registers``, 875 of ``u_density0`` and 138 of
+``u_station0``, beside lane 0's density and cluster pins and the SRAM's
+port 1. The lane's input buffers have 0.247 um2 of gate, against the
+0.06 um2 that the lane abstract gave every input.
+
+top-20: APB block and stations held at the plan's places, stopped
+-----------------------------------------------------------------
+
+The lane abstract's pins took the antenna areas of the routed lane
+(``flow/lib/pin_antenna.py``), and the APB registers and the input stations
+were held in a box of 240 x 160 um at the west end of the centre channel
+(the output stations at its east end) while the rest was placed, as the
+plan (Floorplan) places them. The placer's own regions had stopped on a
+trial with ``GPL-0304`` (the region's fixed area read as 437,388 um2 in a
+box of 63,976), and a second placement around cells moved after the first
+held its overflow at 0.15 while the wire length rose from 1.68 to 3.0 m,
+so the cells were put in rows in their boxes and held FIRM before the
+placement. The north band then held 1,627 cells in place of 2,421 at
+placement, for 11% more half-perimeter wire length. The repair before the
+global route left 371 pins over its 0.4 ns target (2,088 in top-19), with
+setup at 0.066 ns. The global route ended its thirty iterations with
+8,690 gcell overflows and 3,756 mm of wire (top-19: 14 and 3,069 mm)::
+
+    met1            367068        142737           38.89%             4 /  0 / 2919
+    met2            324961        147594           45.42%             2 /  5 / 3782
+    Total          1326251        440357           33.20%            15 / 10 / 8690
+
+The overflow sits in the west, over x 0 to 500 um from y 800 to 2,000 um:
+the west margin and the SRAMs beside it, where the 260 cluster nets from
+the west pins and the APB nets now converge on the box and leave it for
+the four lanes. The run was stopped before detailed routing, and the unit
+places were taken out of the flow.

@@ -74,10 +74,7 @@ export GPL_TIMING_DRIVEN = 0
 # buffer_ports otherwise picked a clock delay cell (clkdlybuf4s15) for ports.
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export SCAN_CHAINS = 8 clk 9 clk 10 clk 11 pclk
-# The APB block and the stations are held in the places that the plan gives
-# them while the rest is placed (flow/classifier/unit_places.tcl).
-export PRE_GLOBAL_PLACE_TCL = flow/classifier/unit_places.tcl
-export POST_GLOBAL_PLACE_TCL = flow/classifier/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/lib/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/lib/tie_padding.tcl
 
 # CLOCK TREE

@@ -60,7 +60,14 @@ if {[lsort $held] eq [lsort $wanted]} {
 # and stopped on the lane macro named twice.
 set copy_dir [file join $::env(OBJECTS_DIR) lane_abstract]
 file mkdir $copy_dir
-set copy [file join $copy_dir lane_signoff.lef]
+# Each reading takes a library name of its own, since the database keeps
+# the library of an earlier reading (before the global route, then at the
+# final report).
+set copy_index 1
+while {[[ord::get_db] findLib lane_pins_$copy_index] ne "NULL"} {
+  incr copy_index
+}
+set copy [file join $copy_dir lane_pins_$copy_index.lef]
 file copy -force $lane_lef $copy
 set libs [[ord::get_db] getLibs]
 read_lef -library $copy

@@ -1,5 +1,12 @@
-# ROUTING LAYERS
 set hook_dir [file dirname [info script]]
+
+# LANE PINS
+# The antenna repair after the global route reads the lanes' pins, whose
+# antenna values come from the routed lane, so the lane abstract is read
+# again here as at the final report.
+source [file join $hook_dir lane_abstract.tcl]
+
+# ROUTING LAYERS
 source [file join $hook_dir routing_layers.tcl]
 set_routing_layers -signal met1-met5 -clock met1-met5
 
