@@ -97,7 +97,9 @@ trial: $(foreach trees,$(TRIAL_TREES),build/trial/trees_$(trees).txt) build/tria
 
 # LANE
 LANE_RESULTS = build/lane/results/sky130hd/lane/base
-LANE_FINAL = $(LANE_RESULTS)
+# The lane's final layout is its ECO round on the flow's own (lane-18): the
+# flow's layout left two nets over the slew and capacitance limits.
+LANE_FINAL = $(LANE_ECO)
 LANE_ECO = build/lane/results/sky130hd/lane/eco
 
 build/lane/synth.sum: $(LANE_SOURCES) build/lane/synth.settings constraints/lane.sdc
@@ -142,7 +144,7 @@ ABSTRACT = ABSTRACT_NAME=lane ABSTRACT_DB=$(LANE_FINAL)/6_final.odb ABSTRACT_SDC
 # The abstract LEF carries no antenna values, so each pin gets the gate and
 # diffusion areas that its net holds inside the routed lane
 # (flow/lib/pin_antenna.py).
-build/lane/abstract.done: build/lane/finish.done flow/lib/abstract.tcl constraints/lane.sdc flow/lib/pin_antenna.py \
+build/lane/abstract.done: build/lane/eco.done flow/lib/abstract.tcl constraints/lane.sdc flow/lib/pin_antenna.py \
                           build/lane/spef/slow.spef build/lane/spef/typical.spef build/lane/spef/fast.spef
 	mkdir -p $(LANE_ABSTRACT)
 	ABSTRACT_CORNER=slow ABSTRACT_LIBS=$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \

@@ -23,11 +23,12 @@ passed() {
   [ -f "$out/$1.status" ] && [ "$(cut -d' ' -f1 "$out/$1.status")" = passed ]
 }
 
-LANE_FINAL=build/lane/results/sky130hd/lane/base/6_final.odb
+LANE_FINAL=build/lane/results/sky130hd/lane/eco/6_final.odb
 TOP_FINAL=build/classifier/results/sky130hd/classifier/base/6_final.odb
 
 # LANE
-run_step lane-gds make finish-lane NUM_CORES="$cores"
+# The lane's final layout is its ECO round on the flow's own.
+run_step lane-gds make eco-lane NUM_CORES="$cores"
 run_step lane-abstract make abstract-lane NUM_CORES="$cores"
 
 # LANE SIGN-OFF AND TOP FLOW

@@ -1,9 +1,11 @@
 include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
-# The layout signed off: the flow's own (base) or its ECO round (eco).
+# The layout signed off: the flow's own (base) or its ECO round (eco). The
+# lane's final layout is its ECO round (lane-18), which repairs the two nets
+# that lane-17 left over the slew and capacitance limits.
 [vars]
-lane_variant = "base"
+lane_variant = "eco"
 
 [files]
 synth = "build/lane/results/sky130hd/lane/base/1_2_yosys.v"

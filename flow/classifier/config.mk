@@ -25,8 +25,8 @@ SRAM_LEFS = $(foreach name,$(SRAM_NAMES),build/classifier/views/$(name).lef)
 LANE_VIEWS = build/lane/abstract
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_VIEWS)/lane.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
-# The lane's final layout is that of the base flow (runs/, lane ECO).
-LANE_VARIANT ?= base
+# The lane's final layout is its ECO round (lane-18 in runs/).
+LANE_VARIANT ?= eco
 export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(name).gds) \
                         build/lane/results/sky130hd/lane/$(LANE_VARIANT)/6_final.gds
 
