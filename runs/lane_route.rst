@@ -549,3 +549,96 @@ routed again with that change.
      - not recorded here
      - 319,206
      - 327,160
+
+lane-17: the scan enable free in the repair before the global route
+-------------------------------------------------------------------
+
+The lane was taken again from lane-14's tree with the repair before the
+global route of commit 1621495: slew is repaired with the scan enable free,
+setup with it held at 0::
+
+    [INFO FLW-0976] Before repair: 13 slew and 7 capacitance pins over.
+    [INFO RSZ-0034] Found 657 slew violations.
+    [INFO RSZ-0038] Inserted 344 buffers in 632 nets.
+    [INFO FLW-0980] Setup after repair: 0.111 ns.
+    [INFO FLW-0977] After repair: 149 slew and 0 capacitance pins over (against 0.75 ns).
+
+The global route left no gcell over capacity (7 min 57 s, 1,761 diodes in
+its antenna rounds), and the detailed route ended with no violation and no
+antenna net after two antenna repairs (39 and 4 diodes), 1 h 30 min at six
+threads. For about ten minutes of that route a second detailed route of
+the same stage ran beside it, started by a make of the top whose clock
+stamp depends on the lane's final layout; it was stopped, and its log had
+taken the route's log file, so the stage's log was written again from the
+run's own output before the rest of the stage was run.
+
+A sign-off run of electrical and slack alone on lane-17::
+
+    PASS  slack        30 of 30 items passed   (setup 0.054 ns slow, hold 0.041 ns fast)
+    OPEN  electrical   slew/func/ss_100C_1v60: 8 pins over; worst g_tree[1].u_tree/_1179_/B 1.641 ns (at most 1.5)
+                       capacitance/func/ss_100C_1v60: 2 pins over; worst g_tree[1].u_tree/goes_right[11]$_DFF_P_/Q 112.3 fF (at most 102.5)
+
+The scan enable's misses are gone. What is left sits on two nets: the
+output of ``g_tree[1].u_tree/goes_right[11]``, which also feeds a scan
+input in another tree, and ``g_tree[9].u_tree/_1775_`` with its diodes.
+
+lane-18: ECO round on lane-17, SIGNOFF PASS
+-------------------------------------------
+
+``make eco-lane`` ran ``flow/lib/eco.tcl`` on lane-17 with OpenRCX
+parasitics of the slow and fast corners, no edits of its own and no slack
+margins, since setup and hold passed::
+
+    [INFO RSZ-0034] Found 2 slew violations.
+    [INFO RSZ-0039] Resized 2 instances.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.
+    [INFO FLW-0970] ECO round 1 pass 1: 18 nets to route.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The whole ``signoff run signoff/lane.toml --record`` on lane-18 (the
+variant ``eco``), with the lane's pending rows removed::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed    (setup 0.052 ns slow, hold 0.040 ns fast)
+    PASS  drc, lvs, antenna, routing, grid, gatesim, clocks, sdc, equiv, rtl, coverage
+    PASS  mutants      30 of 30 and 20 of 20 caught
+    PASS  ir           VDD 0.009% (0.162 mV), VSS 0.0069%
+    PASS  power        12.25 mW on test=workload (6.18 mW clock)
+    SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+Cell area 327,890 um2 and wire length 1,203 mm (sign-off's figures). The
+lane's views, the top's lane GDS and ``make signoff`` take this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-16
+     - lane-17
+     - lane-18
+   * - Setup, slow (ns, sign-off)
+     - 0.055
+     - 0.054
+     - 0.052
+   * - Hold, fast (ns, sign-off)
+     - 0.055
+     - 0.041
+     - 0.040
+   * - Slew misses, slow
+     - 55
+     - 8
+     - 0
+   * - Capacitance misses, slow
+     - 1
+     - 2
+     - 0
+   * - Router violations, antenna nets
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - Verdict
+     - OPEN (electrical)
+     - electrical and slack only
+     - SIGNOFF PASS

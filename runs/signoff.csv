@@ -18,15 +18,15 @@ classifier,wire_length_um,2.4903e+06
 lane,bench_decisions_per_us,320.64
 lane,bench_latency_cycles,12
 lane,bench_latency_spread_cycles,0
-lane,cell_area_um2,327160
+lane,cell_area_um2,327888
 lane,core_area_um2,578220
 lane,die_area_um2,595967
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.055371
+lane,hold_slack_ns,0.040268
 lane,period_ns,12.475
-lane,power_mw,12.2576
-lane,setup_slack_ns,0.054921
+lane,power_mw,12.2526
+lane,setup_slack_ns,0.052398
 lane,synth_cells,21413
 lane,timed_endpoints,19408
-lane,wire_length_um,1.2031e+06
+lane,wire_length_um,1.20344e+06
