@@ -362,3 +362,43 @@ top its own cells only.
      - 0 (router); deck passes
      - 260,879 (sign-off's cell area)
      - Top clock tree and routing
+   * - top-20
+     - top, 8
+     - global route with the APB block and stations held at the plan's places, stopped
+     - 0.066 (flow, before the global route)
+     - not judged
+     - not judged
+     - 8,690
+     - not routed
+     - not recorded
+     - Top clock tree and routing
+   * - lane-17
+     - lane, 6
+     - GDS from lane-14's tree, scan enable free in the repair; electrical and slack only
+     - 0.054 (sign-off, slow)
+     - 0.00
+     - 0.041 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - not recorded
+     - Lane clock tree and routing
+   * - lane-18
+     - lane, 6
+     - ECO round on lane-17, whole sign-off run (SIGNOFF PASS)
+     - 0.052 (sign-off, slow)
+     - 0.00
+     - 0.040 (sign-off, fast)
+     - 0 (lane-17)
+     - 0 (router); deck passes
+     - 327,890 (sign-off's cell area)
+     - Lane clock tree and routing
+   * - top-21
+     - top, 8
+     - GDS from top-19's tree, whole sign-off run (OPEN)
+     - -0.903 (sign-off, slow)
+     - -2.41 (6 endpoints)
+     - 0.042 (sign-off)
+     - 0
+     - 0 (router); deck passes
+     - 251,509 (sign-off's cell area)
+     - Top clock tree and routing

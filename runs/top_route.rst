@@ -554,3 +554,73 @@ the west margin and the SRAMs beside it, where the 260 cluster nets from
 the west pins and the APB nets now converge on the box and leave it for
 the four lanes. The run was stopped before detailed routing, and the unit
 places were taken out of the flow.
+
+top-21: from top-19's tree, lane pins with the routed lane's antenna areas
+-------------------------------------------------------------------------
+
+The unit places were taken out again, and top-21 was run from top-19's
+repaired tree (its ``4_cts.odb``, with its SDC) through the route stage of
+the current flow: the repair before the global route runs again on it, the
+lanes' pins are read again before the global route (so that its antenna
+repair sees the routed lane's gate areas, lane-17 and then lane-18, whose
+pins carry the same values), and the global route's met1 adjustment is 0.35.
+The lane's views and GDS at the final report and merge are lane-18's::
+
+    [INFO FLW-0979] Setup before repair: -0.688 ns.     (the lane-17 views against top-19's)
+    [INFO RSZ-0038] Inserted 128 buffers in 190 nets.
+    [INFO FLW-0980] Setup after repair: 0.105 ns.
+    met1-met5 total    1403082        348177           24.82%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2815593 um
+    [INFO FLW-0974] Global route before hold repair: 115 slew and 14 capacitance pins over.
+    [INFO GRT-0015] Inserted 3296 diodes.   (then 1,270 and 508)
+    [INFO DRT-0199]   Number of violations = 0.         (each of three routes)
+    [INFO GRT-0015] Inserted 285 diodes.    (then 4)
+    [INFO ANT-0002] Found 2 net violations.
+
+The global route left no gcell over capacity (top-19: 14) with 8% less
+wire (2,816 mm against 3,069), the antenna repairs put in 5,363 diodes in
+place of 9,745, and the detailed route took 33 min 43 s at eight threads
+with no router violation. Read net by net as for top-19, 53 nets are routed
+at more than 2.5 times their half perimeter plus 300 um (83 in top-19),
+89 mm beyond their pins' extent (161 mm), 21 of them still in the band
+above the north-west SRAM; the worst is ``u_registers/net5826``, 4,120 um
+for 443 um.
+
+The whole ``signoff run signoff/classifier.toml --record`` on top-21 with
+lane-18 (the lane's run SIGNOFF PASS) is recorded below with the project's
+own checks.
+
+Whole sign-off of top-21 with lane-18::
+
+    OPEN  antenna      2 nets: bridge_wdata[26] on met3 (400.60, at most 400.00), u_registers/net5828 on met5
+    OPEN  electrical   slew/func/ss_100C_1v60: 717 pins over; worst u_registers/bridge_wdata[28] 2.97 ns (at most 0.75)
+                       capacitance/func/ss_100C_1v60: 25 pins over; worst input53/X 473.6 fF (at most 353.4)
+    OPEN  slack        setup/func/ss_100C_1v60: -0.90261 ns, u_density0/select_memory to u_density0/cut_word[0]; 6 of 7580
+    OPEN  clocks       slew/func/tt_025C_1v80: 157.79 ps (at most 150), u_density3/stage9_half; 5 of 3114 pins
+    PASS  routing, lvs (12 of 12), drc (3 of 3, 1,819 s), grid, macros, gatesim, power (132.85 mW), ir (VDD 0.28%)
+    PASS  mutants      30 of 30, 19 of 20 (one set aside)
+    PASS  levels       1 of 1 (lane SIGNOFF PASS)
+    SIGNOFF OPEN classifier (not signed off): 26 passed; open: antenna, slack, clocks, electrical
+
+The output path (``apb_presetn`` to ``apb_pslverr``, -1.451 ns in top-19)
+now passes, hold is 0.042 ns at the fast corner, and the levels check
+passes. The worst setup path runs through a chain of ten buf_1 repeaters
+(``u_density0/wire5973`` to ``wire5980`` and others) that the slew repair
+before the global route strung on the path; the setup repair after it did
+not take them out. Cell area 251,509 um2, wire length 2,399 mm (sign-off's
+figures).
+
+The project's own checks on top-21 with lane-18: ``make clock-report``
+PASS (insertion 4.459 to 4.998 ns slow, 2.475 to 2.773 typical, 1.656 to
+1.855 fast; skew 0.539 / 0.299 / 0.199 ns; lane pin spread 0.087 / 0.050 /
+0.034 ns), ``make flat-timing`` FAIL on the whole design's setup only
+(-0.899 ns slow; boundary setup 8.508 and 5.152 ns slow, hold 0.102 and
+0.121 ns fast, whole-design hold 0.031 ns fast), ``make htree-layers``
+FAIL (the same 10.8 um drop as top-19, whose H-tree top-21 keeps), ``make
+hold-area`` PASS (0.10%, the top's share 0.45%; the check now reads the
+lane ECO round's log as well as the flow's), ``make scan-shift`` PASS at
+both levels, ``make views`` 22 files. ``make tap-arrival`` on the routed
+top with its extracted parasitics stopped with a segmentation fault inside
+OpenROAD (exit 139); the lane pin arrivals at every corner come from
+``make clock-report``. ``make check-floorplan`` was not run again: its top
+placement in the build folder is top-20's, and top-21 keeps top-19's.

@@ -109,7 +109,10 @@ views-negative: $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_TOP_SPEF)/typical.spef 
 # The flow's stage logs beside each database confirm the hold cell count.
 HOLD_AREA_LANE_DB ?= $(LANE_FINAL)/6_final.odb
 HOLD_AREA_TOP_DB ?= $(TOP_FINAL)/6_final.odb
-HOLD_AREA_LANE_LOGS ?= $(wildcard $(subst /results/,/logs/,$(dir $(HOLD_AREA_LANE_DB)))*.log)
+# The lane's final layout is its ECO round: its hold repairs are in the
+# flow's stage logs and in the round's own log beside its database.
+HOLD_AREA_LANE_LOGS ?= $(wildcard $(subst /results/,/logs/,$(LANE_RESULTS))/*.log) \
+                       $(wildcard $(dir $(HOLD_AREA_LANE_DB))eco.log)
 HOLD_AREA_TOP_LOGS ?= $(wildcard $(subst /results/,/logs/,$(dir $(HOLD_AREA_TOP_DB)))*.log)
 HOLD_AREA_DIR ?= build/hold_area
 HOLD_AREA_CHECK = HOLD_AREA_LANE_LOGS="$(HOLD_AREA_LANE_LOGS)" HOLD_AREA_TOP_LOGS="$(HOLD_AREA_TOP_LOGS)" \

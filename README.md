@@ -12,40 +12,43 @@ APB register block and the pipeline stations.
 
 ![Routed top level](doc/images/classifier_routed.png)
 
-The picture shows the routed top (run top-19): the four lane abstracts in a
+The picture shows the routed top (run top-21): the four lane abstracts in a
 2x2 grid, the two SRAM rows in the spine and the top's own routing in the
-bands between them. The routed lane (lane-16) and the placed top are in
+bands between them. The routed lane (lane-18) and the placed top are in
 `doc/images` beside it.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-from the frozen RTL, placed on their designed floorplans with full scan,
-given their clock trees (the stock tree inside the lane, the scripted H-tree
-with matched subtrees at the top) and routed to a GDS.
+The top is **not signed off**; the lane is. Both levels are synthesized at
+full size from the frozen RTL, placed on their designed floorplans with full
+scan, given their clock trees (the stock tree inside the lane, the scripted
+H-tree with matched subtrees at the top) and routed to a GDS.
 
-- Lane (run lane-16): the whole `signoff run` ends SIGNOFF OPEN on
-  electrical alone, with 26 checks passing, slack, drc, lvs, antenna and
-  mutants among them. 55 pins of the scan enable's net are over the 1.5 ns
-  slew limit (1.658 ns worst) and one pin over its capacitance limit; both
-  stand in `signoff/pending`. The repair before the global route, which took
-  the lane's slew, capacitance and `scan_in` setup misses of lane-14, left
-  the scan enable's net alone; it now repairs it, but the lane has not been
-  routed again with that change.
-- Top (run top-19): placed again with the routed lane's abstract, repaired
-  before its global route, routed with no router violation and no short. Its
-  whole `signoff run` ends SIGNOFF OPEN with 25 checks passing, routing,
-  drc, lvs, grid, ir, power, macros, gatesim and mutants among them; antenna (22 nets), electrical (1,464 pins over
-  the specification's 0.75 ns slew at the slow corner, most of them diodes on
-  long routed nets), slack (setup -0.137 ns on 3 endpoints, and -1.451 ns on
-  the `apb_pslverr` output) and clocks (clock pin slew 186.65 ps at the
-  typical corner on 15 pins) stand open, and levels reads the lane's OPEN.
-  Every one of these stands in `signoff/pending`. The project's own checks ran on
-  these final layouts (table below).
-- Both final layouts were built with the flow as of commit 58a79a2. The
-  repair before the global route was changed after them to repair the scan
-  enable's net as well (commit 1621495), so `make` now builds the lane and
-  the top again from their trees with that change.
+- Lane (run lane-18, the ECO round on lane-17): the whole `signoff run
+  signoff/lane.toml` ends **SIGNOFF PASS** with 27 checks passing (setup
+  0.052 ns, hold 0.040 ns, no slew or capacitance miss, drc, lvs, antenna,
+  mutants 30/30 and 20/20). lane-17 was rebuilt from the tree with the
+  repair before the global route reading the scan enable free; the ECO round
+  resized two cells and routed 18 nets again.
+- Top (run top-21, from top-19's tree): the lane abstract's pins now carry
+  the antenna areas of the routed lane (0.247 um2 of gate on an input, where
+  a flat 0.06 um2 had stood), and the global route sees more met1. The global
+  route left no gcell over capacity, the antenna repairs put in 5,363 diodes
+  (9,745 in top-19) and the detailed route ended with no violation. Its whole
+  `signoff run` ends SIGNOFF OPEN with 26 checks passing, routing, drc, lvs,
+  grid, ir, power, macros, gatesim, mutants and levels among them; antenna
+  (2 nets), electrical (717 pins over the specification's 0.75 ns slew at
+  the slow corner, 2.97 ns worst; 25 over capacitance), slack (setup
+  -0.903 ns on 6 endpoints of `u_density0`, through a chain of buf_1
+  repeaters from the repair before the route) and clocks (157.79 ps at the
+  typical corner on 5 pins) stand open in `signoff/pending`.
+- A trial that held the APB block and the stations at the ends of the centre
+  channel, as the plan places them, overflowed the global route in the west
+  margin (top-20) and was taken out of the flow.
+- The top's build folder carries stamps from several runs (top-21 continued
+  top-19's tree, and its route stamp predates the change of the lane GDS to
+  the ECO layout), so the next `make` there routes the top again; a clean
+  checkout builds every stage in order.
 
 The RTL is frozen at commit 890cdaf. Later RTL changes need a reason from a
 report, a review or a failing test. The top's outline is fixed at a die of
@@ -61,29 +64,29 @@ top's timing in the flow rests on the lane's abstract, so both are estimates.
 |---|---|---|---|
 | Throughput | at least 320 decisions per us | 320.64 | bench `test=workload` |
 | West-to-east latency | at most 16 cycles, equal in all lanes | 12, spread 0 | bench `test=workload` |
-| Lane size at 6 trees per ensemble | about 18,000 cells (36,000 in the locked limits) | 21,413 cells synthesized, 19,222 without buffers and ties | trial synthesis, lane-16 sign-off |
+| Lane size at 6 trees per ensemble | about 18,000 cells (36,000 in the locked limits) | 21,413 cells synthesized, 19,222 without buffers and ties | trial synthesis, lane-18 sign-off |
 | Top's own size | about 14,000 cells | 11,268 cells (10,406 without buffers and ties) | trial synthesis |
-| Lane setup, slow corner, extracted | not negative | 0.055 ns (`rst_n` to `u_lane_input/input_valid`); `scan_in[0]` now passes | lane-16 sign-off |
-| Lane hold, extracted | not negative | 0.055 ns fast, 0.136 ns typical, 0.341 ns slow | lane-16 sign-off |
-| Lane slew, capacitance, port buffers | Liberty's limits | 55 pins over the slew limit at the slow corner (1.658 ns worst, all on the scan enable's net), 1 over capacitance; both `scan_in` ports buffered (buf_16) | lane-16 sign-off |
-| Top setup and hold, extracted | not negative | setup -0.137 ns (slow) on 3 endpoints of `u_density1`, and -1.451 ns on the `apb_pslverr` output; hold 0.041 ns worst | top-19 sign-off |
-| Top slew and capacitance | 0.75 ns and Liberty's limits | 1,464 pins over the slew limit at the slow corner (5.06 ns worst, `wire912/A`; 1,205 of them diode pins), 31 over capacitance; clock pin slew 186.65 ps at the typical corner on 15 pins (limit 150) | top-19 sign-off |
-| Top power on the workload | reported | 133.04 mW, each lane at the 12.26 mW of its own run | top-19 sign-off |
-| H-tree on met4 and met5 | only, drops to the buffer pins aside | every net on met4 and met5; one drop of 10.8 um below met4 on `htree_centre_east_net`, over the check's 10 um | `make htree-layers`, top-19 |
-| Lane starting utilization | 50% | 51.8% with a tie cell for each load (58.2% routed, sign-off's measure) | lane-14 placement, lane-16 |
+| Lane setup, slow corner, extracted | not negative | 0.052 ns | lane-18 sign-off |
+| Lane hold, extracted | not negative | 0.040 ns fast | lane-18 sign-off |
+| Lane slew, capacitance, port buffers | Liberty's limits | none over; both `scan_in` ports buffered (buf_16) | lane-18 sign-off |
+| Top setup and hold, extracted | not negative | setup -0.903 ns (slow) on 6 endpoints of `u_density0`; output paths pass; hold 0.042 ns worst | top-21 sign-off |
+| Top slew and capacitance | 0.75 ns and Liberty's limits | 717 pins over the slew limit at the slow corner (2.97 ns worst; 511 of them diode pins), 25 over capacitance; clock pin slew 157.79 ps at the typical corner on 5 pins (limit 150) | top-21 sign-off |
+| Top power on the workload | reported | 132.85 mW, each lane at the 12.25 mW of its own run | top-21 sign-off |
+| H-tree on met4 and met5 | only, drops to the buffer pins aside | every net on met4 and met5; one drop of 10.8 um below met4 on `htree_centre_east_net`, over the check's 10 um | `make htree-layers`, top-21 (top-19's H-tree) |
+| Lane starting utilization | 50% | 51.8% with a tie cell for each load | lane-14 placement |
 | Top starting utilization, flat measure | 46% | 46.9% (placement of top-14, used by top-19) | `make check-floorplan` |
 | Channel between west and east lanes | at most 25 um | 24.84 um | `make check-floorplan`, top-14 placement |
-| Clock insertion from the pin to any flop | at most 6.0 ns | 4.500 to 5.107 ns at the slow corner (2.497 to 2.820 typical, 1.674 to 1.875 fast), registers and SRAM clock pins of both levels | `make clock-report`, top-19 with lane-16 |
-| Skew across both levels | at most 0.7 ns | 0.607 ns slow, 0.323 ns typical, 0.201 ns fast | `make clock-report`, top-19 with lane-16 |
-| Spread at the four lane clock pins | at most 0.15 ns | 0.064 ns slow, 0.035 ns typical, 0.023 ns fast (routed); 0.004 / 0.003 / 0.002 ns at placement (`make tap-arrival`, top-8) | `make clock-report`, top-19 with lane-16 |
-| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.126 ns, spine to lane 0.122 ns (fast, both modes); setup 8.467 and 5.289 ns (slow). The whole design misses setup by 1.442 ns on the `apb_pslverr` output path, so the check fails | `make flat-timing`, top-19 with lane-16 |
-| Hold buffer area | under 8% of cell area | 0.11%, the top's own share 0.57% | `make hold-area`, top-19 with lane-16 |
-| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.16 mV); top 0.28% on VDD (5.09 mV) and 0.27% on VSS (4.79 mV), fed at the 176 met5 strap ends of each net | lane-16 and top-19 sign-off |
-| Lane power on the workload | reported | 12.26 mW (6.19 mW of it clock) | lane-16 sign-off |
+| Clock insertion from the pin to any flop | at most 6.0 ns | 4.459 to 4.998 ns at the slow corner (2.475 to 2.773 typical, 1.656 to 1.855 fast), registers and SRAM clock pins of both levels | `make clock-report`, top-21 with lane-18 |
+| Skew across both levels | at most 0.7 ns | 0.539 ns slow, 0.299 ns typical, 0.199 ns fast | `make clock-report`, top-21 with lane-18 |
+| Spread at the four lane clock pins | at most 0.15 ns | 0.087 ns slow, 0.050 ns typical, 0.034 ns fast (routed); 0.004 / 0.003 / 0.002 ns at placement (`make tap-arrival`, top-8; on the routed top-21 it crashed) | `make clock-report`, top-21 with lane-18 |
+| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.102 ns, spine to lane 0.121 ns (fast, both modes); setup 8.508 and 5.152 ns (slow). The whole design misses setup by 0.899 ns at `u_density0/cut_word[0]`, so the check fails | `make flat-timing`, top-21 with lane-18 |
+| Hold buffer area | under 8% of cell area | 0.10%, the top's own share 0.45% | `make hold-area`, top-21 with lane-18 |
+| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.16 mV); top 0.28% on VDD (5.09 mV) and 0.27% on VSS (4.79 mV), fed at the 176 met5 strap ends of each net | lane-18 and top-21 sign-off |
+| Lane power on the workload | reported | 12.25 mW (6.18 mW of it clock) | lane-18 sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.3% (the empty default of the APB register decode is missed); the check passes in CI | earlier coverage run on the frozen RTL; `make test` |
 | Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 with the lane testbench (29/30 and 18/20 without it); top 30/30 and 19/20 or 20/20 | `make test` |
 | No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
-| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed | `make scan-shift` on the routed lane-16 and the routed top-19 |
+| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed | `make scan-shift` on the routed lane-18 and the routed top-21 |
 
 ## Using the repository
 
@@ -141,22 +144,21 @@ must replace those lines with fixed delays.
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- Neither level is signed off. The lane (lane-16) misses electrical only: 55
-  pins of the scan enable's net over the slew limit and one pin over
-  capacitance. The top (top-19) misses antenna, electrical, slack and clocks
-  as in Status, and its levels check reads the lane's result.
-- The top's slew and output-path misses come from routed nets several times
-  longer than placement estimated (885 fF on `u_registers/_406_`), in the
-  bands between the SRAM rows and the lanes, and from the diodes on nets to
-  lane inputs, whose gate area of 0.06 um2 makes their antenna ratios large:
-  the antenna repairs put in about 9,700 diodes, up to 24 on one net. A repair
-  on the routed wires would mend them where they are; the top's ECO on
-  routed wires (top-11, top-12) did not converge or made slew and setup
-  worse, and the lane's ECO (lane-12, lane-15) stopped at a floor of router
-  violations whose cause was not found.
-- The repair before the global route now repairs the scan enable's net too,
-  which the lane's remaining slew misses need; neither level has been routed
-  with that change.
+- The top is not signed off (top-21): antenna (2 nets), electrical (717
+  slew pins, 25 capacitance pins), slack (setup -0.903 ns) and clocks (5
+  clock pins over 150 ps at typical), as in Status. The lane is (lane-18).
+- The top's slew misses sit on long routed nets: 53 nets are still routed
+  at more than 2.5 times their half perimeter, 21 of them in the band above
+  the north-west SRAM, where lane pins, the SRAM's port 1, the density logic
+  and the APB registers meet. Moving the APB block and the stations out of
+  it (top-20) overflowed the west margin instead. The top's ECO rounds on
+  routed wires (top-11, top-12) did not converge or made things worse; the
+  lane's ECO on two nets (lane-18) routed clean.
+- The worst setup path runs through a chain of buf_1 repeaters that the
+  repair before the global route strung on it.
+- `make tap-arrival` crashed (segmentation fault in OpenROAD) on the routed
+  top with its extracted parasitics; `make clock-report` gives the lane pin
+  arrivals at every corner.
 - `make signoff` has not been run from a clean checkout. Its stages take
   about 4.5 hours in sequence, which this session spent on the runs recorded
   in `runs/`.
@@ -165,8 +167,8 @@ Every miss below stands in `signoff/pending` with its figure.
   and the routed pair still meets the skew and spread targets (table above).
 - `make htree-layers` fails on one 10.8 um drop below met4, against the 10 um
   that the check allows a drop to a buffer pin.
-- `make flat-timing` fails on the whole design's setup (-1.442 ns on the
-  `apb_pslverr` output path); the boundary paths that it is written for
+- `make flat-timing` fails on the whole design's setup (-0.899 ns at
+  `u_density0/cut_word[0]`); the boundary paths that it is written for
   pass.
 - The flow times the free `scan_en` against half a period. Those paths do
   not exist in sign-off's functional mode, but they fill the flow's own slack
