@@ -364,9 +364,18 @@ build/classifier/finish.done: build/classifier/route.done flow/classifier/pre_fi
 	touch $@
 
 # TOP ECO
-# Sign-off of the routed top found slew over the specification's 0.75 ns after
-# the diodes of the antenna repairs, clock pin slew at the typical corner, two
-# hold misses at input ports, 18 antenna nets and one short left by the router.
+# Sign-off of top-21 left 145 nets over the specification's slew or
+# capacitance limits (long repeater spans with diodes, SRAM read-data pins,
+# input buffers, scan_out ports, the pclk root wire), setup -0.903 ns through
+# a buf_1 repeater chain, clock pin slew at the typical corner on 5 pins and
+# 2 antenna nets. The round's edits (flow/classifier/eco_edits.tcl) and
+# repairs change a few hundred nets, which are routed again among the kept
+# wires, with antenna rounds and fill in the same session, as in the lane.
+# On top-21 (run top-22) that route stopped at 78 violations on 51 nets at
+# the SRAM edges, so the top's final layout is still the flow's own (base).
+# Margins: setup 0.05 ns and hold 0.02 ns over sign-off's extraction, slew
+# and capacitance 10%. The timing repair removes no buffer, since the
+# resizer's buffer removal stopped the incremental global route (GRT-0703).
 TOP_SETTING = $(shell $(TOP_FLOW) print-$(1) | sed -n 's/^$(1): //p')
 TOP_ECO_INPUT = build/classifier/eco_input
 TOP_ECO_SPEFS = $(TOP_ECO_INPUT)/slow.spef $(TOP_ECO_INPUT)/fast.spef
@@ -379,21 +388,24 @@ build/classifier/eco.done: build/classifier/finish.done $(ECO_FILES) flow/classi
                            flow/lib/eco_antennas.tcl \
                            $(TOP_ECO_SPEFS) $(SRAM_FLOW_LIBS)
 	mkdir -p $(TOP_ECO)
-	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=constraints/classifier.sdc ECO_DIR=$(TOP_ECO) $(ECO_COMMON) ECO_FULL_ROUTE=1 \
+	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=constraints/classifier.sdc ECO_DIR=$(TOP_ECO) $(ECO_COMMON) \
+	  SETUP_SLACK_MARGIN=0.05 HOLD_SLACK_MARGIN=0.02 \
 	  ECO_SPEF_SLOW=$(word 1,$(TOP_ECO_SPEFS)) ECO_SPEF_FAST=$(word 2,$(TOP_ECO_SPEFS)) \
 	  SLOW_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_slow.lib" \
 	  FAST_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_fast.lib" \
 	  ECO_EDITS=flow/classifier/eco_edits.tcl ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl \
 	  ECO_ROUTE_DRC=build/classifier/reports/sky130hd/classifier/base/5_route_drc.rpt \
-	  ECO_REPAIR_DESIGN_ARGS="-slew_margin 20 -cap_margin 10" ECO_REPAIR_TIMING_ARGS= \
+	  ECO_REPAIR_DESIGN_ARGS="-slew_margin 10 -cap_margin 10" ECO_REPAIR_TIMING_ARGS=-skip_buffer_removal \
 	  FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" $(OPENROAD) flow/lib/eco.tcl > $(TOP_ECO)/eco.log 2>&1
-	$(MAKE) --no-print-directory eco-classifier-antennas
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
 eco-classifier: build/classifier/eco.done
 
-# The antenna rounds after the top ECO's full route, in a session of their
-# own on its saved route, then fill, the final report and the GDS.
+# The antenna rounds after a top ECO with a full route (ECO_FULL_ROUTE=1, as
+# in top-12), in a session of their own on its saved route, then fill, the
+# final report and the GDS.
 eco-classifier-antennas: flow/lib/eco_antennas.tcl flow/lib/eco_fill.tcl
 	ECO_ANTENNA_DB=$(TOP_ECO)/eco_route.odb ECO_DIR=$(TOP_ECO) ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl \
 	  ECO_ANTENNA_ROUNDS=2 FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" \

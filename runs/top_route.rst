@@ -624,3 +624,49 @@ top with its extracted parasitics stopped with a segmentation fault inside
 OpenROAD (exit 139); the lane pin arrivals at every corner come from
 ``make clock-report``. ``make check-floorplan`` was not run again: its top
 placement in the build folder is top-20's, and top-21 keeps top-19's.
+
+top-22: ECO round on top-21, not converged
+-------------------------------------------
+
+An ECO round on top-21's routed database (``make eco-classifier``) with
+top-21's OpenRCX parasitics of the slow and fast corners. A net-by-net read
+of top-21's slew and capacitance misses found 145 nets: long repeater spans
+of about 450 um half perimeter whose routed wires run longer, with up to 26
+diodes each; SRAM read-data pins over their 27.56 fF; input buffers
+(``input43``, ``input51``, ``input53``, ``input89``); the ``scan_out``
+ports, 1,250 to 1,460 um from their drivers; and ``pclk_root_net``, one wire
+of 1,450 um from the root buffer at the north-west corner to the pclk tree's
+first buffer (1.218 ns of slew at its input). The setup path ran through two
+chains of buf_1 repeaters side by side (2 to 9 fF loads each), 3.2 ns of the
+path. The round's edits (``flow/classifier/eco_edits.tcl``)::
+
+    [INFO FLW-0958] ECO: clkbuf_leaf_18_htree_tap_north_west_regs (clkbuf_16, 0.226 ns) shares 6 of its 12 loads with eco_clock_twin_0
+    [INFO FLW-0958] ECO: clkbuf_leaf_22_htree_tap_north_west_regs (clkbuf_16, 0.234 ns) shares 7 of its 13 loads with eco_clock_twin_1
+    [INFO FLW-0958] ECO: clkbuf_leaf_7_htree_tap_south_west_regs (clkbuf_16, 0.251 ns) shares 3 of its 6 loads with eco_clock_twin_2
+    [INFO FLW-0959] ECO: 16 buf_1 repeater chains of three or more, 163 buffers, are taken out.
+    [INFO FLW-0961] ECO: pclk_root_repeater takes over the loads of pclk_root_net (1).
+    [INFO RSZ-0034] Found 174 slew violations.
+    [INFO RSZ-0036] Found 36 capacitance violations.
+    [INFO RSZ-0039] Resized 79 instances.
+    [INFO RSZ-0038] Inserted 19 buffers in 193 nets.
+    [INFO FLW-0952] ECO round 1: 234 nets to route again.
+    [INFO FLW-0971] ECO round 1 pass 1: 78 violations on 51 signal nets.
+    [INFO FLW-0971] ECO round 1 pass 3: 78 violations on 51 signal nets.
+    [INFO ANT-0002] Found 9 net violations.
+    [INFO GRT-0015] Inserted 22 diodes.
+    [INFO FLW-0971] ECO round 2 pass 3: 78 violations on 51 signal nets.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO DPL-0001] Placed 236529 filler instances.
+
+The resizer's ``remove_buffers`` had first stopped the incremental global
+route (``GRT-0703``, no segment connects to the pin position); the chains
+are now taken out by hand, and the timing repair runs without buffer
+removal. The detailed route of the changed nets among the kept wires stood
+at 78 violations (50 shorts, 26 metal spacing, 2 cut spacing) on 51 nets
+after its first pass, and the two passes that freed every named net did not
+lower it. The markers sit at the SRAM edges (y = 1,377 and 1,785 um at the
+north-west SRAM, 671 to 676 and 1,092 um at the south-west one), where the
+new buffers of the read-data pins went. The session then ended with a
+non-zero exit after the fill, with no error message in its log, and wrote
+no final database. The round was not taken further in this session: top-22
+is not a final layout, and the ECO has not been signed off.

@@ -1,7 +1,7 @@
 # NETS IN THE ROUTER'S LAST REPORT
-# The detailed route ended with violations (a met5 short of net78 against
-# VSS among them), which are routed again. A report line names each net as
-# 'net:NAME'.
+# Any net that the detailed route's report names is routed again (top-10's
+# route left a met5 short of net78 against VSS). A report line names each
+# net as 'net:NAME'.
 set block [ord::get_db_block]
 set file [open $::env(ECO_ROUTE_DRC)]
 set report_nets {}
@@ -112,4 +112,118 @@ dict for {name worst} $worst_pin {
   utl::info FLW 958 [format "ECO: %s (%s, %.3f ns) shares %d of its %d loads with %s" \
     $name $size $slew [llength $moved] [llength $loads] $clone_name]
 }
+
+# BUF_1 REPEATER CHAINS
+# The slew repair before the global route strung chains of up to 20 buf_1
+# repeaters on nets whose driver is a weak cell. Their loads of 2 to 9 fF
+# show them side by side (the worst, on u_density0's path to cut_word[0],
+# lies within 25 um), so each adds about 0.16 ns and no wire; that chain
+# took 3.2 ns of the path that missed setup by 0.903 ns at sign-off. Every
+# buf_1 repeater ('wire' in its name) in a chain of three or more is taken
+# out, and the repairs below buffer the merged net again where its slew
+# calls for it, with buf_1 left out of their choice.
+proc is_repeater {inst} {
+  expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__buf_1" && [string match *wire* [$inst getName]]}
+}
+proc next_repeater {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [is_repeater [lindex $loads 0]]} {
+    return [lindex $loads 0]
+  }
+  return ""
+}
+set followed {}
+foreach inst [$block getInsts] {
+  if {[is_repeater $inst]} {
+    set next [next_repeater $inst]
+    if {$next ne ""} {
+      dict set followed [$next getName] 1
+    }
+  }
+}
+set chain_buffers {}
+set chain_links {}
+set chains 0
+foreach inst [$block getInsts] {
+  if {![is_repeater $inst] || [dict exists $followed [$inst getName]]} {
+    continue
+  }
+  set chain [list $inst]
+  set next $inst
+  while {[set next [next_repeater $next]] ne ""} {
+    lappend chain $next
+  }
+  if {[llength $chain] >= 3} {
+    incr chains
+    set names [lmap link $chain {$link getName}]
+    lappend chain_links $names
+    lappend chain_buffers {*}$names
+  }
+}
+utl::info FLW 959 "ECO: $chains buf_1 repeater chains of three or more, [llength $chain_buffers] buffers, are taken out."
+# The buffers are taken out by hand, since the resizer's remove_buffers
+# stopped the incremental global route (GRT-0703, no segment connects to the
+# pin position): the chain's last net gives its loads to the chain's input
+# net, and the buffers and their nets are deleted.
+foreach chain $chain_links {
+  set first [$block findInst [lindex $chain 0]]
+  set last [$block findInst [lindex $chain end]]
+  set in_net [[$first findITerm A] getNet]
+  set out_net [[$last findITerm X] getNet]
+  set dead_nets {}
+  foreach name $chain {
+    lappend dead_nets [[[$block findInst $name] findITerm X] getNet]
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $last} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  foreach name $chain {
+    odb::dbInst_destroy [$block findInst $name]
+  }
+  foreach net $dead_nets {
+    odb::dbNet_destroy $net
+  }
+}
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+
+# PCLK ROOT WIRE
+# The pclk pin is at the north-west corner, and its root buffer beside it
+# drives one wire of about 1,450 um (half perimeter) down the west margin and
+# along the band under lane 0 to the first buffer of the pclk tree near the
+# centre: 1.218 ns of slew at that buffer's input at the slow corner. A
+# clkbuf_16 in the west margin at the height of that band (60, 1,840 um),
+# about 630 um along the wire from the root buffer and 820 um from the tree,
+# splits the wire in two.
+set pclk_net [$block findNet pclk_root_net]
+if {$pclk_net eq "NULL"} {
+  utl::error FLW 960 "ECO: the net pclk_root_net is not in the database."
+}
+set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] pclk_root_repeater]
+$repeater setLocation 60000 1840000
+$repeater setPlacementStatus PLACED
+set repeater_net [odb::dbNet_create $block pclk_root_repeater_net]
+$repeater_net setSigType CLOCK
+set moved 0
+foreach iterm [$pclk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $repeater_net
+    incr moved
+  }
+}
+[$repeater findITerm A] connect $pclk_net
+[$repeater findITerm X] connect $repeater_net
+utl::info FLW 961 "ECO: pclk_root_repeater takes over the loads of pclk_root_net ($moved)."
 global_connect
