@@ -402,3 +402,23 @@ top its own cells only.
      - 0 (router); deck passes
      - 251,509 (sign-off's cell area)
      - Top clock tree and routing
+   * - top-22
+     - top, 6
+     - ECO round on top-21; detailed route of the changed nets stopped at 78 violations, no final database
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 78 (router)
+     - not recorded
+     - Top clock tree and routing
+   * - release-1
+     - both, 8 (top 4)
+     - ``make signoff`` from a clean checkout of 74f18b9: lane SIGNOFF PASS, top SIGNOFF OPEN after a new record
+     - lane 0.052, top -0.201 (sign-off, slow)
+     - top -0.58 (6 endpoints)
+     - lane 0.040, top 0.012 (sign-off, fast)
+     - 0
+     - 0 (router); deck passes at both levels
+     - lane 327,888, top 250,256 (sign-off's cell area)
+     - make signoff from a clean checkout

@@ -12,10 +12,12 @@ APB register block and the pipeline stations.
 
 ![Routed top level](doc/images/classifier_routed.png)
 
-The picture shows the routed top (run top-21): the four lane abstracts in a
+The picture shows the routed top that `make signoff` built from a clean
+checkout (run release-1): the four lane abstracts in a
 2x2 grid, the two SRAM rows in the spine and the top's own routing in the
-bands between them. The routed lane (lane-18) and the placed top are in
-`doc/images` beside it.
+bands between them. The routed lane (lane-18, which release-1 rebuilt
+with the same figures) and release-1's placed top are in `doc/images` beside
+it.
 
 ## Status
 
@@ -30,25 +32,27 @@ H-tree with matched subtrees at the top) and routed to a GDS.
   mutants 30/30 and 20/20). lane-17 was rebuilt from the tree with the
   repair before the global route reading the scan enable free; the ECO round
   resized two cells and routed 18 nets again.
-- Top (run top-21, from top-19's tree): the lane abstract's pins now carry
-  the antenna areas of the routed lane (0.247 um2 of gate on an input, where
-  a flat 0.06 um2 had stood), and the global route sees more met1. The global
-  route left no gcell over capacity, the antenna repairs put in 5,363 diodes
-  (9,745 in top-19) and the detailed route ended with no violation. Its whole
-  `signoff run` ends SIGNOFF OPEN with 26 checks passing, routing, drc, lvs,
-  grid, ir, power, macros, gatesim, mutants and levels among them; antenna
-  (2 nets), electrical (717 pins over the specification's 0.75 ns slew at
-  the slow corner, 2.97 ns worst; 25 over capacitance), slack (setup
-  -0.903 ns on 6 endpoints of `u_density0`, through a chain of buf_1
-  repeaters from the repair before the route) and clocks (157.79 ps at the
-  typical corner on 5 pins) stand open in `signoff/pending`.
+- `make signoff` ran from a clean checkout of 74f18b9 (run release-1, 188
+  min at eight cores). It rebuilt the lane with lane-18's figures exactly
+  (SIGNOFF PASS, 28 checks, its record check passing) and built the top
+  afresh, at four threads from its own tree. The top's whole `signoff run
+  --record` on that layout ends SIGNOFF OPEN with 26 checks passing,
+  routing, drc, lvs, grid, ir, power, macros, gatesim, mutants and levels
+  among them; antenna (2 nets), electrical (736 pins over the
+  specification's 0.75 ns slew at the slow corner, 3.761 ns worst at a lane
+  input; 19 over capacitance; SRAM read-data pins at typical and fast),
+  slack (setup -0.201 ns on 6 endpoints of `u_density0`) and clocks
+  (162.7 ps at the typical corner on 5 pins) stand open in
+  `signoff/pending`. runs/signoff.csv holds this layout's figures.
+- top-21 (from top-19's tree, routed at eight threads) had ended with the
+  same four checks open (setup -0.903 ns through a buf_1 repeater chain; 717
+  slew pins). An ECO round on it (top-22) took the buf_1 chains out, split
+  the pclk root wire and repaired slew and capacitance; its route of the
+  234 changed nets among the kept wires stopped at 78 violations at the
+  SRAM edges, so it is not a final layout.
 - A trial that held the APB block and the stations at the ends of the centre
   channel, as the plan places them, overflowed the global route in the west
   margin (top-20) and was taken out of the flow.
-- The top's build folder carries stamps from several runs (top-21 continued
-  top-19's tree, and its route stamp predates the change of the lane GDS to
-  the ECO layout), so the next `make` there routes the top again; a clean
-  checkout builds every stage in order.
 
 The RTL is frozen at commit 890cdaf. Later RTL changes need a reason from a
 report, a review or a failing test. The top's outline is fixed at a die of
@@ -69,24 +73,24 @@ top's timing in the flow rests on the lane's abstract, so both are estimates.
 | Lane setup, slow corner, extracted | not negative | 0.052 ns | lane-18 sign-off |
 | Lane hold, extracted | not negative | 0.040 ns fast | lane-18 sign-off |
 | Lane slew, capacitance, port buffers | Liberty's limits | none over; both `scan_in` ports buffered (buf_16) | lane-18 sign-off |
-| Top setup and hold, extracted | not negative | setup -0.903 ns (slow) on 6 endpoints of `u_density0`; output paths pass; hold 0.042 ns worst | top-21 sign-off |
-| Top slew and capacitance | 0.75 ns and Liberty's limits | 717 pins over the slew limit at the slow corner (2.97 ns worst; 511 of them diode pins), 25 over capacitance; clock pin slew 157.79 ps at the typical corner on 5 pins (limit 150) | top-21 sign-off |
-| Top power on the workload | reported | 132.85 mW, each lane at the 12.25 mW of its own run | top-21 sign-off |
-| H-tree on met4 and met5 | only, drops to the buffer pins aside | every net on met4 and met5; one drop of 10.8 um below met4 on `htree_centre_east_net`, over the check's 10 um | `make htree-layers`, top-21 (top-19's H-tree) |
+| Top setup and hold, extracted | not negative | setup -0.201 ns (slow) on 6 endpoints of `u_density0`; output paths pass; hold 0.012 ns worst | release-1 sign-off |
+| Top slew and capacitance | 0.75 ns and Liberty's limits | 736 pins over the slew limit at the slow corner (3.761 ns worst), 19 over capacitance; clock pin slew 162.7 ps at the typical corner on 5 pins (limit 150) | release-1 sign-off |
+| Top power on the workload | reported | 133.14 mW, each lane at the 12.25 mW of its own run | release-1 sign-off |
+| H-tree on met4 and met5 | only, drops to the buffer pins aside | every net on met4 and met5; drops of 13.8 um (`htree_leg_south_west_net`) and 10.1 um (`htree_centre_east_net`) below met4, over the check's 10 um | `make htree-layers`, release-1 |
 | Lane starting utilization | 50% | 51.8% with a tie cell for each load | lane-14 placement |
-| Top starting utilization, flat measure | 46% | 46.9% (placement of top-14, used by top-19) | `make check-floorplan` |
+| Top starting utilization, flat measure | 46% | 46.9% (placement of top-14, used by top-19); the check passes on release-1's placement | `make check-floorplan` |
 | Channel between west and east lanes | at most 25 um | 24.84 um | `make check-floorplan`, top-14 placement |
-| Clock insertion from the pin to any flop | at most 6.0 ns | 4.459 to 4.998 ns at the slow corner (2.475 to 2.773 typical, 1.656 to 1.855 fast), registers and SRAM clock pins of both levels | `make clock-report`, top-21 with lane-18 |
-| Skew across both levels | at most 0.7 ns | 0.539 ns slow, 0.299 ns typical, 0.199 ns fast | `make clock-report`, top-21 with lane-18 |
-| Spread at the four lane clock pins | at most 0.15 ns | 0.087 ns slow, 0.050 ns typical, 0.034 ns fast (routed); 0.004 / 0.003 / 0.002 ns at placement (`make tap-arrival`, top-8; on the routed top-21 it crashed) | `make clock-report`, top-21 with lane-18 |
-| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.102 ns, spine to lane 0.121 ns (fast, both modes); setup 8.508 and 5.152 ns (slow). The whole design misses setup by 0.899 ns at `u_density0/cut_word[0]`, so the check fails | `make flat-timing`, top-21 with lane-18 |
-| Hold buffer area | under 8% of cell area | 0.10%, the top's own share 0.45% | `make hold-area`, top-21 with lane-18 |
-| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.16 mV); top 0.28% on VDD (5.09 mV) and 0.27% on VSS (4.79 mV), fed at the 176 met5 strap ends of each net | lane-18 and top-21 sign-off |
+| Clock insertion from the pin to any flop | at most 6.0 ns | 4.509 to 5.002 ns at the slow corner (2.501 to 2.779 typical, 1.678 to 1.863 fast), registers and SRAM clock pins of both levels | `make clock-report`, release-1 |
+| Skew across both levels | at most 0.7 ns | 0.493 ns slow, 0.278 ns typical, 0.185 ns fast | `make clock-report`, release-1 |
+| Spread at the four lane clock pins | at most 0.15 ns | 0.054 ns slow, 0.029 ns typical, 0.021 ns fast (routed); 0.004 / 0.003 / 0.002 ns at placement (`make tap-arrival`, top-8; on the routed top-21 and release-1 it crashed) | `make clock-report`, release-1 |
+| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.112 ns, spine to lane 0.124 ns (fast, both modes); setup 8.341 and 4.711 ns (slow). The whole design misses setup by 0.200 ns in `u_density0`, so the check fails | `make flat-timing`, release-1 |
+| Hold buffer area | under 8% of cell area | 0.10%, the top's own share 0.47% | `make hold-area`, release-1 |
+| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.16 mV); top 0.28% (5.1 mV), fed at the 176 met5 strap ends of each net | lane-18 and release-1 sign-off |
 | Lane power on the workload | reported | 12.25 mW (6.18 mW of it clock) | lane-18 sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.3% (the empty default of the APB register decode is missed); the check passes in CI | earlier coverage run on the frozen RTL; `make test` |
 | Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 with the lane testbench (29/30 and 18/20 without it); top 30/30 and 19/20 or 20/20 | `make test` |
 | No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
-| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed | `make scan-shift` on the routed lane-18 and the routed top-21 |
+| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed | `make scan-shift` on the routed lane and top of release-1 |
 
 ## Using the repository
 
@@ -144,31 +148,40 @@ must replace those lines with fixed delays.
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- The top is not signed off (top-21): antenna (2 nets), electrical (717
-  slew pins, 25 capacitance pins), slack (setup -0.903 ns) and clocks (5
-  clock pins over 150 ps at typical), as in Status. The lane is (lane-18).
+- The top is not signed off (release-1): antenna (2 nets), electrical (736
+  slew pins, 19 capacitance pins), slack (setup -0.201 ns) and clocks (5
+  clock pins over 150 ps at typical), as in Status. The lane is (lane-18,
+  rebuilt exactly by release-1).
 - The top's slew misses sit on long routed nets: 53 nets are still routed
   at more than 2.5 times their half perimeter, 21 of them in the band above
   the north-west SRAM, where lane pins, the SRAM's port 1, the density logic
   and the APB registers meet. Moving the APB block and the stations out of
   it (top-20) overflowed the west margin instead. The top's ECO rounds on
-  routed wires (top-11, top-12) did not converge or made things worse; the
-  lane's ECO on two nets (lane-18) routed clean.
-- The worst setup path runs through a chain of buf_1 repeaters that the
-  repair before the global route strung on it.
+  routed wires (top-11, top-12, top-22) did not converge or made things
+  worse; top-22's route of 234 changed nets stopped at 78 violations at the
+  SRAM edges. The lane's ECO on two nets (lane-18) routed clean.
+- The repair before the global route strings chains of buf_1 repeaters
+  side by side on nets with weak drivers (16 chains of three or more, 163
+  buffers, in top-21); one of them made top-21's worst setup path. The
+  flow's repair does not yet avoid them.
+- `make signoff` gives the top half of NUM_CORES, and the detailed router's
+  result depends on its thread count, so the top that it builds depends on
+  NUM_CORES (release-1 at eight cores built the top at four threads). The
+  top's thread count is not pinned.
 - `make tap-arrival` crashed (segmentation fault in OpenROAD) on the routed
-  top with its extracted parasitics; `make clock-report` gives the lane pin
+  top with its extracted parasitics (top-21, release-1); `make clock-report` gives the lane pin
   arrivals at every corner.
-- `make signoff` has not been run from a clean checkout. Its stages take
-  about 4.5 hours in sequence, which this session spent on the runs recorded
-  in `runs/`.
-- The top's clock tree was balanced against the lane-11 clock arrival
-  (`build/lane/clock_arrival.txt` of lane-11); the lane was rebuilt after it,
-  and the routed pair still meets the skew and spread targets (table above).
-- `make htree-layers` fails on one 10.8 um drop below met4, against the 10 um
-  that the check allows a drop to a buffer pin.
-- `make flat-timing` fails on the whole design's setup (-0.899 ns at
-  `u_density0/cut_word[0]`); the boundary paths that it is written for
+- `make signoff` from a clean checkout (release-1) fails 4 of its 14 steps:
+  the top's sign-off, flat-timing, tap-arrival and htree-layers
+  (`runs/make_signoff.rst`).
+- In release-1 the top's clock tree was balanced against the clock
+  arrival of the lane built in the same run; the routed pair meets the skew
+  and spread targets (table above).
+- `make htree-layers` fails on drops of 13.8 and 10.1 um below met4
+  (release-1), against the 10 um that the check allows a drop to a buffer
+  pin.
+- `make flat-timing` fails on the whole design's setup (-0.200 ns in
+  `u_density0`, release-1); the boundary paths that it is written for
   pass.
 - The flow times the free `scan_en` against half a period. Those paths do
   not exist in sign-off's functional mode, but they fill the flow's own slack
