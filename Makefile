@@ -5,10 +5,15 @@ export TMPDIR = /tmp
 
 # The flow's own make runs its steps one at a time. Given several goals under a
 # parallel parent make, it would start a stage before the one it reads from.
-FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
-LANE_FLOW = $(FLOW) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=build/lane
-TOP_FLOW = $(FLOW) DESIGN_CONFIG=flow/classifier/config.mk WORK_HOME=build/classifier
+# The detailed router's result depends on its thread count, so both levels'
+# flows, their repairs and their ECO rounds run at a fixed count of eight,
+# whatever NUM_CORES is; NUM_CORES sets the threads of the checks.
+FLOW_THREADS = 8
+FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile
+LANE_FLOW = $(FLOW) NUM_CORES=$(FLOW_THREADS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=build/lane
+TOP_FLOW = $(FLOW) NUM_CORES=$(FLOW_THREADS) DESIGN_CONFIG=flow/classifier/config.mk WORK_HOME=build/classifier
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+FLOW_OPENROAD = openroad -no_init -threads $(FLOW_THREADS) -exit
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 KIT_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
@@ -268,7 +273,7 @@ build/lane/global_route.done: build/lane/cts.done build/lane/route.sum
 	$(LANE_FLOW) clean_route
 	RESULTS_DIR=$(LANE_RESULTS) REPAIR_LIBS=$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SDC=constraints/lane.sdc \
 	  DONT_USE_CELLS="$(call LANE_SETTING,DONT_USE_CELLS)" \
-	  $(OPENROAD) flow/lane/pre_route_repair.tcl > build/lane/pre_route_repair.log 2>&1
+	  $(FLOW_OPENROAD) flow/lane/pre_route_repair.tcl > build/lane/pre_route_repair.log 2>&1
 	$(LANE_FLOW) do-5_1_grt
 	touch $@
 
@@ -311,7 +316,7 @@ build/lane/eco.done: build/lane/finish.done $(ECO_FILES) flow/lane/eco_edits.tcl
 	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 \
 	  MIN_ROUTING_LAYER=$(call LANE_SETTING,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call LANE_SETTING,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call LANE_SETTING,MIN_CLK_ROUTING_LAYER) \
-	  FILL_CELLS="$(call LANE_SETTING,FILL_CELLS)" $(OPENROAD) flow/lib/eco.tcl > $(LANE_ECO)/eco.log 2>&1
+	  FILL_CELLS="$(call LANE_SETTING,FILL_CELLS)" $(FLOW_OPENROAD) flow/lib/eco.tcl > $(LANE_ECO)/eco.log 2>&1
 	cp $(LANE_RESULTS)/6_1_fill.sdc $(LANE_ECO)/6_1_fill.sdc
 	$(LANE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
@@ -329,7 +334,8 @@ build/classifier/cts.sum: build/classifier/cts.settings constraints/classifier.s
                           flow/classifier/htree.tcl flow/classifier/clock_subtrees.tcl build/lane/clock_arrival.txt \
                           flow/lib/tie_padding.tcl flow/lib/post_cts.tcl flow/lib/hold_cells.tcl flow/lib/stage_summary.tcl
 build/classifier/route.sum: build/classifier/route.settings flow/classifier/pre_global_route.tcl flow/classifier/routing_layers.tcl \
-                            flow/classifier/pre_route_repair.tcl constraints/classifier.sdc \
+                            flow/classifier/pre_route_repair.tcl flow/classifier/pclk_repeater.tcl flow/classifier/clock_twins.tcl \
+                            constraints/classifier.sdc \
                             flow/classifier/htree_route.tcl flow/classifier/post_global_route.tcl flow/classifier/spef_names.tcl flow/lib/hold_cells.tcl \
                             flow/lib/tie_padding.tcl flow/lib/stage_summary.tcl
 
@@ -345,7 +351,7 @@ build/classifier/global_route.done: build/classifier/cts.done build/classifier/r
 	$(TOP_FLOW) clean_route
 	RESULTS_DIR=$(TOP_RESULTS) REPAIR_LIBS="$(TOP_REPAIR_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SDC=constraints/classifier.sdc \
 	  DONT_USE_CELLS="$(call TOP_SETTING,DONT_USE_CELLS)" \
-	  $(OPENROAD) flow/classifier/pre_route_repair.tcl > build/classifier/pre_route_repair.log 2>&1
+	  $(FLOW_OPENROAD) flow/classifier/pre_route_repair.tcl > build/classifier/pre_route_repair.log 2>&1
 	$(TOP_FLOW) do-5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_1_grt_flow.sdc
 	touch $@
@@ -383,6 +389,7 @@ $(TOP_ECO_SPEFS): $(TOP_ECO_INPUT)/%.spef: build/classifier/finish.done scripts/
 	$(call extract_corner,$(TOP_RESULTS)/6_final.odb,$*,$@)
 
 build/classifier/eco.done: build/classifier/finish.done $(ECO_FILES) flow/classifier/eco_edits.tcl \
+                           flow/classifier/pclk_repeater.tcl flow/classifier/clock_twins.tcl \
                            flow/classifier/eco_routing.tcl flow/classifier/routing_layers.tcl constraints/classifier.sdc \
                            flow/classifier/pre_final_report.tcl flow/classifier/held_supplies.tcl flow/classifier/lane_abstract.tcl \
                            flow/lib/eco_antennas.tcl \
@@ -396,7 +403,7 @@ build/classifier/eco.done: build/classifier/finish.done $(ECO_FILES) flow/classi
 	  ECO_EDITS=flow/classifier/eco_edits.tcl ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl \
 	  ECO_ROUTE_DRC=build/classifier/reports/sky130hd/classifier/base/5_route_drc.rpt \
 	  ECO_REPAIR_DESIGN_ARGS="-slew_margin 10 -cap_margin 10" ECO_REPAIR_TIMING_ARGS=-skip_buffer_removal \
-	  FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" $(OPENROAD) flow/lib/eco.tcl > $(TOP_ECO)/eco.log 2>&1
+	  FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" $(FLOW_OPENROAD) flow/lib/eco.tcl > $(TOP_ECO)/eco.log 2>&1
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
@@ -409,7 +416,7 @@ eco-classifier: build/classifier/eco.done
 eco-classifier-antennas: flow/lib/eco_antennas.tcl flow/lib/eco_fill.tcl
 	ECO_ANTENNA_DB=$(TOP_ECO)/eco_route.odb ECO_DIR=$(TOP_ECO) ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl \
 	  ECO_ANTENNA_ROUNDS=2 FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" \
-	  $(OPENROAD) flow/lib/eco_antennas.tcl > $(TOP_ECO)/eco_antennas.log 2>&1
+	  $(FLOW_OPENROAD) flow/lib/eco_antennas.tcl > $(TOP_ECO)/eco_antennas.log 2>&1
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 

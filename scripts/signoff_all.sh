@@ -28,17 +28,19 @@ TOP_FINAL=build/classifier/results/sky130hd/classifier/base/6_final.odb
 
 # LANE
 # The lane's final layout is its ECO round on the flow's own.
+# The flows run at the Makefile's fixed thread count (FLOW_THREADS).
 run_step lane-gds make eco-lane NUM_CORES="$cores"
 run_step lane-abstract make abstract-lane NUM_CORES="$cores"
 
 # LANE SIGN-OFF AND TOP FLOW
-# The lane's run and the top's flow share the machine, so each takes half.
+# The lane's run takes half the cores beside the top's flow, which runs at
+# its fixed eight threads.
 half=$(( cores > 1 ? cores / 2 : 1 ))
 if passed lane-gds; then
   run_step lane-signoff signoff run signoff/lane.toml -j "$half" &
 fi
 if passed lane-abstract; then
-  run_step classifier-gds make finish-classifier NUM_CORES="$half" &
+  run_step classifier-gds make finish-classifier NUM_CORES="$cores" &
 fi
 wait
 

@@ -97,10 +97,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export PRE_GLOBAL_ROUTE_TCL = flow/classifier/pre_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/classifier/post_global_route.tcl
-# Each antenna repair after detailed routing costs another detailed route. The
-# lane took four of them (from 36, 15, 5 and 1 violations to none, 2 h 9 min
-# for the stage), so the top stops after two and reports what is left.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Each antenna repair after detailed routing costs another detailed route of
+# the nets that it changed. The lane took four of them (from 36, 15, 5 and 1
+# violations to none). Two left 2 nets of top-21 and of release-1 open (285
+# and 4 diodes in top-21's), so the top takes up to four.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
 export POST_DETAIL_ROUTE_TCL = flow/classifier/spef_names.tcl
 
 # FINISH

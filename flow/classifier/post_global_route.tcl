@@ -1,10 +1,65 @@
+# CLOCK BUFFER TWINS
+# Five register clock pins of u_density3 ended at 162.7 ps at the typical
+# corner (release-1), over sign-off's 150 ps; top-22's ECO mended such pins
+# with clock buffer twins on the routed wires. The same edit is made here on
+# the global route's parasitics, which the routed leaf nets follow closely:
+# a pin over 0.20 ns at the slow corner is about 128 ps at typical.
+proc count_violators {} {
+  return "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over"
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+global_route -start_incremental
+set ::clock_twin_slew_ns 0.20
+set ::clock_twin_prefix flow_clock_twin
+source [file join [file dirname [info script]] clock_twins.tcl]
+detailed_placement
+global_route -end_incremental
+
+# SLEW, CAPACITANCE AND SETUP ON THE GLOBAL ROUTE
+# The repair before the route judges nets on placement parasitics. On
+# top-21 the global route left 115 slew and 14 capacitance pins over, and
+# sign-off read 717 and 25 on the routed wires: nets detoured round the
+# crowded bands, SRAM read-data pins, input buffers and the scan_out ports.
+# The same repair is run here on the global route's parasitics, against a
+# slew limit of 0.5 ns (a third below the specification's, for the longer
+# detailed wires, the diodes and sign-off's extraction at max RC) and a 20%
+# capacitance margin, then a setup repair with a 0.15 ns margin. Delay,
+# clock and buf_1 cells are kept out of both, as before the route, and given
+# back to the hold repair after them. Buffers are not removed, which stopped
+# an incremental global route before (GRT-0703). The setup repair holds the
+# scan enable at 0, as the functional mode does and as before the route.
+set sdc_file [open $::env(LEVEL_SDC_FILE)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc_text -> sdc_max_slew]} {
+  utl::error FLW 945 "No set_max_transition on the design in $::env(LEVEL_SDC_FILE)."
+}
+set repair_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate*
+                     sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkbuf_*}
+set_dont_use $repair_dont_use
+estimate_parasitics -global_routing
+utl::info FLW 946 "Global route before its repair: [count_violators] (at $sdc_max_slew ns)."
+set_max_transition 0.5 [current_design]
+utl::info FLW 947 "Against 0.5 ns: [count_violators]."
+repair_design -cap_margin 20 -match_cell_footprint -verbose
+set_max_transition $sdc_max_slew [current_design]
+estimate_parasitics -global_routing
+utl::info FLW 948 "Global route after its repair: [count_violators] (at $sdc_max_slew ns)."
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+utl::info FLW 981 "Setup before repair: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns."
+repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -match_cell_footprint -verbose
+estimate_parasitics -global_routing
+utl::info FLW 982 "Setup after repair: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns."
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $repair_dont_use
+source flow/lib/hold_cells.tcl
+
 # HOLD
 # Hold is repaired on the global route's parasitics, on which the routed
 # clock wires arrive later. Slew and capacitance were repaired before the
 # route (pre_route_repair.tcl), and what still misses is counted here.
-proc count_violators {} {
-  return "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over"
-}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 utl::info FLW 974 "Global route before hold repair: [count_violators]."

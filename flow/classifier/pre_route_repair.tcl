@@ -21,6 +21,15 @@ source flow/lib/tie_padding.tcl
 # long nets of u_density1 (-20.8 ns of setup): delay and clock cells are kept
 # out of it.
 set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkbuf_*}
+# With buffers only, the repair strung chains of up to 20 buf_1 repeaters
+# side by side on nets whose driver is a weak cell; one such chain took
+# 3.2 ns of top-21's worst setup path (-0.903 ns at sign-off), and the setup
+# repair after it did not take them out. buf_1 is kept out of the repair.
+set_dont_use sky130_fd_sc_hd__buf_1
+
+# PCLK ROOT WIRE
+# The repeater goes in before the repair, whose legalization places it.
+source [file join [file dirname [info script]] pclk_repeater.tcl]
 
 # REPAIR
 # The repair aims at 0.4 ns, 47% below the specification's 0.75 ns, for the
