@@ -7,9 +7,13 @@ set block [ord::get_db_block]
 # clkbuf_16 in the west margin at the height of that band (60, 1,840 um),
 # about 630 um along the wire from the root buffer and 820 um from the tree,
 # splits the wire in two.
-set pclk_net [$block findNet pclk_root_net]
+# The net is found by its driver, the buffer pclk_root at the pin, since it
+# is named pclk_root after the tree and pclk_root_net after the detailed
+# route's renaming.
+set root [$block findInst pclk_root]
+set pclk_net [expr {$root eq "NULL" ? "NULL" : [[$root findITerm X] getNet]}]
 if {$pclk_net eq "NULL"} {
-  utl::error FLW 960 "The net pclk_root_net is not in the database."
+  utl::error FLW 960 "The buffer pclk_root or its output net is not in the database."
 }
 if {[$block findInst pclk_root_repeater] ne "NULL"} {
   utl::info FLW 968 "pclk_root_repeater is already in the database."
@@ -30,4 +34,4 @@ foreach iterm [$pclk_net getITerms] {
 }
 [$repeater findITerm A] connect $pclk_net
 [$repeater findITerm X] connect $repeater_net
-utl::info FLW 961 "pclk_root_repeater takes over the loads of pclk_root_net ($moved)."
+utl::info FLW 961 "pclk_root_repeater takes over the loads of [$pclk_net getName] ($moved)."
