@@ -15,6 +15,13 @@ set ::clock_twin_prefix flow_clock_twin
 source [file join [file dirname [info script]] clock_twins.tcl]
 detailed_placement
 global_route -end_incremental
+# The edits leave their nets in the estimator's set of stale parasitics,
+# which a full estimate on the global route does not empty, and the
+# resizer then stops (EST-0104, inconsistent parasitics state). An estimate
+# on placement empties that set, and the estimate on the global route
+# replaces it.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 
 # SLEW, CAPACITANCE AND SETUP ON THE GLOBAL ROUTE
 # The repair before the route judges nets on placement parasitics. On
@@ -65,7 +72,11 @@ estimate_parasitics -global_routing
 utl::info FLW 974 "Global route before hold repair: [count_violators]."
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 global_route -start_incremental
-detailed_placement
+# The repair on the global route put five repeaters on wires over the lanes,
+# further from a free row than the legalizer's default reach (500 sites and
+# 100 rows), and the legalization failed (DPL-0036); it may move cells up
+# to 1,000 um here.
+detailed_placement -max_displacement {1000 1000}
 global_route -end_incremental
 check_placement -verbose
 estimate_parasitics -global_routing
