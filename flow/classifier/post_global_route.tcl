@@ -30,8 +30,9 @@ estimate_parasitics -global_routing
 # crowded bands, SRAM read-data pins, input buffers and the scan_out ports.
 # The same repair is run here on the global route's parasitics, against a
 # slew limit of 0.5 ns (a third below the specification's, for the longer
-# detailed wires, the diodes and sign-off's extraction at max RC) and a 20%
-# capacitance margin, then a setup repair with a 0.15 ns margin. Delay,
+# detailed wires, the diodes and sign-off's extraction at max RC) and a 30%
+# capacitance margin (20% left two SRAM read-data pins of top-23 at 35 fF),
+# then a setup repair with a 0.15 ns margin. Delay,
 # clock and buf_1 cells are kept out of both, as before the route, and given
 # back to the hold repair after them. Buffers are not removed, which stopped
 # an incremental global route before (GRT-0703). The setup repair holds the
@@ -49,7 +50,7 @@ estimate_parasitics -global_routing
 utl::info FLW 946 "Global route before its repair: [count_violators] (at $sdc_max_slew ns)."
 set_max_transition 0.5 [current_design]
 utl::info FLW 947 "Against 0.5 ns: [count_violators]."
-repair_design -cap_margin 20 -match_cell_footprint -verbose
+repair_design -cap_margin 30 -match_cell_footprint -verbose
 set_max_transition $sdc_max_slew [current_design]
 estimate_parasitics -global_routing
 utl::info FLW 948 "Global route after its repair: [count_violators] (at $sdc_max_slew ns)."
@@ -70,7 +71,19 @@ source flow/lib/hold_cells.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 utl::info FLW 974 "Global route before hold repair: [count_violators]."
+# The SRAMs' clock pins sit at the end of delay chains whose routed wires
+# came out longer than the global route's: in top-23, u_density0's clk1
+# arrived late enough at the slow corner that four of its address pins
+# missed hold by up to 0.263 ns at sign-off. Paths to the SRAMs' clock pins
+# are repaired against 0.3 ns more hold uncertainty than the constraints'
+# 0.05 ns, which is taken off again after the repair.
+set sram_clock_pins [get_pins -hierarchical */u_macro/clk*]
+if {[llength $sram_clock_pins] != 12} {
+  utl::error FLW 956 "Found [llength $sram_clock_pins] SRAM clock pins, not 12."
+}
+set_clock_uncertainty -hold 0.35 $sram_clock_pins
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+unset_clock_uncertainty -hold $sram_clock_pins
 global_route -start_incremental
 # The repair on the global route put five repeaters on wires over the lanes,
 # further from a free row than the legalizer's default reach (500 sites and
@@ -91,8 +104,33 @@ utl::info FLW 975 "Global route after hold repair: [count_violators]."
 repair_antennas -diode_only -ratio_margin 10 -iterations 3 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
+
+# SLEW AND CAPACITANCE AFTER THE DIODES
+# Sign-off of top-23 still read 77 slew pins and 2 SRAM read-data pins over
+# their limits: nets that the diodes loaded (u_lane0/cluster_word[9], 18
+# diodes, 1.13 ns), nets of the repeaters that the legalizer had moved off
+# the lanes (1.07 ns), and the read-data pins at 35 fF (27.56 fF allowed).
+# The repair is run again on the global route with the diodes in, against
+# the same 0.5 ns and a 30% capacitance margin, and its repeaters are
+# legalized and routed; the detailed route's antenna rounds take any new
+# antenna violation.
+set_dont_use $repair_dont_use
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+set_max_transition 0.5 [current_design]
+utl::info FLW 983 "After the diodes, against 0.5 ns: [count_violators]."
+repair_design -cap_margin 30 -match_cell_footprint -verbose
+set_max_transition $sdc_max_slew [current_design]
+unset_dont_use $repair_dont_use
+source flow/lib/hold_cells.tcl
+global_route -start_incremental
+detailed_placement -max_displacement {1000 1000}
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+utl::info FLW 984 "After the second repair: [count_violators] (at $sdc_max_slew ns)."
 source flow/lib/stage_summary.tcl
 
 # H-TREE GUIDES
