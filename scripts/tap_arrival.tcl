@@ -43,6 +43,12 @@ if {[info exists ::env(TAP_SPEF)] && $::env(TAP_SPEF) ne ""} {
   set source "placement estimate"
 }
 
+# TIMING
+# The timing graph is built before any arrival is read: with only a SPEF
+# read, the first arrival query found no graph and OpenROAD stopped with a
+# segmentation fault (runs top-21 and release-1).
+sta::worst_slack_cmd max
+
 # LANE CLOCK PINS
 set block [ord::get_db_block]
 set arrivals {}
