@@ -422,3 +422,33 @@ top its own cells only.
      - 0 (router); deck passes at both levels
      - lane 327,888, top 250,256 (sign-off's cell area)
      - make signoff from a clean checkout
+   * - top-23
+     - top, 6
+     - GDS (lane rebuilt with lane-18's figures); sign-off checks antenna, electrical, slack and clocks only
+     - 0.287 (sign-off, slow)
+     - not recorded
+     - -0.263 (sign-off, slow; 4 endpoints at an SRAM address)
+     - 0
+     - 0 (router)
+     - not recorded
+     - Top clock tree and routing
+   * - top-24
+     - top, 6
+     - GDS from top-23's tree, whole sign-off run (OPEN on electrical only)
+     - 0.107 (sign-off, slow)
+     - 0
+     - 0.004 (sign-off, fast)
+     - 0
+     - 0 (router); deck passes
+     - 262,731 (sign-off's cell area)
+     - Top clock tree and routing
+   * - top-25
+     - top, 6
+     - ECO round on top-24; its route stopped at 3 violations on 3 nets, no final database
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 3 (router)
+     - not recorded
+     - Top clock tree and routing

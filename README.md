@@ -12,12 +12,12 @@ APB register block and the pipeline stations.
 
 ![Routed top level](doc/images/classifier_routed.png)
 
-The picture shows the routed top that `make signoff` built from a clean
-checkout (run release-1): the four lane abstracts in a
-2x2 grid, the two SRAM rows in the spine and the top's own routing in the
-bands between them. The routed lane (lane-18, which release-1 rebuilt
-with the same figures) and release-1's placed top are in `doc/images` beside
-it.
+The picture shows the routed top of run top-24, built from an empty build
+folder with the flow of commit e6084d3: the four lane abstracts in a 2x2
+grid, the two SRAM rows in the spine and the top's own routing in the bands
+between them. The routed lane (lane-18, which this build and release-1
+rebuilt with the same figures) and the top's placement are in `doc/images`
+beside it.
 
 ## Status
 
@@ -26,30 +26,27 @@ full size from the frozen RTL, placed on their designed floorplans with full
 scan, given their clock trees (the stock tree inside the lane, the scripted
 H-tree with matched subtrees at the top) and routed to a GDS.
 
-- Lane (run lane-18, the ECO round on lane-17): the whole `signoff run
-  signoff/lane.toml` ends **SIGNOFF PASS** with 27 checks passing (setup
-  0.052 ns, hold 0.040 ns, no slew or capacitance miss, drc, lvs, antenna,
-  mutants 30/30 and 20/20). lane-17 was rebuilt from the tree with the
-  repair before the global route reading the scan enable free; the ECO round
-  resized two cells and routed 18 nets again.
-- `make signoff` ran from a clean checkout of 74f18b9 (run release-1, 188
-  min at eight cores). It rebuilt the lane with lane-18's figures exactly
-  (SIGNOFF PASS, 28 checks, its record check passing) and built the top
-  afresh, at four threads from its own tree. The top's whole `signoff run
-  --record` on that layout ends SIGNOFF OPEN with 26 checks passing,
-  routing, drc, lvs, grid, ir, power, macros, gatesim, mutants and levels
-  among them; antenna (2 nets), electrical (736 pins over the
-  specification's 0.75 ns slew at the slow corner, 3.761 ns worst at a lane
-  input; 19 over capacitance; SRAM read-data pins at typical and fast),
-  slack (setup -0.201 ns on 6 endpoints of `u_density0`) and clocks
-  (162.7 ps at the typical corner on 5 pins) stand open in
-  `signoff/pending`. runs/signoff.csv holds this layout's figures.
-- top-21 (from top-19's tree, routed at eight threads) had ended with the
-  same four checks open (setup -0.903 ns through a buf_1 repeater chain; 717
-  slew pins). An ECO round on it (top-22) took the buf_1 chains out, split
-  the pclk root wire and repaired slew and capacitance; its route of the
-  234 changed nets among the kept wires stopped at 78 violations at the
-  SRAM edges, so it is not a final layout.
+- Lane: rebuilt from its RTL with the figures of lane-18 (the ECO round on
+  lane-17). Its whole `signoff run signoff/lane.toml` ends **SIGNOFF PASS**
+  with 28 checks passing, its record check included (setup 0.052 ns, hold
+  0.040 ns, no slew or capacitance miss, drc, lvs, antenna, mutants 30/30
+  and 20/20).
+- Top (run top-24, from an empty build folder): the flow now repairs slew,
+  capacitance and setup on the global route's parasitics, again after the
+  antenna diodes, and makes the clock buffer twins and the pclk root
+  repeater itself. Its whole `signoff run signoff/classifier.toml --record`
+  ends SIGNOFF OPEN with 29 checks passing and only **electrical** open:
+  33 pins over the specification's 0.75 ns slew at the slow corner (1.071 ns
+  worst) and 2 at typical, on about ten long nets (Open items). Setup
+  0.107 ns, hold 0.004 ns, clock pin slew 120.77 ps, no antenna net,
+  routing, drc, lvs, ir (0.284%), power (133.6 mW), mutants and levels pass.
+  runs/signoff.csv holds this layout's figures. Release-1's top had four
+  checks open (736 slew pins, setup -0.201 ns, 2 antenna nets, clock slew on
+  5 pins).
+- ECO rounds on the routed top (top-11, top-12, top-22, and now top-25 on
+  top-24) did not converge or made timing worse; top-22's and top-25's
+  routes stopped with router violations at SRAM edges. The top's final
+  layout is the flow's own.
 - A trial that held the APB block and the stations at the ends of the centre
   channel, as the plan places them, overflowed the global route in the west
   margin (top-20) and was taken out of the flow.
@@ -73,24 +70,24 @@ top's timing in the flow rests on the lane's abstract, so both are estimates.
 | Lane setup, slow corner, extracted | not negative | 0.052 ns | lane-18 sign-off |
 | Lane hold, extracted | not negative | 0.040 ns fast | lane-18 sign-off |
 | Lane slew, capacitance, port buffers | Liberty's limits | none over; both `scan_in` ports buffered (buf_16) | lane-18 sign-off |
-| Top setup and hold, extracted | not negative | setup -0.201 ns (slow) on 6 endpoints of `u_density0`; output paths pass; hold 0.012 ns worst | release-1 sign-off |
-| Top slew and capacitance | 0.75 ns and Liberty's limits | 736 pins over the slew limit at the slow corner (3.761 ns worst), 19 over capacitance; clock pin slew 162.7 ps at the typical corner on 5 pins (limit 150) | release-1 sign-off |
-| Top power on the workload | reported | 133.14 mW, each lane at the 12.25 mW of its own run | release-1 sign-off |
-| H-tree on met4 and met5 | only, drops to the buffer pins aside | every net on met4 and met5; drops of 13.8 um (`htree_leg_south_west_net`) and 10.1 um (`htree_centre_east_net`) below met4, over the check's 10 um | `make htree-layers`, release-1 |
+| Top setup and hold, extracted | not negative | setup 0.107 ns (slow), output paths pass (2.298 ns); hold 0.004 ns (fast) | top-24 sign-off |
+| Top slew and capacitance | 0.75 ns and Liberty's limits | 33 pins over the slew limit at the slow corner (1.071 ns worst) and 2 at typical; no capacitance miss; clock pin slew 120.77 ps at typical (limit 150) | top-24 sign-off |
+| Top power on the workload | reported | 133.6 mW, each lane at the 12.25 mW of its own run | top-24 sign-off |
+| H-tree on met4 and met5 | only, drops to the buffer pins aside | every net on met4 and met5; `htree_centre_east_net` drops 10.1 um on met1 at a buffer pin, over the check's 10 um; the others at most 7.1 um | `make htree-layers`, top-24 |
 | Lane starting utilization | 50% | 51.8% with a tie cell for each load | lane-14 placement |
-| Top starting utilization, flat measure | 46% | 46.9% (placement of top-14, used by top-19); the check passes on release-1's placement | `make check-floorplan` |
-| Channel between west and east lanes | at most 25 um | 24.84 um | `make check-floorplan`, top-14 placement |
-| Clock insertion from the pin to any flop | at most 6.0 ns | 4.509 to 5.002 ns at the slow corner (2.501 to 2.779 typical, 1.678 to 1.863 fast), registers and SRAM clock pins of both levels | `make clock-report`, release-1 |
-| Skew across both levels | at most 0.7 ns | 0.493 ns slow, 0.278 ns typical, 0.185 ns fast | `make clock-report`, release-1 |
-| Spread at the four lane clock pins | at most 0.15 ns | 0.054 ns slow, 0.029 ns typical, 0.021 ns fast (routed); 0.004 / 0.003 / 0.002 ns at placement (`make tap-arrival`, top-8; on the routed top-21 and release-1 it crashed) | `make clock-report`, release-1 |
-| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.112 ns, spine to lane 0.124 ns (fast, both modes); setup 8.341 and 4.711 ns (slow). The whole design misses setup by 0.200 ns in `u_density0`, so the check fails | `make flat-timing`, release-1 |
-| Hold buffer area | under 8% of cell area | 0.10%, the top's own share 0.47% | `make hold-area`, release-1 |
-| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.16 mV); top 0.28% (5.1 mV), fed at the 176 met5 strap ends of each net | lane-18 and release-1 sign-off |
+| Top starting utilization, flat measure | 46% | 46.9% | `make check-floorplan`, top-24's placement |
+| Channel between west and east lanes | at most 25 um | 24.84 um | `make check-floorplan`, top-24's placement |
+| Clock insertion from the pin to any flop | at most 6.0 ns | 4.474 to 5.081 ns at the slow corner (2.481 to 2.806 typical, 1.663 to 1.862 fast), registers and SRAM clock pins of both levels | `make clock-report`, top-24 |
+| Skew across both levels | at most 0.7 ns | 0.607 ns slow, 0.325 ns typical, 0.200 ns fast | `make clock-report`, top-24 |
+| Spread at the four lane clock pins | at most 0.15 ns | 0.085 ns slow, 0.049 ns typical, 0.035 ns fast, routed, from both `make clock-report` and `make tap-arrival` | top-24 |
+| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.107 ns, spine to lane 0.122 ns (fast, both modes); setup 8.348 and 5.888 ns (slow). The whole design misses hold by 0.003 ns at the fast corner on one input path (Open items), so the check fails | `make flat-timing`, top-24 |
+| Hold buffer area | under 8% of cell area | 0.15%, the top's own share 0.79% | `make hold-area`, top-24 |
+| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.16 mV); top 0.284% (5.11 mV), fed at the 176 met5 strap ends of each net | lane-18 and top-24 sign-off |
 | Lane power on the workload | reported | 12.25 mW (6.18 mW of it clock) | lane-18 sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.3% (the empty default of the APB register decode is missed); the check passes in CI | earlier coverage run on the frozen RTL; `make test` |
 | Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 with the lane testbench (29/30 and 18/20 without it); top 30/30 and 19/20 or 20/20 | `make test` |
 | No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
-| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed | `make scan-shift` on the routed lane and top of release-1 |
+| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed | `make scan-shift` on the routed lane and top-24 |
 
 ## Using the repository
 
@@ -148,41 +145,38 @@ must replace those lines with fixed delays.
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- The top is not signed off (release-1): antenna (2 nets), electrical (736
-  slew pins, 19 capacitance pins), slack (setup -0.201 ns) and clocks (5
-  clock pins over 150 ps at typical), as in Status. The lane is (lane-18,
-  rebuilt exactly by release-1).
-- The top's slew misses sit on long routed nets: 53 nets are still routed
-  at more than 2.5 times their half perimeter, 21 of them in the band above
-  the north-west SRAM, where lane pins, the SRAM's port 1, the density logic
-  and the APB registers meet. Moving the APB block and the stations out of
-  it (top-20) overflowed the west margin instead. The top's ECO rounds on
-  routed wires (top-11, top-12, top-22) did not converge or made things
-  worse; top-22's route of 234 changed nets stopped at 78 violations at the
-  SRAM edges. The lane's ECO on two nets (lane-18) routed clean.
-- The repair before the global route strings chains of buf_1 repeaters
-  side by side on nets with weak drivers (16 chains of three or more, 163
-  buffers, in top-21); one of them made top-21's worst setup path. The
-  flow's repair does not yet avoid them.
-- `make signoff` gives the top half of NUM_CORES, and the detailed router's
-  result depends on its thread count, so the top that it builds depends on
-  NUM_CORES (release-1 at eight cores built the top at four threads). The
-  top's thread count is not pinned.
-- `make tap-arrival` crashed (segmentation fault in OpenROAD) on the routed
-  top with its extracted parasitics (top-21, release-1); `make clock-report` gives the lane pin
-  arrivals at every corner.
-- `make signoff` from a clean checkout (release-1) fails 4 of its 14 steps:
-  the top's sign-off, flat-timing, tap-arrival and htree-layers
-  (`runs/make_signoff.rst`).
-- In release-1 the top's clock tree was balanced against the clock
-  arrival of the lane built in the same run; the routed pair meets the skew
-  and spread targets (table above).
-- `make htree-layers` fails on drops of 13.8 and 10.1 um below met4
-  (release-1), against the 10 um that the check allows a drop to a buffer
-  pin.
-- `make flat-timing` fails on the whole design's setup (-0.200 ns in
-  `u_density0`, release-1); the boundary paths that it is written for
-  pass.
+- The top is not signed off (top-24): electrical, 33 slew pins at the slow
+  corner on about ten nets. Three are repeater spans of 1,290 to 1,340 um
+  over lane 0 between the north-west corner and `u_registers` in the
+  channel between lane 0 and lane 1, where no free row lets a repeater
+  stand on the way; two are the `scan_out` ports at the south-west corner,
+  about 1,460 um from their last buffers, which the repairs did not split;
+  the rest are two `config_data` broadcast nets, the pclk root repeater's
+  803 um wire and one 1,227 um net with 20 diodes. The lane is signed off.
+- The repairs on the global route move each of their repeaters that lands
+  over a lane to the nearest free row, up to 1,000 um away, so a net can
+  end up longer than the repair judged it.
+- ECO rounds on the routed top (top-11, top-12, top-22, top-25) have not
+  converged: top-25's 16 changed nets stopped at 3 router violations (a
+  met1 short at `u_density3`'s SRAM edge, a met4 spacing marker on an
+  H-tree net whose rule the ECO takes off). The lane's ECO on two nets
+  (lane-18) routed clean.
+- `make signoff` has not been run as one command since the flow changed
+  (release-1 ran it at 74f18b9 and failed 4 of 14 steps); top-24's steps
+  were run one by one on a build folder that started empty. The flows now
+  run at a fixed eight threads whatever NUM_CORES is.
+- `make flat-timing` fails on the whole design's hold: -0.003 ns at the
+  fast corner on `cluster0_word[52]` to `u_station0/cluster_word[52]`,
+  which sign-off passes at 0.004 ns. The input's budget counts from a
+  register near the mean clock arrival, and the flat view, which times the
+  lanes' registers too, takes a lane register. The boundary paths that the
+  check is written for pass.
+- `make htree-layers` fails on one drop of 10.1 um on met1 at a buffer pin
+  of `htree_centre_east_net` (top-24), against the 10 um that the check
+  allows a drop to a buffer pin.
+- The top's clock tree was balanced against the clock arrival of the lane
+  built in the same run; the routed pair meets the skew and spread targets
+  (table above).
 - The flow times the free `scan_en` against half a period. Those paths do
   not exist in sign-off's functional mode, but they fill the flow's own slack
   lines (about -1.8 ns at the top, -0.5 ns in the lane).
