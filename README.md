@@ -152,7 +152,9 @@ Every miss below stands in `signoff/pending` with its figure.
   stand on the way; two are the `scan_out` ports at the south-west corner,
   about 1,460 um from their last buffers, which the repairs did not split;
   the rest are two `config_data` broadcast nets, the pclk root repeater's
-  803 um wire and one 1,227 um net with 20 diodes. The lane is signed off.
+  803 um wire and one 1,227 um net with 20 diodes. Most of these wires run
+  1,100 to 1,300 um on met1 in the bands at the die's edges, where the
+  repairs' wire model underestimates them. The lane is signed off.
 - The repairs on the global route move each of their repeaters that lands
   over a lane to the nearest free row, up to 1,000 um away, so a net can
   end up longer than the repair judged it.
