@@ -452,3 +452,13 @@ top its own cells only.
      - 3 (router)
      - not recorded
      - Top clock tree and routing
+   * - top-26
+     - top, 6
+     - GDS from top-23's tree with the slow corner's wire resistance doubled in the repairs; sign-off checks antenna, electrical, slack and clocks only; not kept
+     - 0.080 (sign-off, slow)
+     - not recorded
+     - 0.041 (sign-off)
+     - 0
+     - 0 (router)
+     - not recorded
+     - Top clock tree and routing
