@@ -154,7 +154,11 @@ Every miss below stands in `signoff/pending` with its figure.
   the rest are two `config_data` broadcast nets, the pclk root repeater's
   803 um wire and one 1,227 um net with 20 diodes. Most of these wires run
   1,100 to 1,300 um on met1 in the bands at the die's edges, where the
-  repairs' wire model underestimates them. The lane is signed off.
+  repairs' wire model underestimates them (sign-off's slow extraction gives
+  them about twice its resistance). Doubling the slow corner's resistance in
+  the repairs (top-26) left 13 pins over but a worse worst pin (1.886 ns on
+  a net detoured at an SRAM edge), so it was not kept; the `scan_out` nets
+  still went unsplit. The lane is signed off.
 - The repairs on the global route move each of their repeaters that lands
   over a lane to the nearest free row, up to 1,000 um away, so a net can
   end up longer than the repair judged it.
