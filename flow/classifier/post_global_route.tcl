@@ -32,7 +32,10 @@ estimate_parasitics -global_routing
 # slew limit of 0.5 ns (a third below the specification's, for the longer
 # detailed wires, the diodes and sign-off's extraction at max RC) and a 30%
 # capacitance margin (20% left two SRAM read-data pins of top-23 at 35 fF),
-# then a setup repair with a 0.15 ns margin. Delay,
+# then a setup repair with a 0.15 ns margin. Wires are split at 700 um: in
+# top-24 nets of 1,227 to 1,912 um routed wire from one buf_16 (the scan_out
+# ports, spans along the band above lane 0) passed the estimate and missed
+# the slew limit at sign-off. Delay,
 # clock and buf_1 cells are kept out of both, as before the route, and given
 # back to the hold repair after them. Buffers are not removed, which stopped
 # an incremental global route before (GRT-0703). The setup repair holds the
@@ -50,7 +53,7 @@ estimate_parasitics -global_routing
 utl::info FLW 946 "Global route before its repair: [count_violators] (at $sdc_max_slew ns)."
 set_max_transition 0.5 [current_design]
 utl::info FLW 947 "Against 0.5 ns: [count_violators]."
-repair_design -cap_margin 30 -match_cell_footprint -verbose
+repair_design -cap_margin 30 -max_wire_length 700 -match_cell_footprint -verbose
 set_max_transition $sdc_max_slew [current_design]
 estimate_parasitics -global_routing
 utl::info FLW 948 "Global route after its repair: [count_violators] (at $sdc_max_slew ns)."
@@ -119,7 +122,7 @@ estimate_parasitics -placement
 estimate_parasitics -global_routing
 set_max_transition 0.5 [current_design]
 utl::info FLW 983 "After the diodes, against 0.5 ns: [count_violators]."
-repair_design -cap_margin 30 -match_cell_footprint -verbose
+repair_design -cap_margin 30 -max_wire_length 700 -match_cell_footprint -verbose
 set_max_transition $sdc_max_slew [current_design]
 unset_dont_use $repair_dont_use
 source flow/lib/hold_cells.tcl
