@@ -462,3 +462,13 @@ top its own cells only.
      - 0 (router)
      - not recorded
      - Top clock tree and routing
+   * - top-27
+     - top, 6
+     - GDS from top-23's tree with wires split at 700 um in the repairs, whole sign-off run (OPEN on electrical only)
+     - 0.148 (sign-off, slow)
+     - 0
+     - 0.006 (sign-off, fast)
+     - 0
+     - 0 (router); deck passes
+     - 277,320 (sign-off's cell area)
+     - Top clock tree and routing
