@@ -150,8 +150,9 @@ Every miss below stands in `signoff/pending` with its figure.
 - The top is not signed off (top-27): electrical, 9 slew pins at the slow
   corner (0.871 ns worst) on seven nets. Six are repeater spans of 1,100 to
   1,146 um from one buf_16 each, between repeaters at the west edge and the
-  centre channel, along the bands above lane 0 and below lane 2, where the
-  repairs found no free row for a repeater on the way. The others are one
+  centre channel, along the bands above lane 0 and below lane 2, with
+  repeaters only at the two ends (why the repairs put none on the way was
+  not read). The others are one
   675 um net routed 1,882 um and the pclk root repeater's 803 um wire routed
   2,256 um. Splitting wires at 700 um in the repairs (top-27) took top-24's
   33 pins to these 9. Doubling the slow corner's wire resistance in the
