@@ -168,10 +168,10 @@ abstract-lane: build/lane/abstract.done
 
 # TOP
 TOP_RESULTS = build/classifier/results/sky130hd/classifier/base
-# The top's final layout is the flow's own: its ECO round (top-12) came out
-# worse on slew, setup and antennas (runs/).
+# The top's final layout is its ECO round on the flow's own (top-29 in runs/):
+# one net over the slew limit, mended by resizing its driver.
 TOP_ECO = build/classifier/results/sky130hd/classifier/eco
-TOP_FINAL = $(TOP_RESULTS)
+TOP_FINAL = $(TOP_ECO)
 
 build/classifier/synth.sum: $(TOP_SOURCES) $(LANE_SOURCES) build/classifier/synth.settings \
                             flow/classifier/blackbox.tcl constraints/classifier.sdc
@@ -334,6 +334,7 @@ build/classifier/cts.sum: build/classifier/cts.settings constraints/classifier.s
                           flow/classifier/htree.tcl flow/classifier/clock_subtrees.tcl build/lane/clock_arrival.txt \
                           flow/lib/tie_padding.tcl flow/lib/post_cts.tcl flow/lib/hold_cells.tcl flow/lib/stage_summary.tcl
 build/classifier/route.sum: build/classifier/route.settings flow/classifier/pre_global_route.tcl flow/classifier/routing_layers.tcl \
+                            flow/classifier/die_margins.tcl \
                             flow/classifier/pre_route_repair.tcl flow/classifier/pclk_repeater.tcl flow/classifier/clock_twins.tcl \
                             constraints/classifier.sdc \
                             flow/classifier/htree_route.tcl flow/classifier/post_global_route.tcl flow/classifier/spef_names.tcl flow/lib/hold_cells.tcl \
@@ -370,17 +371,19 @@ build/classifier/finish.done: build/classifier/route.done flow/classifier/pre_fi
 	touch $@
 
 # TOP ECO
-# Sign-off of top-21 left 145 nets over the specification's slew or
-# capacitance limits (long repeater spans with diodes, SRAM read-data pins,
-# input buffers, scan_out ports, the pclk root wire), setup -0.903 ns through
-# a buf_1 repeater chain, clock pin slew at the typical corner on 5 pins and
-# 2 antenna nets. The round's edits (flow/classifier/eco_edits.tcl) and
-# repairs change a few hundred nets, which are routed again among the kept
-# wires, with antenna rounds and fill in the same session, as in the lane.
-# On top-21 (run top-22) that route stopped at 78 violations on 51 nets at
-# the SRAM edges, so the top's final layout is still the flow's own (base).
-# Margins: setup 0.05 ns and hold 0.02 ns over sign-off's extraction, slew
-# and capacitance 10%. The timing repair removes no buffer, since the
+# The round's edits (flow/classifier/eco_edits.tcl) name the nets of the
+# router's last report, give clock buffers twins where a register clock pin
+# is over 0.22 ns at the slow corner, take out buf_1 repeater chains of three
+# or more and put in the pclk root repeater; on the flow's layout of top-29
+# none of these finds anything to change (no router violation, no clock pin
+# over 0.22 ns, two buf_1 repeaters in no chain, the repeater in place).
+# Earlier rounds on layouts with a hundred and more misses (top-12, top-22,
+# top-25) changed hundreds of nets and did not converge. On top-29 sign-off
+# found one net over the slew limit, a buf_6 whose 247 um net was routed
+# 1,364 um round the mouth of the channel beside the north-west SRAM, and no
+# other pin over 0.6 ns at the slow corner; the round then repairs slew
+# alone, with a 10% margin, and timing only where it fails (no margin; setup
+# and hold pass at sign-off). The timing repair removes no buffer, since the
 # resizer's buffer removal stopped the incremental global route (GRT-0703).
 TOP_SETTING = $(shell $(TOP_FLOW) print-$(1) | sed -n 's/^$(1): //p')
 TOP_ECO_INPUT = build/classifier/eco_input
@@ -395,14 +398,15 @@ build/classifier/eco.done: build/classifier/finish.done $(ECO_FILES) flow/classi
                            flow/lib/eco_antennas.tcl \
                            $(TOP_ECO_SPEFS) $(SRAM_FLOW_LIBS)
 	mkdir -p $(TOP_ECO)
+	rm -f $(TOP_ECO)/eco_route_drc_*.rpt
 	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=constraints/classifier.sdc ECO_DIR=$(TOP_ECO) $(ECO_COMMON) \
-	  SETUP_SLACK_MARGIN=0.05 HOLD_SLACK_MARGIN=0.02 \
+	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 \
 	  ECO_SPEF_SLOW=$(word 1,$(TOP_ECO_SPEFS)) ECO_SPEF_FAST=$(word 2,$(TOP_ECO_SPEFS)) \
 	  SLOW_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_slow.lib" \
 	  FAST_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_fast.lib" \
 	  ECO_EDITS=flow/classifier/eco_edits.tcl ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl \
 	  ECO_ROUTE_DRC=build/classifier/reports/sky130hd/classifier/base/5_route_drc.rpt \
-	  ECO_REPAIR_DESIGN_ARGS="-slew_margin 10 -cap_margin 10" ECO_REPAIR_TIMING_ARGS=-skip_buffer_removal \
+	  ECO_REPAIR_DESIGN_ARGS="-slew_margin 10" ECO_REPAIR_TIMING_ARGS=-skip_buffer_removal \
 	  FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" $(FLOW_OPENROAD) flow/lib/eco.tcl > $(TOP_ECO)/eco.log 2>&1
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds

@@ -24,7 +24,7 @@ passed() {
 }
 
 LANE_FINAL=build/lane/results/sky130hd/lane/eco/6_final.odb
-TOP_FINAL=build/classifier/results/sky130hd/classifier/base/6_final.odb
+TOP_FINAL=build/classifier/results/sky130hd/classifier/eco/6_final.odb
 
 # LANE
 # The lane's final layout is its ECO round on the flow's own.
@@ -34,13 +34,14 @@ run_step lane-abstract make abstract-lane NUM_CORES="$cores"
 
 # LANE SIGN-OFF AND TOP FLOW
 # The lane's run takes half the cores beside the top's flow, which runs at
-# its fixed eight threads.
+# its fixed eight threads. The top's final layout is its ECO round on the
+# flow's own.
 half=$(( cores > 1 ? cores / 2 : 1 ))
 if passed lane-gds; then
   run_step lane-signoff signoff run signoff/lane.toml -j "$half" &
 fi
 if passed lane-abstract; then
-  run_step classifier-gds make finish-classifier NUM_CORES="$cores" &
+  run_step classifier-gds make eco-classifier NUM_CORES="$cores" &
 fi
 wait
 

@@ -17,6 +17,24 @@ if {[llength $names] < 8} {
   utl::error FLW 940 "Found [llength $names] H-tree nets, expected at least 8."
 }
 
+# PCLK ROOT WIRES
+# The wires from the pclk root buffer to its repeater and from the repeater
+# to the pclk tree cross the band above the north-west SRAM. In top-28 the
+# global route sent the second one round that SRAM (805 um half perimeter,
+# 2,289 um routed, 1,703 um of it on met1 and met2) and it reached the tree's
+# first buffer at 1.431 ns of slew at the slow corner. Both are routed here
+# with the H-tree, on met4 and met5.
+set pclk_names {}
+foreach driver {pclk_root pclk_root_repeater} {
+  set inst [$block findInst $driver]
+  set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm X] getNet]}]
+  if {$net eq "NULL"} {
+    utl::error FLW 988 "The buffer $driver or its output net is not in the database."
+  }
+  lappend pclk_names [$net getName]
+}
+set names [concat $names $pclk_names]
+
 # ROUTE
 # Only these nets are routed here, so met4 and met5 keep all their tracks.
 # The global router counts a double-width wire on met5 as both tracks of a
@@ -49,4 +67,4 @@ foreach name $names {
   }
 }
 close $file
-utl::info FLW 942 "H-tree: guides of [llength $names] nets written to $::env(HTREE_GUIDES)."
+utl::info FLW 942 "H-tree and pclk root wires: guides of [llength $names] nets written to $::env(HTREE_GUIDES)."

@@ -136,9 +136,10 @@ estimate_parasitics -global_routing
 utl::info FLW 984 "After the second repair: [count_violators] (at $sdc_max_slew ns)."
 source flow/lib/stage_summary.tcl
 
-# H-TREE GUIDES
-# The flow's own route of the H-tree nets is replaced by the guides of their
-# route on met4 and met5, which detailed routing then follows.
+# H-TREE AND PCLK ROOT GUIDES
+# The flow's own route of the H-tree nets and of the two pclk root wires is
+# replaced by the guides of their route on met4 and met5
+# (htree_route.tcl), which detailed routing then follows.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set file [open $::env(RESULTS_DIR)/htree_guides.txt]
@@ -159,11 +160,11 @@ dict for {name net_guides} $guides {
     set created [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] 0]
     $created setIsConnectedToTerm $to_term
   }
-  utl::info FLW 944 "H-tree: $name takes [llength $net_guides] guides on its own route."
+  utl::info FLW 944 "Own route: $name takes [llength $net_guides] guides on its own route."
 }
 
-# A diode that the repair put on an H-tree net would have no guide of the
-# H-tree's own route: those diodes are taken out, and the detailed route's
+# A diode that the repair put on one of these nets would have no guide of
+# their own route: those diodes are taken out, and the detailed route's
 # repair judges the H-tree nets on their final wires.
 set removed 0
 dict for {name net_guides} $guides {
@@ -176,4 +177,4 @@ dict for {name net_guides} $guides {
     }
   }
 }
-utl::info FLW 972 "Diodes taken off the H-tree nets: $removed."
+utl::info FLW 972 "Diodes taken off the nets of the own route: $removed."

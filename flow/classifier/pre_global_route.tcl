@@ -9,6 +9,7 @@ source [file join $hook_dir lane_abstract.tcl]
 # ROUTING LAYERS
 source [file join $hook_dir routing_layers.tcl]
 set_routing_layers -signal met1-met5 -clock met1-met5
+source [file join $hook_dir die_margins.tcl]
 
 # REPAIR SETTINGS
 source flow/lib/tie_padding.tcl
