@@ -248,8 +248,10 @@ doc/images/%_routed.png: FORCE
 	PICTURE_DB=build/$*/results/sky130hd/$*/$(PICTURE_VARIANT)/6_final.odb PICTURE_FILE=$@ PICTURE_WIDTH=600 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
 
-# The lane's final layout is its ECO round (lane-18).
+# The lane's final layout is its ECO round (lane-18), and so is the top's
+# (top-29).
 doc/images/lane_routed.png: PICTURE_VARIANT = eco
+doc/images/classifier_routed.png: PICTURE_VARIANT = eco
 
 pictures: doc/images/lane_routed.png doc/images/classifier_routed.png
 
@@ -381,7 +383,7 @@ build/classifier/finish.done: build/classifier/route.done flow/classifier/pre_fi
 # top-25) changed hundreds of nets and did not converge. On top-29 sign-off
 # found one net over the slew limit, a buf_6 whose 247 um net was routed
 # 1,364 um round the mouth of the channel beside the north-west SRAM, and no
-# other pin over 0.6 ns at the slow corner; the round then repairs slew
+# other pin over 0.65 ns at the slow corner; the round then repairs slew
 # alone, with a 10% margin, and timing only where it fails (no margin; setup
 # and hold pass at sign-off). The timing repair removes no buffer, since the
 # resizer's buffer removal stopped the incremental global route (GRT-0703).

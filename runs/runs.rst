@@ -472,3 +472,33 @@ top its own cells only.
      - 0 (router); deck passes
      - 277,320 (sign-off's cell area)
      - Top clock tree and routing
+   * - top-28
+     - top, 6
+     - GDS from top-27's tree with the die margins beyond the lanes closed to routing; sign-off checks antenna, electrical, slack and clocks only (1 slew pin open, the pclk root repeater's wire); not kept
+     - 0.093 (sign-off, slow)
+     - not recorded
+     - 0.060 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - not recorded
+     - Top clock tree and routing
+   * - top-29
+     - top, 6
+     - GDS from top-27's tree with the pclk root wires on the H-tree's own route, then an ECO round that resized one driver; whole sign-off run on the ECO layout (SIGNOFF PASS)
+     - 0.234 (sign-off, slow)
+     - 0
+     - 0.045 (sign-off, fast)
+     - 0
+     - 0 (router); deck passes
+     - 278,480 (sign-off's cell area)
+     - Top clock tree and routing
+   * - top-30
+     - top, 6
+     - GDS and ECO round as top-29 with other nets' global routes kept off the H-tree's met4 and met5 tracks; sign-off checks antenna, electrical, slack and clocks only; not kept
+     - 0.107 (sign-off, slow)
+     - not recorded
+     - 0.046 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - not recorded
+     - Top clock tree and routing

@@ -113,7 +113,9 @@ HOLD_AREA_TOP_DB ?= $(TOP_FINAL)/6_final.odb
 # flow's stage logs and in the round's own log beside its database.
 HOLD_AREA_LANE_LOGS ?= $(wildcard $(subst /results/,/logs/,$(LANE_RESULTS))/*.log) \
                        $(wildcard $(dir $(HOLD_AREA_LANE_DB))eco.log)
-HOLD_AREA_TOP_LOGS ?= $(wildcard $(subst /results/,/logs/,$(dir $(HOLD_AREA_TOP_DB)))*.log)
+# So is the top's (top-29).
+HOLD_AREA_TOP_LOGS ?= $(wildcard $(subst /results/,/logs/,$(TOP_RESULTS))/*.log) \
+                      $(wildcard $(dir $(HOLD_AREA_TOP_DB))eco.log)
 HOLD_AREA_DIR ?= build/hold_area
 HOLD_AREA_CHECK = HOLD_AREA_LANE_LOGS="$(HOLD_AREA_LANE_LOGS)" HOLD_AREA_TOP_LOGS="$(HOLD_AREA_TOP_LOGS)" \
                   HOLD_AREA_TOP_DB=$(HOLD_AREA_TOP_DB) $(VIEWS_OPENROAD) scripts/hold_area.tcl

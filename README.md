@@ -12,8 +12,9 @@ APB register block and the pipeline stations.
 
 ![Routed top level](doc/images/classifier_routed.png)
 
-The picture shows the routed top of run top-27, built from an empty build
-folder with the flow of commit d0a7feb: the four lane abstracts in a 2x2
+The picture shows the routed top of run top-29 after its ECO round (flow of
+commit 732ef59, from the clock tree of the build that made top-27, which
+started from an empty build folder): the four lane abstracts in a 2x2
 grid, the two SRAM rows in the spine and the top's own routing in the bands
 between them. The routed lane (lane-18, which this build and release-1
 rebuilt with the same figures) and the top's placement are in `doc/images`
@@ -21,7 +22,7 @@ beside it.
 
 ## Status
 
-The top is **not signed off**; the lane is. Both levels are synthesized at
+Both levels are **signed off**. Both levels are synthesized at
 full size from the frozen RTL, placed on their designed floorplans with full
 scan, given their clock trees (the stock tree inside the lane, the scripted
 H-tree with matched subtrees at the top) and routed to a GDS.
@@ -31,24 +32,27 @@ H-tree with matched subtrees at the top) and routed to a GDS.
   with 28 checks passing, its record check included (setup 0.052 ns, hold
   0.040 ns, no slew or capacitance miss, drc, lvs, antenna, mutants 30/30
   and 20/20).
-- Top (run top-27, from an empty build folder): the flow now repairs slew,
-  capacitance and setup on the global route's parasitics with wires split
-  at 700 um, again after the antenna diodes, and makes the clock buffer
-  twins and the pclk root repeater itself. Its whole `signoff run
-  signoff/classifier.toml --record` ends SIGNOFF OPEN with 29 checks
-  passing and only **electrical** open: 9 pins over the specification's
-  0.75 ns slew at the slow corner (0.871 ns worst), none at typical or
-  fast, on seven long nets (Open items). Setup 0.148 ns, hold 0.006 ns,
-  clock pin slew 123.6 ps, no antenna net, routing, drc, lvs, ir (0.285%),
-  power (134 mW), mutants and levels pass. runs/signoff.csv holds this
-  layout's figures. top-24, without the split, had 33 slew pins open
-  (1.071 ns worst). Release-1's top had four
-  checks open (736 slew pins, setup -0.201 ns, 2 antenna nets, clock slew on
-  5 pins).
-- ECO rounds on the routed top (top-11, top-12, top-22, and top-25 on
-  top-24) did not converge or made timing worse; top-22's and top-25's
-  routes stopped with router violations at SRAM edges. The top's final
-  layout is the flow's own.
+- Top (run top-29 with its ECO round): its whole `signoff run
+  signoff/classifier.toml --record` ends **SIGNOFF PASS** with 30 checks
+  passing: setup 0.234 ns, hold 0.045 ns, output setup 2.300 ns, no slew,
+  capacitance or fanout miss at any corner, clock pin slew 124.5 ps
+  (limit 150), no antenna net, routing, drc, lvs, ir (0.285%), power
+  (134 mW), mutants 30/30 and 20/20 and levels. runs/signoff.csv holds this
+  layout's figures. Three changes took top-27's 9 slew pins to none:
+  - the strips between the lanes' outer edges and the die edge are closed
+    to routing (`flow/classifier/die_margins.tcl`); top-27's six long spans
+    ran there on met1, where no repeater can stand;
+  - the two pclk root wires are routed with the H-tree on met4 and met5
+    (`flow/classifier/htree_route.tcl`); the main global route had sent the
+    repeater's wire round the north-west SRAM;
+  - the ECO round (`make eco-classifier`) repairs slew with a 10% margin on
+    the routed layout's extraction; on top-29 it resized one buf_6, whose
+    net was routed round the mouth of the channel beside that SRAM, to
+    buf_12, and routed two nets clean.
+- Earlier ECO rounds on the routed top (top-11, top-12, top-22, and top-25
+  on top-24), each on a layout with a hundred and more misses, did not
+  converge or made timing worse; top-22's and top-25's routes stopped with
+  router violations at SRAM edges. top-29's round changed two nets.
 - A trial that held the APB block and the stations at the ends of the centre
   channel, as the plan places them, overflowed the global route in the west
   margin (top-20) and was taken out of the flow.
@@ -72,24 +76,24 @@ top's timing in the flow rests on the lane's abstract, so both are estimates.
 | Lane setup, slow corner, extracted | not negative | 0.052 ns | lane-18 sign-off |
 | Lane hold, extracted | not negative | 0.040 ns fast | lane-18 sign-off |
 | Lane slew, capacitance, port buffers | Liberty's limits | none over; both `scan_in` ports buffered (buf_16) | lane-18 sign-off |
-| Top setup and hold, extracted | not negative | setup 0.148 ns (slow), output paths pass (2.251 ns); hold 0.006 ns (fast) | top-27 sign-off |
-| Top slew and capacitance | 0.75 ns and Liberty's limits | 9 pins over the slew limit at the slow corner (0.871 ns worst), none at typical or fast; no capacitance miss; clock pin slew 123.6 ps at typical (limit 150) | top-27 sign-off |
-| Top power on the workload | reported | 134 mW, each lane at the 12.25 mW of its own run | top-27 sign-off |
-| H-tree on met4 and met5 | only, drops to the buffer pins aside | every net on met4 and met5; `htree_centre_east_net` drops 10.1 um on met1 at a buffer pin, over the check's 10 um; the others at most 7.1 um | `make htree-layers`, top-27 |
+| Top setup and hold, extracted | not negative | setup 0.234 ns (slow), output paths pass (2.300 ns); hold 0.045 ns (fast) | top-29 sign-off |
+| Top slew and capacitance | 0.75 ns and Liberty's limits | none over at any corner (worst slew 0.493 ns slow, at an SRAM address pin); clock pin slew 124.5 ps at typical (limit 150) | top-29 sign-off |
+| Top power on the workload | reported | 134 mW, each lane at the 12.25 mW of its own run | top-29 sign-off |
+| H-tree on met4 and met5 | only, drops to the buffer pins aside | missed: `htree_trunk_1_net` leaves its met5 route for 82.8 um of met3 in the spine's centre band, and `htree_centre_east_net` drops 10.1 um on met1 at a buffer pin (10 um allowed); the other six nets drop at most 7.6 um | `make htree-layers`, top-29 |
 | Lane starting utilization | 50% | 51.8% with a tie cell for each load | lane-14 placement |
-| Top starting utilization, flat measure | 46% | 46.9% | `make check-floorplan`, top-27's placement |
-| Channel between west and east lanes | at most 25 um | 24.84 um | `make check-floorplan`, top-27's placement |
-| Clock insertion from the pin to any flop | at most 6.0 ns | 4.468 to 5.105 ns at the slow corner (2.479 to 2.817 typical, 1.660 to 1.868 fast), registers and SRAM clock pins of both levels | `make clock-report`, top-27 |
-| Skew across both levels | at most 0.7 ns | 0.638 ns slow, 0.339 ns typical, 0.208 ns fast | `make clock-report`, top-27 |
-| Spread at the four lane clock pins | at most 0.15 ns | 0.101 ns slow, 0.054 ns typical, 0.039 ns fast, routed, from both `make clock-report` and `make tap-arrival` | top-27 |
-| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.102 ns, spine to lane 0.126 ns (fast, both modes); setup 7.990 and 4.885 ns (slow). The whole design misses hold by 0.006 ns at the fast corner on one input path (Open items), so the check fails | `make flat-timing`, top-27 |
-| Hold buffer area | under 8% of cell area | 0.15%, the top's own share 0.70% | `make hold-area`, top-27 |
-| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.16 mV); top 0.285% (5.13 mV), fed at the 176 met5 strap ends of each net | lane-18 and top-27 sign-off |
+| Top starting utilization, flat measure | 46% | 46.9% | `make check-floorplan`, the placement of top-27 and top-29 |
+| Channel between west and east lanes | at most 25 um | 24.84 um | `make check-floorplan`, the placement of top-27 and top-29 |
+| Clock insertion from the pin to any flop | at most 6.0 ns | 4.481 to 5.047 ns at the slow corner (2.487 to 2.795 typical, 1.665 to 1.870 fast), registers and SRAM clock pins of both levels | `make clock-report`, top-29 |
+| Skew across both levels | at most 0.7 ns | 0.566 ns slow, 0.308 ns typical, 0.205 ns fast | `make clock-report`, top-29 |
+| Spread at the four lane clock pins | at most 0.15 ns | 0.111 ns slow, 0.059 ns typical, 0.041 ns fast, routed, from both `make clock-report` and `make tap-arrival` | top-29 |
+| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.107 ns, spine to lane 0.120 ns (fast, both modes); setup 8.136 and 5.667 ns (slow); whole design: hold 0.038 ns fast, setup 0.234 ns slow | `make flat-timing`, top-29 |
+| Hold buffer area | under 8% of cell area | 0.15%, the top's own share 0.69% | `make hold-area`, top-29 |
+| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.16 mV); top 0.285% (5.13 mV), fed at the 176 met5 strap ends of each net | lane-18 and top-29 sign-off |
 | Lane power on the workload | reported | 12.25 mW (6.18 mW of it clock) | lane-18 sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.3% (the empty default of the APB register decode is missed); the check passes in CI | earlier coverage run on the frozen RTL; `make test` |
 | Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 with the lane testbench (29/30 and 18/20 without it); top 30/30 and 19/20 or 20/20 | `make test` |
 | No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
-| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed | `make scan-shift` on the routed lane and top-27 |
+| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed | `make scan-shift` on the routed lane and top-29 |
 
 ## Using the repository
 
@@ -147,38 +151,31 @@ must replace those lines with fixed delays.
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- The top is not signed off (top-27): electrical, 9 slew pins at the slow
-  corner (0.871 ns worst) on seven nets. Six are repeater spans of 1,100 to
-  1,146 um from one buf_16 each, between repeaters at the west edge and the
-  centre channel, along the bands above lane 0 and below lane 2, with
-  repeaters only at the two ends (why the repairs put none on the way was
-  not read). The others are one
-  675 um net routed 1,882 um and the pclk root repeater's 803 um wire routed
-  2,256 um. Splitting wires at 700 um in the repairs (top-27) took top-24's
-  33 pins to these 9. Doubling the slow corner's wire resistance in the
-  repairs instead (top-26) left 13 pins with a worse worst pin and was not
-  kept. The lane is signed off.
 - The repairs on the global route move each of their repeaters that lands
   over a lane to the nearest free row, up to 1,000 um away, so a net can
   end up longer than the repair judged it.
-- ECO rounds on the routed top (top-11, top-12, top-22, top-25) have not
-  converged: top-25's 16 changed nets stopped at 3 router violations (a
-  met1 short at `u_density3`'s SRAM edge, a met4 spacing marker on an
-  H-tree net whose rule the ECO takes off). The lane's ECO on two nets
-  (lane-18) routed clean.
+- The global route still sends some nets round the crowded band above the
+  north-west SRAM and the mouth of the channel beside it: in top-29 a
+  247 um net was routed 1,364 um and missed the slew limit until the ECO
+  round resized its driver, and nets from the west margin to lane 0's
+  inputs take the spine round that SRAM. The ECO round mends what sign-off
+  finds over the limits on the routed layout; it was run only on layouts
+  with one net to mend (top-29) or with a hundred and more (top-12, top-22,
+  top-25, which did not converge: top-25's route stopped at 3 router
+  violations at `u_density3`'s SRAM edge).
 - `make signoff` has not been run as one command since the flow changed
   (release-1 ran it at 74f18b9 and failed 4 of 14 steps); top-27's steps
   were run one by one on a build folder that started empty. The flows now
   run at a fixed eight threads whatever NUM_CORES is.
-- `make flat-timing` fails on the whole design's hold: -0.006 ns at the
-  fast corner on `cluster0_word[52]` to `u_station0/cluster_word[52]`,
-  which sign-off passes at 0.006 ns. The input's budget counts from a
-  register near the mean clock arrival, and the flat view, which times the
-  lanes' registers too, takes a lane register. The boundary paths that the
-  check is written for pass.
-- `make htree-layers` fails on one drop of 10.1 um on met1 at a buffer pin
-  of `htree_centre_east_net` (top-27), against the 10 um that the check
-  allows a drop to a buffer pin.
+- `make htree-layers` fails on top-29: `htree_trunk_1_net` leaves its own
+  met5 route for 82.8 um of met3 in the spine's centre band (x 719 to
+  802 um), and `htree_centre_east_net` drops 10.1 um on met1 at a buffer
+  pin, against the 10 um that the check allows a drop. Why the detailed
+  router left the trunk's guide there was not read. Keeping the other
+  nets' global routes off the H-tree's met4 and met5 gcells (top-30, not
+  kept) left 26.7 um there and cost setup (0.107 ns against 0.234 ns).
+  The clock targets that the tree serves (insertion, skew, lane pin
+  spread) pass.
 - The top's clock tree was balanced against the clock arrival of the lane
   built in the same run; the routed pair meets the skew and spread targets
   (table above).
