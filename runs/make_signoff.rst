@@ -98,3 +98,57 @@ What this run shows
   the detailed router's result does; the script gives the top half of
   NUM_CORES. The thread count is not yet pinned for the top, which is a
   weakness of the script.
+
+release-2: ``make signoff`` at 732ef59
+--------------------------------------
+
+``make signoff NUM_CORES=8`` ran on a clean clone of 732ef59 with an empty
+build folder (a link to a folder of its own under /var/cache), from
+synthesis of both levels to their GDS, the top's ECO round, ``signoff run``
+at each level and the project's own checks. It took 108 min 36 s of wall
+time (486 min of CPU). The flows ran at their fixed eight threads; for part
+of the run the machine also ran top-30 beside it, so the times are longer
+than alone.
+
+Summary that the script printed (times in seconds)::
+
+    PASS lane-gds in 2398
+    PASS lane-abstract in 79
+    PASS lane-signoff in 558
+    PASS classifier-gds in 2812         synthesis to the ECO round's GDS
+    PASS classifier-signoff in 790
+    PASS scan-shift in 148
+    PASS floorplan in 8
+    PASS flat-timing in 133
+    PASS clock-report in 57
+    PASS tap-arrival in 29
+    FAIL htree-layers            htree_trunk_1_net 82.8 um and htree_centre_east_net 10.1 um below met4
+    FAIL hold-area               no hold repair report in the top flow logs (2 files)
+    PASS views in 55
+    PASS four-state in 2
+    2 steps failed
+
+Both levels came out with the figures of the layouts signed off in this
+build: the lane's run ends ``SIGNOFF PASS lane: 27 passed`` with its record
+check passing (17 of 17; setup 0.052 ns, hold 0.040 ns, cell area
+3.2789e5 um2 as printed, 12.25 mW), and the top's ``SIGNOFF PASS classifier: 30 passed``
+with its record check passing (18 of 18) on the figures of top-29: setup
+0.23396 ns, hold 0.044636 ns, cell area 278,480 um2, wire length 2,422 mm.
+The top's ECO round again resized one driver and routed two nets clean, and
+the global route's hook reported the same counts as top-29 (13, then 3 slew
+pins at the global route).
+
+The two failures:
+
+* ``htree-layers`` fails as on top-29 (the same layout); the miss stays in
+  signoff/pending.
+* ``hold-area`` failed because the check at 732ef59 read the top's hold
+  repair reports only beside the final database, and the ECO variant's
+  folder holds none. The check of 03d2d29 reads the flow's stage logs and
+  the round's own log; run on this build's databases and logs it passes
+  (0.15%, the top's share 0.69%).
+
+The other own checks gave top-29's figures: whole-design setup 0.234 ns slow
+and hold 0.038 ns fast, lane to spine hold 0.107 ns and spine to lane hold
+0.120 ns at the fast corner; clock insertion 4.481 to 5.047 ns slow, skew
+0.566 / 0.308 / 0.205 ns, lane pin spread 0.111 / 0.059 / 0.041 ns.

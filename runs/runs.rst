@@ -502,3 +502,13 @@ top its own cells only.
      - 0 (router)
      - not recorded
      - Top clock tree and routing
+   * - release-2
+     - both, 6
+     - ``make signoff`` from a clean checkout of 732ef59: lane and top SIGNOFF PASS, 12 of 14 steps (htree-layers, and hold-area as written at that commit)
+     - lane 0.052, top 0.234 (sign-off, slow)
+     - 0
+     - lane 0.040, top 0.045 (sign-off, fast)
+     - 0
+     - 0 (router); deck passes at both levels
+     - lane 3.2789e5, top 2.7848e5 (sign-off's cell area)
+     - make signoff from a clean checkout

@@ -14,11 +14,12 @@ APB register block and the pipeline stations.
 
 The picture shows the routed top of run top-29 after its ECO round (flow of
 commit 732ef59, from the clock tree of the build that made top-27, which
-started from an empty build folder): the four lane abstracts in a 2x2
+started from an empty build folder; release-2 rebuilt it from a clean
+checkout with the same sign-off figures): the four lane abstracts in a 2x2
 grid, the two SRAM rows in the spine and the top's own routing in the bands
-between them. The routed lane (lane-18, which this build and release-1
-rebuilt with the same figures) and the top's placement are in `doc/images`
-beside it.
+between them. The routed lane (lane-18, which this build, release-1 and
+release-2 rebuilt with the same figures) and the top's placement are in
+`doc/images` beside it.
 
 ## Status
 
@@ -163,17 +164,22 @@ Every miss below stands in `signoff/pending` with its figure.
   with one net to mend (top-29) or with a hundred and more (top-12, top-22,
   top-25, which did not converge: top-25's route stopped at 3 router
   violations at `u_density3`'s SRAM edge).
-- `make signoff` has not been run as one command since the flow changed
-  (release-1 ran it at 74f18b9 and failed 4 of 14 steps); top-27's steps
-  were run one by one on a build folder that started empty. The flows now
-  run at a fixed eight threads whatever NUM_CORES is.
+- `make signoff` ran from a clean checkout of 732ef59 (release-2, 109
+  min): both levels end SIGNOFF PASS with the figures of lane-18 and
+  top-29, and 12 of its 14 steps pass. `htree-layers` fails as below, and
+  `hold-area` failed as written at that commit, since it read no hold
+  repair report beside the top's ECO database; the check as fixed in
+  03d2d29 passes on that build (0.15%). `make signoff` has not been run
+  again since that fix.
 - `make htree-layers` fails on top-29: `htree_trunk_1_net` leaves its own
   met5 route for 82.8 um of met3 in the spine's centre band (x 719 to
   802 um), and `htree_centre_east_net` drops 10.1 um on met1 at a buffer
-  pin, against the 10 um that the check allows a drop. Why the detailed
-  router left the trunk's guide there was not read. Keeping the other
-  nets' global routes off the H-tree's met4 and met5 gcells (top-30, not
-  kept) left 26.7 um there and cost setup (0.107 ns against 0.234 ns).
+  pin, against the 10 um that the check allows a drop. There the trunk
+  shares the met5 gap that the grid leaves between its straps with the
+  crossbar and the met5 wires of seven other nets; why the router took met3
+  for that stretch was not read further. Keeping the other nets' global
+  routes off the H-tree's own met4 and met5 guide boxes (top-30, not kept)
+  left 26.7 um there and cost setup (0.107 ns against 0.234 ns).
   The clock targets that the tree serves (insertion, skew, lane pin
   spread) pass.
 - The top's clock tree was balanced against the clock arrival of the lane
