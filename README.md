@@ -80,7 +80,7 @@ top's timing in the flow rests on the lane's abstract, so both are estimates.
 | Top setup and hold, extracted | not negative | setup 0.234 ns (slow), output paths pass (2.300 ns); hold 0.045 ns (fast) | top-29 sign-off |
 | Top slew and capacitance | 0.75 ns and Liberty's limits | none over at any corner (worst slew 0.493 ns slow, at an SRAM address pin); clock pin slew 124.5 ps at typical (limit 150) | top-29 sign-off |
 | Top power on the workload | reported | 134 mW, each lane at the 12.25 mW of its own run | top-29 sign-off |
-| H-tree on met4 and met5 | only, drops to the buffer pins aside | missed: `htree_trunk_1_net` leaves its met5 route for 82.8 um of met3 in the spine's centre band, and `htree_centre_east_net` drops 10.1 um on met1 at a buffer pin (10 um allowed); the other six nets drop at most 7.6 um | `make htree-layers`, top-29 |
+| H-tree on met4 and met5 | only, drops to the buffer pins aside | missed: `htree_trunk_1_net` leaves its met5 route for 82.8 um of met3 in the spine's centre band, and `htree_centre_east_net` runs 10.1 um on met1 between two of its load pins (10 um allowed); the other six nets drop at most 7.6 um | `make htree-layers`, top-29 |
 | Lane starting utilization | 50% | 51.8% with a tie cell for each load | lane-14 placement |
 | Top starting utilization, flat measure | 46% | 46.9% | `make check-floorplan`, the placement of top-27 and top-29 |
 | Channel between west and east lanes | at most 25 um | 24.84 um | `make check-floorplan`, the placement of top-27 and top-29 |
@@ -173,8 +173,9 @@ Every miss below stands in `signoff/pending` with its figure.
   again since that fix.
 - `make htree-layers` fails on top-29: `htree_trunk_1_net` leaves its own
   met5 route for 82.8 um of met3 in the spine's centre band (x 719 to
-  802 um), and `htree_centre_east_net` drops 10.1 um on met1 at a buffer
-  pin, against the 10 um that the check allows a drop. There the trunk
+  802 um), and `htree_centre_east_net` runs 10.1 um on met1 between two of
+  its load pins at the crossbar's east end (`htree_leg_north_east/A` and
+  `htree_delay_east_6/A`), against the 10 um that the check allows a drop. There the trunk
   shares the met5 gap that the grid leaves between its straps with the
   crossbar and the met5 wires of seven other nets; why the router took met3
   for that stretch was not read further. Keeping the other nets' global
