@@ -152,3 +152,31 @@ The other own checks gave top-29's figures: whole-design setup 0.234 ns slow
 and hold 0.038 ns fast, lane to spine hold 0.107 ns and spine to lane hold
 0.120 ns at the fast corner; clock insertion 4.481 to 5.047 ns slow, skew
 0.566 / 0.308 / 0.205 ns, lane pin spread 0.111 / 0.059 / 0.041 ns.
+
+release-3: ``make signoff`` at 4a47e49
+--------------------------------------
+
+``make signoff NUM_CORES=8`` ran on a clean clone of 4a47e49 (release-2's
+flow with the hold-area check fixed) with an empty build folder. It took
+102 min 40 s of wall time (463 min of CPU). Summary (times in seconds)::
+
+    PASS lane-gds in 2395
+    PASS lane-abstract in 67
+    PASS lane-signoff in 451
+    PASS classifier-gds in 2410
+    PASS classifier-signoff in 881
+    PASS scan-shift in 133
+    PASS floorplan in 8
+    PASS flat-timing in 134
+    PASS clock-report in 52
+    PASS tap-arrival in 27
+    FAIL htree-layers            htree_trunk_1_net 82.8 um and htree_centre_east_net 10.1 um below met4
+    PASS hold-area in 4
+    PASS views in 47
+    PASS four-state in 1
+    1 steps failed
+
+The lane's run ends ``SIGNOFF PASS lane: 27 passed`` and the top's ``SIGNOFF
+PASS classifier: 30 passed``, again with top-29's figures (setup 0.23396 ns,
+hold 0.044636 ns, cell area 2.7848e5 um2 as printed). The one failure is the
+listed htree-layers miss.

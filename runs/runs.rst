@@ -512,3 +512,13 @@ top its own cells only.
      - 0 (router); deck passes at both levels
      - lane 3.2789e5, top 2.7848e5 (sign-off's cell area)
      - make signoff from a clean checkout
+   * - release-3
+     - both, 6
+     - ``make signoff`` from a clean checkout of 4a47e49: lane and top SIGNOFF PASS, 13 of 14 steps (htree-layers fails)
+     - lane 0.052, top 0.234 (sign-off, slow)
+     - 0
+     - lane 0.040, top 0.045 (sign-off, fast)
+     - 0
+     - 0 (router); deck passes at both levels
+     - lane 3.2789e5, top 2.7848e5 (sign-off's cell area)
+     - make signoff from a clean checkout

@@ -164,13 +164,11 @@ Every miss below stands in `signoff/pending` with its figure.
   with one net to mend (top-29) or with a hundred and more (top-12, top-22,
   top-25, which did not converge: top-25's route stopped at 3 router
   violations at `u_density3`'s SRAM edge).
-- `make signoff` ran from a clean checkout of 732ef59 (release-2, 109
+- `make signoff` ran from a clean checkout of 4a47e49 (release-3, 103
   min): both levels end SIGNOFF PASS with the figures of lane-18 and
-  top-29, and 12 of its 14 steps pass. `htree-layers` fails as below, and
-  `hold-area` failed as written at that commit, since it read no hold
-  repair report beside the top's ECO database; the check as fixed in
-  03d2d29 passes on that build (0.15%). `make signoff` has not been run
-  again since that fix.
+  top-29, and 13 of its 14 steps pass; `htree-layers` fails as below.
+  release-2 (732ef59) gave the same layouts and also failed `hold-area`,
+  whose log lookup was fixed in 03d2d29.
 - `make htree-layers` fails on top-29: `htree_trunk_1_net` leaves its own
   met5 route for 82.8 um of met3 in the spine's centre band (x 719 to
   802 um), and `htree_centre_east_net` runs 10.1 um on met1 between two of
