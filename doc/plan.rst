@@ -928,12 +928,18 @@ Sign-off
    * - ``bench_decisions_per_us``
      - at least 320
      - ``FIGURE decisions_per_us`` of ``test=workload``
-   * - ``bench_max_latency_cycles``
+   * - ``bench_latency_cycles``
      - at most 16
      - ``FIGURE latency_cycles``
-   * - ``bench_max_latency_spread_cycles``
+   * - ``bench_latency_spread_cycles``
      - 0
      - ``FIGURE latency_spread_cycles``
+   * - ``die_area_um2`` (top)
+     - at most 5,990,746 um2
+     - the die of 2,447.20 x 2,448.00 um at the frozen outline
+   * - ``die_area_um2`` (lane)
+     - at most 595,967 um2
+     - the die of 1,084.68 x 549.44 um at the frozen outline
 
 The full rate is 4 / 12.475 ns = 320.64 decisions per microsecond, only 0.2%
 above the goal. The workload run therefore counts decisions in a window of at
