@@ -413,7 +413,8 @@ bits.
 
 ``BLEND_SHIFT`` and ``EDGE0`` to ``EDGE2`` are copied into the ``clk`` domain
 when the run bit rises there. A write to them while the block runs takes effect
-at the next start.
+at the next start, even one in the access right after the write that sets the
+run bit.
 
 Density window
   A write stores the 32-bit word in the bin and sets the bin's valid bit, so

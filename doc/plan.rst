@@ -578,13 +578,26 @@ bit is 1 and its delayed copy is 0, which is also the first edge at which the
 input station can accept a cluster. The crossing bound of one ``clk`` period
 makes the first synchronizer stage certain to see the new run bit at the
 second ``clk`` edge after the ``pclk`` edge that set it. The copy therefore
-falls on the third or fourth edge, at most 50 ns after the ``pclk`` edge.
-Every APB transfer takes at least two ``pclk`` cycles, so the settings were
-last written at least 80 ns before that ``pclk`` edge and cannot change until
-80 ns after it. They are stable at the copy, and the first cluster uses them at
-its blend six edges later. The shadows are reloaded only by a rise of the
-synchronized run bit, so a setting written while the block runs takes effect
-at the next start, and ``rst_n`` neither clears nor reloads them.
+falls on the third or fourth edge, at most 50 ns after the ``pclk`` edge, or
+on the fifth (62.4 ns) if the first stage resolves too late for the second.
+Every APB transfer takes at least two ``pclk`` cycles, and the registers add no
+wait states, so the settings were last written at least 80 ns before that
+``pclk`` edge and cannot change until 80 ns after it, even when software writes
+them in the very next access. They are stable at the copy, and the first
+cluster uses them at its blend six edges later. The shadows are reloaded only
+by a rise of the synchronized run bit, so a setting written while the block
+runs takes effect at the next start, and ``rst_n`` neither clears nor reloads
+them.
+
+At the slow corner of top-29 the settings' ``pclk`` pins lead the run bit's by
+at most 0.058 ns, the shadows' ``clk`` pins trail the first synchronizer stage
+by at most 0.045 ns, and the largest hold time in the Liberty table of the
+shadow flip-flop (sedfxbp_2) is 0.317 ns. That leaves 17.2 ns with the fifth
+edge and the full crossing bound, and 28.4 ns with the run bit's own path of
+1.31 ns. The bench run ``test=apb_access`` writes ``BLEND_SHIFT`` in the
+access right after the one that sets the run bit, and the run's records and
+density words must still follow the old shift while the next start takes the
+new one.
 
 For an access at 0x0100 and above, the ``pclk`` half holds the address, write
 flag and data from the setup phase until the transfer ends, and flips its
