@@ -61,13 +61,14 @@ if passed lane-gds && passed classifier-gds; then
   run_step htree-layers make htree-layers
   run_step hold-area make hold-area
   run_step views make views
+  run_step views-sdc-check make views-sdc-check
 fi
 run_step four-state make four-state
 
 # SUMMARY
 failed=0
 for name in lane-gds lane-abstract lane-signoff classifier-gds classifier-signoff scan-shift floorplan \
-            flat-timing clock-report tap-arrival htree-layers hold-area views four-state; do
+            flat-timing clock-report tap-arrival htree-layers hold-area views views-sdc-check four-state; do
   log="$out/$name.log"
   if passed "$name"; then
     echo "PASS $name in $(cut -d' ' -f2 "$out/$name.status") s"

@@ -21,10 +21,14 @@ VIEWS_LANE_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LANE)/lane_$(corner)
 VIEWS_TOP_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/classifier_$(corner).lib)
 VIEWS_LANE_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LANE)/lane_$(corner).spef)
 VIEWS_TOP_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/classifier_$(corner).spef)
-VIEWS_FILES = $(foreach level,lane classifier,$(addprefix $(VIEWS_DIR)/$(level)/$(level),.gds .lef .v .sdc _shift.sdc)) \
-              $(VIEWS_LANE_LIBS) $(VIEWS_TOP_LIBS) $(VIEWS_LANE_SPEFS) $(VIEWS_TOP_SPEFS)
+VIEWS_MODES = func shift
+VIEWS_LANE_SDCS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LANE)/lane_$(mode)_$(corner).sdc))
+VIEWS_TOP_SDCS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/classifier_$(mode)_$(corner).sdc))
+VIEWS_FILES = $(foreach level,lane classifier,$(addprefix $(VIEWS_DIR)/$(level)/$(level),.gds .lef .v)) \
+              $(VIEWS_LANE_LIBS) $(VIEWS_TOP_LIBS) $(VIEWS_LANE_SPEFS) $(VIEWS_TOP_SPEFS) \
+              $(VIEWS_LANE_SDCS) $(VIEWS_TOP_SDCS)
 
-.PHONY: views views-negative hold-area hold-area-negative
+.PHONY: views views-negative views-sdc-check views-sdc-check-negative hold-area hold-area-negative
 
 VIEWS_COPY = @mkdir -p $(@D); test -s $< || { echo "views: $< is empty"; exit 1; }; cp -v $< $@
 
@@ -40,17 +44,56 @@ $(VIEWS_LANE)/lane.gds: $(VIEWS_LANE_RESULTS)/6_final.gds
 $(VIEWS_TOP)/classifier.gds: $(VIEWS_TOP_RESULTS)/6_final.gds
 	$(VIEWS_COPY)
 
-$(VIEWS_LANE)/lane.v: $(VIEWS_LANE_RESULTS)/6_final.v
+# The flow's 6_final.v leaves out the antenna diodes, and a timer that reads the
+# SPEF beside it drops every net that names one. The netlist of the extraction,
+# from the same database, keeps them.
+$(VIEWS_LANE)/lane.v: $(VIEWS_LANE_SPEF)/lane.v
 	$(VIEWS_COPY)
 
-$(VIEWS_TOP)/classifier.v: $(VIEWS_TOP_RESULTS)/6_final.v
+$(VIEWS_TOP)/classifier.v: $(VIEWS_TOP_SPEF)/classifier.v
 	$(VIEWS_COPY)
 
-$(VIEWS_LANE)/lane.sdc $(VIEWS_LANE)/lane_shift.sdc: $(VIEWS_LANE)/%.sdc: constraints/%.sdc
-	$(VIEWS_COPY)
+# STAND-ALONE CONSTRAINTS
+# The committed SDCs count the port budgets from the mean clock arrival through
+# the sign-off command's helper. Each view SDC is read as sign-off reads it, on
+# the final database and one corner's parasitics, and written with every port
+# delay fixed (scripts/view_sdc.tcl), one session per level, mode and corner.
+VIEWS_SDC_WRITER = scripts/view_sdc.tcl
+VIEWS_SDC_lane_func = constraints/lane.sdc
+VIEWS_SDC_lane_shift = constraints/lane_shift.sdc
+VIEWS_SDC_classifier_func = constraints/classifier.sdc
+VIEWS_SDC_classifier_shift = constraints/classifier_shift.sdc
+VIEWS_LIBS_lane = $(VIEWS_KIT_LIB_$(1))
+VIEWS_LIBS_classifier = $(VIEWS_KIT_LIB_$(1)) $(SRAM_FLOW_LIBS) $(VIEWS_LANE_ABSTRACT)/lane_$(1).lib
 
-$(VIEWS_TOP)/classifier.sdc $(VIEWS_TOP)/classifier_shift.sdc: $(VIEWS_TOP)/%.sdc: constraints/%.sdc
-	$(VIEWS_COPY)
+# Writes view SDC $@ of level $(1) in mode $(2) at corner $*, from database $(3)
+# and the parasitics in folder $(4)
+define write_view_sdc
+	@mkdir -p $(@D)
+	VIEW_LIBS="$(call VIEWS_LIBS_$(1),$*)" VIEW_DB=$(3) VIEW_SPEF=$(4)/$*.spef \
+	  VIEW_SDC=$(VIEWS_SDC_$(1)_$(2)) VIEW_MODE=$(2) VIEW_CORNER=$* VIEW_OUT=$@ \
+	  $(VIEWS_OPENROAD) $(VIEWS_SDC_WRITER) > $(basename $@).log 2>&1 || \
+	  { tail -n 20 $(basename $@).log; rm -f $@; echo "views: the $(2) SDC of $(1) at $* failed"; exit 1; }
+	@grep '^VIEW SDC DONE' $(basename $@).log
+endef
+
+$(VIEWS_LANE)/lane_func_%.sdc: $(VIEWS_LANE_RESULTS)/6_final.odb $(VIEWS_LANE_SPEF)/%.spef \
+                               $(VIEWS_SDC_lane_func) $(VIEWS_SDC_WRITER)
+	$(call write_view_sdc,lane,func,$<,$(VIEWS_LANE_SPEF))
+
+$(VIEWS_LANE)/lane_shift_%.sdc: $(VIEWS_LANE_RESULTS)/6_final.odb $(VIEWS_LANE_SPEF)/%.spef \
+                                $(VIEWS_SDC_lane_shift) $(VIEWS_SDC_WRITER)
+	$(call write_view_sdc,lane,shift,$<,$(VIEWS_LANE_SPEF))
+
+$(VIEWS_TOP)/classifier_func_%.sdc: $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_TOP_SPEF)/%.spef \
+                                    $(VIEWS_LANE_ABSTRACT)/lane_%.lib $(SRAM_FLOW_LIBS) \
+                                    $(VIEWS_SDC_classifier_func) $(VIEWS_SDC_WRITER)
+	$(call write_view_sdc,classifier,func,$<,$(VIEWS_TOP_SPEF))
+
+$(VIEWS_TOP)/classifier_shift_%.sdc: $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_TOP_SPEF)/%.spef \
+                                     $(VIEWS_LANE_ABSTRACT)/lane_%.lib $(SRAM_FLOW_LIBS) \
+                                     $(VIEWS_SDC_classifier_shift) $(VIEWS_SDC_WRITER)
+	$(call write_view_sdc,classifier,shift,$<,$(VIEWS_TOP_SPEF))
 
 # PARASITICS
 $(VIEWS_LANE_SPEFS): $(VIEWS_LANE)/lane_%.spef: $(VIEWS_LANE_SPEF)/%.spef
@@ -104,6 +147,67 @@ views-negative: $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_TOP_SPEF)/typical.spef 
 	@grep -q '^FAIL [1-9][0-9]* drivers with loads have no parasitics' $(VIEWS_NEGATIVE)/view.log || \
 	  { echo "views-negative: the view failed, but not on the missing net"; exit 1; }
 	@echo "views-negative: the view failed on the missing net, as it should"
+
+# PLAIN CHECK OF THE VIEW SDCS
+# Each view SDC is read by a plain sta on the views' netlist, SPEF and Liberty,
+# without the sign-off command, and its worst setup and hold slack must come
+# within the tolerance of sign-off's own figure for that mode and corner
+# (setup_slack_MODE_CORNER_ns and hold_slack_MODE_CORNER_ns in report.json).
+VIEWS_SIGNOFF ?= build/signoff
+VIEWS_CHECK_CORNERS = slow fast
+VIEWS_TOLERANCE_PS = 5
+VIEWS_SIGNOFF_CORNER_slow = ss_100C_1v60
+VIEWS_SIGNOFF_CORNER_typical = tt_025C_1v80
+VIEWS_SIGNOFF_CORNER_fast = ff_n40C_1v95
+VIEWS_KIT_SRAM_LIBS = $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8, \
+                        $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+VIEWS_CHECK_LIBS_lane = $(VIEWS_KIT_LIB_$(1))
+VIEWS_CHECK_LIBS_classifier = $(VIEWS_KIT_LIB_$(1)) $(VIEWS_KIT_SRAM_LIBS) $(VIEWS_LANE)/lane_$(1).lib
+VIEWS_STA = timeout 900 sta -no_init -no_splash -threads $(VIEWS_CORES) -exit
+VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
+VIEWS_CHECKS = $(foreach level,lane classifier,$(foreach mode,$(VIEWS_MODES), \
+                 $(foreach corner,$(VIEWS_CHECK_CORNERS),$(level)_$(mode)_$(corner))))
+
+# Checks view SDC $(4) of level $(1) in mode $(2) at corner $(3) into log $(5)
+define view_sdc_check
+CHECK_LIBS="$(call VIEWS_CHECK_LIBS_$(1),$(3))" CHECK_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v CHECK_TOP=$(1) \
+  CHECK_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(3).spef CHECK_SDC=$(4) CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
+  CHECK_SIGNOFF_REPORT=$(VIEWS_SIGNOFF)/$(1)/report.json CHECK_SIGNOFF_CORNER=$(VIEWS_SIGNOFF_CORNER_$(3)) \
+  CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) $(VIEWS_STA) scripts/view_sdc_check.tcl > $(5) 2>&1
+endef
+
+# Checks the view SDC named $(1), as in lane_func_slow, into log $(2)
+views_part = $(word $(1),$(subst _, ,$(2)))
+views_sdc_file = $(VIEWS_DIR)/$(call views_part,1,$(1))/$(1).sdc
+view_sdc_check_named = $(call view_sdc_check,$(call views_part,1,$(1)),$(call views_part,2,$(1)),$(call views_part,3,$(1)),$(call views_sdc_file,$(1)),$(2))
+
+# A session that crashes or times out leaves no PASS line, and the target fails on it.
+views-sdc-check: $(VIEWS_FILES) scripts/view_sdc_check.tcl
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@echo "view SDCs against sign-off in $(VIEWS_SIGNOFF), tolerance $(VIEWS_TOLERANCE_PS) ps"
+	@status=0; \
+	$(foreach check,$(VIEWS_CHECKS), \
+	  $(call view_sdc_check_named,$(check),$(VIEWS_CHECK_DIR)/$(check).log) || \
+	    echo "session ended with status $$?" >> $(VIEWS_CHECK_DIR)/$(check).log; \
+	  grep '^VIEW-SDC\|^VIEW SDC CHECK FAIL\|^session' $(VIEWS_CHECK_DIR)/$(check).log; \
+	  tail -n 1 $(VIEWS_CHECK_DIR)/$(check).log | grep -q '^VIEW SDC CHECK PASS' || status=1;) \
+	if [ $$status = 0 ]; then echo "VIEWS-SDC-CHECK PASS"; else echo "VIEWS-SDC-CHECK FAIL"; exit 1; fi
+
+# The check must fail on a view SDC with one port delay changed by 0.5 ns, and
+# for that reason.
+views-sdc-check-negative: $(VIEWS_LANE)/lane_func_slow.sdc $(VIEWS_LANE)/lane.v $(VIEWS_LANE)/lane_slow.spef \
+                          scripts/view_sdc_check.tcl
+	@mkdir -p $(VIEWS_NEGATIVE)
+	awk '/^set_input_delay .* -max .*\[get_ports \{rst_n\}\]/ && !done { $$2 = sprintf("%.6f", $$2 + 0.5); done = 1; \
+	     print "changed: " $$0 > "/dev/stderr" } { print } END { exit !done }' $< > $(VIEWS_NEGATIVE)/lane_func_slow.sdc
+	@if $(call view_sdc_check,lane,func,slow,$(VIEWS_NEGATIVE)/lane_func_slow.sdc,$(VIEWS_NEGATIVE)/sdc_check.log); then \
+	  echo "views-sdc-check-negative: the check passed a changed port delay"; exit 1; \
+	fi
+	@grep '^VIEW-SDC\|^VIEW SDC CHECK FAIL' $(VIEWS_NEGATIVE)/sdc_check.log
+	@grep -q '^VIEW-SDC lane .* setup .*FAIL$$' $(VIEWS_NEGATIVE)/sdc_check.log && \
+	  grep -q '^VIEW SDC CHECK FAIL: .* differ from sign-off' $(VIEWS_NEGATIVE)/sdc_check.log || \
+	  { echo "views-sdc-check-negative: the check failed, but not on the changed delay"; exit 1; }
+	@echo "views-sdc-check-negative: the check failed on the changed port delay, as it should"
 
 # HOLD CELL AREA
 # The flow's stage logs beside each database confirm the hold cell count.

@@ -1,0 +1,860 @@
+Integration notes for the cluster classifier
+============================================
+
+The classifier is a hard block in sky130hd with a die of 2,447.20 x
+2,448.00 um. It holds four copies of one hardened lane partition (``lane``,
+1,084.68 x 549.44 um) in a 2x2 grid around a spine with six SRAMs, and it runs
+on ``clk`` (12.475 ns) and ``pclk`` (40 ns, asynchronous to ``clk``). Its
+ports, formats and registers are given in the interface note (Interface of the
+cluster classifier) and its structure in the plan (Plan of the cluster
+classifier). This note gives what the chip needs to place, time, feed and test
+the block.
+
+Every figure names the run that made it. The layouts handed off are the ECO
+layouts of top-29 (top) and lane-18 (lane), which release-3 rebuilt from a
+clean checkout with the same sign-off figures. Both levels end SIGNOFF PASS.
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels into ``build/views``,
+from the final database of each level and the parasitics that ``make spef``
+extracts from it. Every input is a make variable, so the same target runs on
+other databases. The target fails when a file is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (per level)
+     - Content
+     - Made from
+   * - ``LEVEL.gds``
+     - layout
+     - the final layout's GDS (top-29 and lane-18 ECO layouts)
+   * - ``LEVEL.lef``
+     - abstract, with the occupied layers blocked
+     - ``make abstract-lane`` for the lane, ``scripts/timing_view.tcl`` in
+       its typical session for the top
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model per corner
+     - one session per corner on the final database and that corner's SPEF,
+       by ``flow/lib/abstract.tcl`` for the lane and by
+       ``scripts/timing_view.tcl`` for the top, which reads the lane's
+       Liberty and the SRAMs' typical view
+   * - ``LEVEL.v``
+     - netlist with the antenna diodes, without taps, fill and decaps
+     - ``scripts/extract_spef.tcl`` on the final database, the netlist that
+       matches the SPEF
+   * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics
+     - OpenRCX with the kit's maximum, nominal and minimum rules
+   * - ``LEVEL_MODE_CORNER.sdc``, for ``func`` and ``shift`` at each corner
+     - stand-alone constraints with fixed port delays
+     - ``scripts/view_sdc.tcl``, which reads the committed SDC as sign-off
+       does on the final database and that corner's SPEF
+
+The committed SDCs count every port budget from the mean clock arrival at the
+registers through a helper of the sign-off command. The view SDCs replace
+each of those delays by a fixed figure from the clock edge at the port, and
+their comments name the register that the figure was taken against with its
+early and late arrival. They hold for the layout and corner that wrote them,
+with propagated clocks and on-chip variation. ``make views-sdc-check`` reads
+each of them in a plain ``sta`` with the view netlist, SPEF and Liberty and
+compares the worst slacks with sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check of the view SDCs
+     - Result
+     - Run
+   * - worst setup and hold, func and shift, slow and fast, both levels
+     - 16 of 16 within 5 ps of sign-off, largest difference 1.6 ps
+       (top, hold at fast)
+     - top-29, lane-18
+   * - the same at typical
+     - 8 of 8 within 5 ps, largest difference 1.4 ps
+     - top-29, lane-18
+
+The run record (Stand-alone view constraints) gives every figure and the
+cause of the remaining difference, which is the views' own extraction.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``scan_en``
+     - Uncertainty (setup, hold)
+   * - ``func``
+     - 12.475 ns
+     - 40.0 ns
+     - held at 0
+     - 0.35 ns, 0.05 ns
+   * - ``shift``
+     - 50.0 ns
+     - 50.0 ns
+     - held at 1
+     - 0.35 ns, 0.05 ns
+
+Both levels are timed with derates of 5% early and late on cells and nets,
+and 10% on the SRAMs, which have a typical view only. ``clk`` and ``pclk``
+are asynchronous. Every path between them is bounded by ``set_max_delay
+12.475 -ignore_clock_latency`` and has no hold check, and ``apb_presetn`` is
+bounded into ``clk`` by its port budget plus one ``clk`` period (28.475 ns in
+``func``, 32.475 ns in ``shift``).
+
+Port budgets count from the mean clock arrival at the registers of the level,
+which sign-off measured as below. The view SDCs take their fixed delays
+against the register nearest this mean, measured again on the views' own
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean clock arrival at the registers (ns)
+     - slow
+     - typical
+     - fast
+     - Run
+   * - lane, ``clk``
+     - 2.943
+     - 1.628
+     - 1.077
+     - lane-18 sign-off
+   * - top, ``clk``
+     - 4.597
+     - 2.548
+     - 1.699
+     - top-29 sign-off
+   * - top, ``pclk``
+     - 1.944
+     - 1.106
+     - 0.742
+     - top-29 sign-off
+
+Lane partition ports
+--------------------
+
+Every lane input is registered at the port and every lane output comes
+straight from a register. The lane's SDC gives it 2.0 ns from an input pin to
+its register and 1.5 ns from its register to an output pin, and the top keeps
+the rest of the period. Inputs must hold for 0.5 ns after the mean arrival,
+which the top provides. Every port has a sky130_fd_sc_hd__buf_2 driver and a
+15 fF load in the lane's own timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Dir
+     - Clock
+     - Lane's share, ``func`` (max)
+     - Hold credit (min)
+     - Left to the top, ``func``
+     - Lane's share and left to the top, ``shift``
+   * - ``clk``
+     - in
+     - clock
+     - 
+     - 
+     - 
+     - 
+   * - ``rst_n``
+     - in
+     - ``clk``
+     - 2.0 ns
+     - 0.5 ns
+     - 10.475 ns
+     - 30.0 ns, 20.0 ns
+   * - ``cluster_*``
+     - in
+     - ``clk``
+     - 2.0 ns
+     - 0.5 ns
+     - 10.475 ns
+     - 30.0 ns, 20.0 ns
+   * - ``decision_*``
+     - out
+     - ``clk``
+     - 1.5 ns
+     - 0.0 ns
+     - 10.975 ns
+     - 30.0 ns, 20.0 ns
+   * - ``density_request_*``
+     - out
+     - ``clk``
+     - 1.5 ns
+     - 0.0 ns
+     - 10.975 ns
+     - 30.0 ns, 20.0 ns
+   * - ``density_rho``, ``density_cut``
+     - in
+     - ``clk``
+     - 2.0 ns
+     - 0.5 ns
+     - 10.475 ns
+     - 30.0 ns, 20.0 ns
+   * - ``config_*``
+     - in
+     - ``clk``
+     - 2.0 ns
+     - 0.5 ns
+     - 10.475 ns
+     - 30.0 ns, 20.0 ns
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - held constant in both modes, no timed path
+     - 
+     - 
+     - 
+   * - ``scan_in``
+     - in
+     - ``clk``
+     - 2.0 ns
+     - 0.5 ns
+     - 10.475 ns
+     - 30.0 ns, 20.0 ns
+   * - ``scan_out``
+     - out
+     - ``clk``
+     - 1.5 ns
+     - 0.0 ns
+     - 10.975 ns
+     - 30.0 ns, 20.0 ns
+
+The lane's share includes the 0.35 ns setup uncertainty, which the lane pays in
+its own check. The hold credit in ``shift`` is the same as in ``func``.
+
+The lane side of each group was measured by the lane's sign-off, whose timing
+reports give the slack of every path from or to a port. The worst per group
+are below (lane-18 sign-off, slack in ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Mode
+     - Setup slow
+     - Setup fast
+     - Hold slow
+     - Hold fast
+   * - ``rst_n``
+     - ``func``
+     - 0.052
+     - 1.144
+     - 0.859
+     - 0.569
+   * - ``cluster_*``
+     - ``func``
+     - 0.522
+     - 1.297
+     - 0.607
+     - 0.471
+   * - ``decision_*``
+     - ``func``
+     - 0.231
+     - 0.853
+     - 0.623
+     - 0.173
+   * - ``density_request_*``
+     - ``func``
+     - 0.213
+     - 0.844
+     - 0.675
+     - 0.199
+   * - ``density_rho``, ``density_cut``
+     - ``func``
+     - 0.460
+     - 1.278
+     - 0.605
+     - 0.468
+   * - ``config_*``
+     - ``func``
+     - 0.203
+     - 1.195
+     - 0.599
+     - 0.475
+   * - ``scan_in``
+     - ``func``
+     - 0.197
+     - 1.163
+     - 0.916
+     - 0.594
+   * - ``scan_out``
+     - ``func``
+     - 0.056
+     - 0.797
+     - 0.758
+     - 0.234
+   * - ``rst_n``
+     - ``shift``
+     - 28.052
+     - 29.144
+     - 0.859
+     - 0.569
+   * - ``cluster_*``
+     - ``shift``
+     - 28.522
+     - 29.297
+     - 0.607
+     - 0.471
+   * - ``decision_*``
+     - ``shift``
+     - 28.731
+     - 29.353
+     - 0.623
+     - 0.173
+   * - ``density_request_*``
+     - ``shift``
+     - 28.713
+     - 29.344
+     - 0.675
+     - 0.199
+   * - ``density_rho``, ``density_cut``
+     - ``shift``
+     - 28.460
+     - 29.278
+     - 0.605
+     - 0.468
+   * - ``config_*``
+     - ``shift``
+     - 28.203
+     - 29.195
+     - 0.599
+     - 0.475
+   * - ``scan_in``
+     - ``shift``
+     - 28.197
+     - 29.163
+     - 0.916
+     - 0.594
+   * - ``scan_out``
+     - ``shift``
+     - 28.556
+     - 29.297
+     - 0.758
+     - 0.234
+
+``make flat-timing`` times both levels flat, each lane with its own
+parasitics on its instance, and reports the worst path in each direction
+across the boundary, not each group. Its log names the endpoint of each
+worst path, which gives the group that sets it: ``decision_*`` for setup and
+``density_request_*`` for hold from lane to spine, ``density_cut`` for setup
+and ``density_rho`` for hold from spine to lane. The top's side of the other
+groups is not reported on its own. Figures are from top-29 with lane-18, in
+ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Mode
+     - Setup slow
+     - Setup fast
+     - Hold slow
+     - Hold fast
+   * - lane to spine
+     - ``func``
+     - 8.136
+     - 10.701
+     - 0.492
+     - 0.107
+   * - spine to lane
+     - ``func``
+     - 5.667
+     - 9.970
+     - 0.671
+     - 0.120
+   * - whole design
+     - ``func``
+     - 0.234
+     - 4.730
+     - 0.209
+     - 0.038
+   * - lane to spine
+     - ``shift``
+     - 45.661
+     - 48.226
+     - 0.492
+     - 0.107
+   * - spine to lane
+     - ``shift``
+     - 43.192
+     - 47.495
+     - 0.671
+     - 0.120
+   * - whole design
+     - ``shift``
+     - 4.300
+     - 7.900
+     - 0.209
+     - 0.038
+
+Top-level ports
+---------------
+
+The top's budgets are the specification's, counted from the mean arrival of
+its own registers. The reset and the ``clk`` scan ports take the budgets of
+the cluster and decision ports in ``func``, and ``scan_in[11]`` and
+``scan_out[11]``, which shift the ``pclk`` chain, take the APB budget. Every
+port has a sky130_fd_sc_hd__buf_2 driver and a 15 fF load, and every hold
+credit is 0.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Dir
+     - Clock
+     - Budget, ``func``
+     - Left to the block, ``func``
+     - Budget and left, ``shift``
+   * - ``cluster*``, ``rst_n``, ``scan_in[10:0]``
+     - in
+     - ``clk``
+     - 5.0 ns
+     - 7.475 ns
+     - 20.0 ns, 30.0 ns
+   * - ``decision*``, ``scan_out[10:0]``
+     - out
+     - ``clk``
+     - 5.6 ns
+     - 6.875 ns
+     - 20.0 ns, 30.0 ns
+   * - APB inputs, ``scan_in[11]``
+     - in
+     - ``pclk``
+     - 16.0 ns
+     - 24.0 ns
+     - 20.0 ns, 30.0 ns
+   * - APB outputs, ``scan_out[11]``
+     - out
+     - ``pclk``
+     - 16.0 ns
+     - 24.0 ns
+     - 20.0 ns, 30.0 ns
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - held constant in both modes
+     - 
+     - 
+
+The 0.35 ns setup uncertainty is taken from the block's share. The worst
+slack per group, from top-29's sign-off timing reports, is below in ns. The
+worst APB output path starts at ``apb_presetn``. ``make flat-timing`` gives
+no figure per port group at the top. Its worst hold in the whole design is on
+a cluster input (``cluster0_word[52]``, 0.038 ns fast), where sign-off reads
+0.045 ns. The flat view counts the port budgets from the mean arrival over
+the registers of both levels, not of the top alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Mode
+     - Setup slow
+     - Setup fast
+     - Hold slow
+     - Hold fast
+   * - ``cluster*``
+     - ``func``
+     - 1.747
+     - 5.157
+     - 0.271
+     - 0.045
+   * - ``rst_n``
+     - ``func``
+     - 4.989
+     - 6.424
+     - 0.417
+     - 0.083
+   * - ``scan_in[10:0]``
+     - ``func``
+     - 1.543
+     - 5.132
+     - 0.442
+     - 0.093
+   * - ``decision*``
+     - ``func``
+     - 2.435
+     - 5.003
+     - 0.636
+     - 0.180
+   * - ``scan_out[10:0]``
+     - ``func``
+     - 2.888
+     - 5.210
+     - 1.284
+     - 0.429
+   * - APB inputs
+     - ``func``
+     - 8.541
+     - 11.054
+     - 1.152
+     - 0.337
+   * - APB outputs
+     - ``func``
+     - 2.300
+     - 5.900
+     - 1.886
+     - 0.625
+   * - ``scan_in[11]``
+     - ``func``
+     - 20.807
+     - 22.642
+     - 1.962
+     - 0.664
+   * - ``scan_out[11]``
+     - ``func``
+     - 21.190
+     - 22.766
+     - 2.104
+     - 0.736
+   * - ``cluster*``
+     - ``shift``
+     - 24.272
+     - 27.682
+     - 0.271
+     - 0.045
+   * - ``rst_n``
+     - ``shift``
+     - 27.514
+     - 28.949
+     - 0.417
+     - 0.083
+   * - ``scan_in[10:0]``
+     - ``shift``
+     - 24.068
+     - 27.657
+     - 0.442
+     - 0.093
+   * - ``decision*``
+     - ``shift``
+     - 25.560
+     - 28.128
+     - 0.636
+     - 0.180
+   * - ``scan_out[10:0]``
+     - ``shift``
+     - 26.013
+     - 28.335
+     - 1.284
+     - 0.429
+   * - APB inputs
+     - ``shift``
+     - 8.541
+     - 11.054
+     - 1.152
+     - 0.337
+   * - APB outputs
+     - ``shift``
+     - 4.300
+     - 7.900
+     - 1.886
+     - 0.625
+   * - ``scan_in[11]``
+     - ``shift``
+     - 26.807
+     - 28.642
+     - 1.962
+     - 0.664
+   * - ``scan_out[11]``
+     - ``shift``
+     - 27.190
+     - 28.766
+     - 2.104
+     - 0.736
+
+Clock
+-----
+
+``clk`` enters on the west edge on the spine centre line, and ``pclk`` on the
+north edge. The SDCs give both pins a sky130_fd_sc_hd__buf_2 driver and set no
+input transition. The ``clk`` pin loads only the root buffer of the H-tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the ``clk`` pin
+     - slow
+     - typical
+     - fast
+     - Run
+   * - pin load
+     - 9.08 fF
+     - 9.01 fF
+     - 9.00 fF
+     - top-29 sign-off
+   * - transition with the buf_2 driver
+     - 0.089 ns
+     - 0.054 ns
+     - 0.039 ns
+     - top-29 sign-off
+
+The chip's clock must reach the pin no slower than this. The lane's own
+sign-off drives its ``clk`` pin from the same buf_2, which gives 0.489 ns of
+transition into 63.5 fF at slow (lane-18), while in the top each lane pin is
+driven by a clkbuf_16 of the H-tree.
+
+The H-tree carries ``clk`` from the pin to the four lane clock pins.
+``flow/classifier/htree.tcl`` places its buffers, all
+sky130_fd_sc_hd__clkbuf_16, finds the six taps for the top's own registers
+and gives the trunk, crossbar and legs a rule of twice the default width and
+spacing on met4 and met5 (0.6 um on met4, 3.2 um on met5).
+``flow/classifier/htree_route.tcl`` routes those nets in a session of their
+own on met4 and met5, and their guides replace the main global route's.
+The tree builder makes the top's own subtrees below the taps, and
+``flow/classifier/clock_subtrees.tcl`` delays each of them, and each SRAM
+clock pin, to the lanes' mean register arrival. A wiring script
+that draws the trunk, crossbar and legs before the global route is being
+added as ``flow/classifier/htree_wires.tcl``. top-29 was built without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffers
+     - Place
+     - Drives
+   * - ``htree_root``
+     - at the ``clk`` pin
+     - the trunk on met5
+   * - ``htree_trunk_1``
+     - on the trunk, so that no buffer drives more than 700 um of it
+     - the rest of the trunk to the die centre
+   * - ``htree_centre_west``, ``htree_centre_east``
+     - die centre
+     - one crossbar arm each, on met5 along the spine centre line
+   * - ``htree_leg_north_west`` and the three others
+     - crossbar ends, on the lane centre columns
+     - one leg each, on met4 through the gaps between the SRAMs
+   * - ``htree_lane0`` to ``htree_lane3``
+     - beside each lane clock pin
+     - the lane's ``clk`` pin
+   * - ``htree_tap_west`` and the five others
+     - crossbar ends and leg ends
+     - the top's own subtrees
+
+top-29 holds these 18 buffers and 333 delay buffers (``htree_delay_*``,
+clkbuf_2 and clkbuf_4) in the subtrees. ``make htree-layers`` fails on
+top-29: ``htree_trunk_1_net`` leaves met5 for 82.8 um of met3 in the spine's
+centre band, and ``htree_centre_east_net`` runs 10.1 um on met1 between two of
+its load pins, against the 10 um allowed. The miss stands in the pending
+list. The clock targets below pass.
+
+The arrival at each lane clock pin, from ``make tap-arrival`` on top-29's
+extracted parasitics, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+     - Spread (limit 0.15)
+   * - slow
+     - 2.241
+     - 2.194
+     - 2.206
+     - 2.129
+     - 0.111
+   * - typical
+     - 1.242
+     - 1.224
+     - 1.223
+     - 1.183
+     - 0.059
+   * - fast
+     - 0.836
+     - 0.825
+     - 0.823
+     - 0.796
+     - 0.041
+
+``make clock-report`` times both levels flat and measures every clock pin on
+``clk``. Insertion and skew count the registers of both levels, and the SRAM
+clock pins are listed apart (top-29 with lane-18, in ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Lane registers
+     - Top registers
+     - SRAM clock pins
+     - Skew, registers of both levels (limit 0.7)
+   * - slow
+     - 4.481 to 5.031
+     - 4.516 to 5.047
+     - 4.714 to 5.188
+     - 0.566
+   * - typical
+     - 2.487 to 2.795
+     - 2.509 to 2.784
+     - 2.592 to 2.844
+     - 0.308
+   * - fast
+     - 1.665 to 1.870
+     - 1.671 to 1.852
+     - 1.729 to 1.886
+     - 0.205
+
+The insertion limit is 6.0 ns from the pin to any register. Every figure
+above holds only while the following stay as they are:
+
+* the drive at the ``clk`` and ``pclk`` pins, no slower than the buf_2 that
+  the SDCs assume;
+* the block's routing, since its LEF blocks li1 to met5 over the whole block
+  and no chip wiring may cross it;
+* in any ECO on the block's database, the H-tree's buffers and nets, which
+  are marked ``dont_touch``, and their met4 and met5 tracks;
+* timing with propagated clocks, on which the fixed delays of the view SDCs
+  rest.
+
+Boundary hold
+-------------
+
+Hold on lane-to-spine and spine-to-lane paths is repaired on the top's side,
+in the spine, because the four lanes share one layout but see different clock
+arrivals. The lane asks the top to hold its inputs 0.5 ns after the mean
+arrival and gives its outputs no hold credit. The table gives the measured
+boundary hold and the hold buffer area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - hold, lane to spine, fast, ``func`` and ``shift``
+     - 0.107 ns
+     - ``make flat-timing``, top-29 with lane-18
+   * - hold, spine to lane, fast, ``func`` and ``shift``
+     - 0.120 ns
+     - ``make flat-timing``, top-29 with lane-18
+   * - hold buffers of the whole design (limit 8%)
+     - 227 cells, 2,272 um2, 0.15% of 1,563,149 um2
+     - ``make hold-area``, top-29 with lane-18
+   * - the top's own share
+     - 187 cells, 1,872 um2, 0.69% of 269,654 um2
+     - ``make hold-area``, top-29
+   * - each lane
+     - 10 cells, 100 um2
+     - ``make hold-area``, lane-18
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The SRAMs' ``vccd1`` and ``vssd1``
+and the lanes' supply pins are tied to them inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Top
+   * - grid
+     - met1 rails, met4 stripes of 1.6 um at a 27.14 um pitch
+     - met1 rails, met4 stripes of 1.6 um at 27.14 um and met5 straps of
+       1.6 um at 27.2 um, which leave the H-tree's tracks free and reach the
+       lane stripes and SRAM rings with met5 vias
+   * - supply pins
+     - the met4 stripes (117 ``VDD`` and 120 ``VSS`` pin shapes)
+     - the ends of the met5 straps on the west and east edges, to be fed from
+       the chip's core ring (176 points of each net)
+   * - static IR limit, of 3% in all
+     - 1%
+     - 2%
+   * - measured drop, ``VDD``
+     - 0.009% (0.162 mV), lane-18 sign-off
+     - 0.285% (5.13 mV), top-29 sign-off
+   * - measured drop, ``VSS``
+     - 0.0069% (0.124 mV), lane-18 sign-off
+     - 0.269% (4.84 mV), top-29 sign-off
+   * - power on the workload, typical
+     - 12.25 mW, 6.18 mW of it clock, lane-18 sign-off
+     - 134 mW, top-29 sign-off
+
+The top's drop is worst at ``u_model/u_model_a`` and the lane's at a clock
+buffer. Both analyses are static with ideal supplies at the pins, and the
+top's assumes 6 mW for each SRAM, as the locked limits set. The top's power
+report gives 106.27 mW to its macros, the four lanes and the six SRAMs
+together. With the lanes at 12.25 mW each, the SRAMs would take about 57 mW,
+or about 9.5 mW each, which is more than the IR analysis assumes. The SRAMs'
+own share was not read apart. The activity comes from the workload run
+without cell delays, so glitch power is left out.
+
+Scan
+----
+
+Both levels have full scan. In ``shift`` ``scan_en`` is 1 and both clocks run
+at 50 ns. ``scan_en`` is also the test enable of every clock gate
+(sky130_fd_sc_hd__sdlclkp_1), so every gate is open during shift. No chain
+mixes the clocks. The chains, from ``make scan-shift`` on top-29 and lane-18,
+all pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (``scan_in``, ``scan_out`` index)
+     - Clock
+     - Registers
+   * - 0 to 7, two through each lane (lane ``n`` carries 2n and 2n + 1)
+     - ``clk``
+     - 2,363 each
+   * - 8
+     - ``clk``
+     - 993
+   * - 9
+     - ``clk``
+     - 994
+   * - 10
+     - ``clk``
+     - 992
+   * - 11
+     - ``pclk``
+     - 135
+
+The lane's own pins are ``scan_in[1:0]`` and ``scan_out[1:0]``, with 2,363
+registers on each chain (4,726 in all). The top's scan pins sit on the south
+edge above the west margin.
+
+Resets and the clock crossing
+-----------------------------
+
+``rst_n`` is synchronous to ``clk`` and reaches every register of both levels
+through exactly two register stages. ``apb_presetn`` is synchronous to
+``pclk`` and reaches the ``clk`` side through a synchronizer of its own.
+What each reset does at the ports is given in the interface note (Interface
+of the cluster classifier), sections Clocks and resets and Resets. The
+signals that cross between ``clk`` and ``pclk`` and their schemes are listed
+in the plan (Plan of the cluster classifier), section Clock domains and
+crossings. The block needs no phase relation between the two clocks.
+
+What the views leave out or estimate
+------------------------------------
+
+* The Liberty views come from OpenSTA's timing-model writer, which drops the
+  SDC's derates. The lane's view leaves them out as well, since its slow
+  Liberty of lane-18 came out the same with and without the derate lines (run
+  record Stand-alone view constraints). The top's sign-off times the lanes
+  through these views, so the boundary paths with the 5% derates inside the
+  lanes are checked only by ``make flat-timing``.
+* The SRAMs have a typical view only. Their timing at the slow and fast
+  corners is the typical figure with a 10% derate, an estimate.
+* The top's Liberty view and the top's sign-off rest on the lane's Liberty
+  view, an abstract of lane-18.
+* The view SDCs are exact only for the layout and corner that wrote them.
+  They come from the views' own extraction and agree with sign-off within
+  1.6 ps (run record Stand-alone view constraints).
+* The top's IR analysis assumes 6 mW for each SRAM, and the power is that of
+  a run without cell delays.
