@@ -334,13 +334,15 @@ finish-lane: build/lane/finish.done
 # TOP CLOCK TREE AND ROUTING
 build/classifier/cts.sum: build/classifier/cts.settings constraints/classifier.sdc \
                           flow/classifier/htree.tcl flow/classifier/clock_subtrees.tcl build/lane/clock_arrival.txt \
-                          flow/lib/tie_padding.tcl flow/lib/post_cts.tcl flow/lib/hold_cells.tcl flow/lib/stage_summary.tcl
+                          flow/lib/tie_padding.tcl flow/lib/post_cts.tcl flow/lib/hold_cells.tcl flow/lib/stage_summary.tcl \
+                          flow/lib/functional_summary.tcl
 build/classifier/route.sum: build/classifier/route.settings flow/classifier/pre_global_route.tcl flow/classifier/routing_layers.tcl \
                             flow/classifier/die_margins.tcl \
                             flow/classifier/pre_route_repair.tcl flow/classifier/pclk_repeater.tcl flow/classifier/clock_twins.tcl \
                             constraints/classifier.sdc \
-                            flow/classifier/htree_route.tcl flow/classifier/post_global_route.tcl flow/classifier/spef_names.tcl flow/lib/hold_cells.tcl \
-                            flow/lib/tie_padding.tcl flow/lib/stage_summary.tcl
+                            flow/classifier/htree_route.tcl flow/classifier/htree_wires.tcl flow/classifier/post_global_route.tcl \
+                            flow/classifier/spef_names.tcl flow/lib/hold_cells.tcl \
+                            flow/lib/tie_padding.tcl flow/lib/stage_summary.tcl flow/lib/functional_summary.tcl
 
 build/classifier/cts.done: build/classifier/place.done build/classifier/cts.sum
 	$(TOP_FLOW) clean_cts
@@ -395,20 +397,22 @@ $(TOP_ECO_SPEFS): $(TOP_ECO_INPUT)/%.spef: build/classifier/finish.done scripts/
 
 build/classifier/eco.done: build/classifier/finish.done $(ECO_FILES) flow/classifier/eco_edits.tcl \
                            flow/classifier/pclk_repeater.tcl flow/classifier/clock_twins.tcl \
-                           flow/classifier/eco_routing.tcl flow/classifier/routing_layers.tcl constraints/classifier.sdc \
+                           flow/classifier/eco_routing.tcl flow/classifier/htree_wires.tcl flow/classifier/routing_layers.tcl \
+                           constraints/classifier.sdc \
                            flow/classifier/pre_final_report.tcl flow/classifier/held_supplies.tcl flow/classifier/lane_abstract.tcl \
                            flow/lib/eco_antennas.tcl \
                            $(TOP_ECO_SPEFS) $(SRAM_FLOW_LIBS)
 	mkdir -p $(TOP_ECO)
 	rm -f $(TOP_ECO)/eco_route_drc_*.rpt
 	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=constraints/classifier.sdc ECO_DIR=$(TOP_ECO) $(ECO_COMMON) \
-	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 \
+	  SETUP_SLACK_MARGIN=0.15 HOLD_SLACK_MARGIN=0 \
 	  ECO_SPEF_SLOW=$(word 1,$(TOP_ECO_SPEFS)) ECO_SPEF_FAST=$(word 2,$(TOP_ECO_SPEFS)) \
 	  SLOW_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_slow.lib" \
 	  FAST_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_fast.lib" \
 	  ECO_EDITS=flow/classifier/eco_edits.tcl ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl \
 	  ECO_ROUTE_DRC=build/classifier/reports/sky130hd/classifier/base/5_route_drc.rpt \
 	  ECO_REPAIR_DESIGN_ARGS="-slew_margin 10" ECO_REPAIR_TIMING_ARGS=-skip_buffer_removal \
+	  DONT_USE_CELLS="$(call TOP_SETTING,DONT_USE_CELLS)" \
 	  FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" $(FLOW_OPENROAD) flow/lib/eco.tcl > $(TOP_ECO)/eco.log 2>&1
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
@@ -421,6 +425,7 @@ eco-classifier: build/classifier/eco.done
 # final report and the GDS.
 eco-classifier-antennas: flow/lib/eco_antennas.tcl flow/lib/eco_fill.tcl
 	ECO_ANTENNA_DB=$(TOP_ECO)/eco_route.odb ECO_DIR=$(TOP_ECO) ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl \
+	  DONT_USE_CELLS="$(call TOP_SETTING,DONT_USE_CELLS)" \
 	  ECO_ANTENNA_ROUNDS=2 FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" \
 	  $(FLOW_OPENROAD) flow/lib/eco_antennas.tcl > $(TOP_ECO)/eco_antennas.log 2>&1
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc

@@ -12,6 +12,8 @@ set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE
 if {!$scan_en_free} {
   # Functional mode holds the scan enable low. The clock gates' test enable is the same net.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  group_path -name scan_en -from [get_ports scan_en]
 }
 
 # DERATES

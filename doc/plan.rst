@@ -769,7 +769,18 @@ clock pins.
 - Each path from the pin to a lane pin is about 2,380 um long. Buffers are
   placed by the script at the centre, the crossbar ends and fixed points along
   trunk and legs, and the wires have double width and spacing.
-- The script reports the arrival at each lane pin at each corner.
+- The wires of the trunk, the crossbar arms and the legs are drawn by script
+  (``flow/classifier/htree_wires.tcl``), not left to the routers. Each arm
+  takes one track, chosen against the met4 and met5 straps, the SRAMs and the
+  lanes, and each buffer pin is reached by a via stack of its own. The wires
+  are special wiring through both routes, so neither router can move them,
+  and become routed wiring of the same shapes before fill and extraction.
+  The buffers are placed with their inputs clear of the met4 straps, and the
+  legs' loads with their inputs on the leg's column.
+- ``make tap-arrival`` reports the arrival at each lane pin at each corner,
+  ``make clock-report`` the insertion and skew of both levels, and
+  ``make htree-layers`` the tree's wires by layer. The run record of the
+  release (make signoff from a clean checkout) keeps their excerpts.
 
 The top's registers and the SRAM clock pins hang on clock-tree subtrees
 that start at the crossbar ends and the legs. Their latency is matched to the

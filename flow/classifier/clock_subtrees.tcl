@@ -163,6 +163,25 @@ foreach tap {west east north_west north_east south_west south_east} {
   set start [mean_arrival $registers]
   set stages [delay_to_target [get_pins htree_tap_$tap/A] [dict get $groups $latest] $target htree_delay_$tap]
 
+  # The chain's first stage is a load of the H-tree, so it is fixed beside
+  # the tap buffer, with its input clear of the met4 straps. On a leg it has
+  # its input on the leg's column, as the tap buffer has. At a crossbar end
+  # it stands 12 um towards the centre, under the crossbar and off the legs.
+  if {$stages > 0} {
+    set tap_inst [$block findInst htree_tap_$tap]
+    set tap_box [$tap_inst getBBox]
+    set stage [$block findInst htree_delay_${tap}_$stages]
+    set y [expr {([$tap_box yMin] + [$tap_box yMax]) / 2}]
+    if {$tap in {west east}} {
+      set toward [expr {$tap eq "west" ? 1 : -1}]
+      set x [expr {([$tap_box xMin] + [$tap_box xMax]) / 2 + $toward * 12 * [$block getDbUnitsPerMicron]}]
+    } else {
+      set column [expr {[$tap_box xMin] + [input_offset [$tap_inst getMaster]]}]
+      set x [expr {$column - [input_offset [$stage getMaster]] + [[$stage getMaster] getWidth] / 2}]
+    }
+    place_clock_cell $stage $x $y
+  }
+
   # A tree buffer that drives registers only is delayed at its input. One
   # that also drives further buffers keeps them, and its registers get a
   # chain of their own.
@@ -207,3 +226,4 @@ detailed_placement
 check_placement -verbose
 
 source flow/lib/post_cts.tcl
+source flow/lib/functional_summary.tcl

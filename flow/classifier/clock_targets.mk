@@ -50,8 +50,9 @@ build/lane/clock_arrival.txt: build/lane/finish.done scripts/lane_clock_arrival.
 lane-clock-arrival: build/lane/clock_arrival.txt
 
 # H-TREE LAYERS
-# The trunk, crossbar and legs of the routed top must run on met4 and met5,
-# but for drops of at most 10 um to their buffers' pins. The negative test
+# The trunk, crossbar and legs of the routed top must run on met4 and met5.
+# Their pins are reached by via stacks, so no wire piece below met4 may be
+# longer than 1 um (10 um while the routers drew the tree). The negative test
 # routes a copy of one leg's wire down on met2.
 HTREE_DB ?= $(TOP_FINAL)/6_final.odb
 HTREE_LOG_DIR ?= build/classifier
@@ -60,14 +61,14 @@ HTREE_LOG_DIR ?= build/classifier
 
 htree-layers:
 	@mkdir -p $(HTREE_LOG_DIR)
-	HTREE_DB=$(HTREE_DB) HTREE_DROP_UM=10 $(OPENROAD) scripts/htree_layers.tcl | tee $(HTREE_LOG_DIR)/htree_layers.log
+	HTREE_DB=$(HTREE_DB) HTREE_DROP_UM=1 $(OPENROAD) scripts/htree_layers.tcl | tee $(HTREE_LOG_DIR)/htree_layers.log
 	@tail -n 1 $(HTREE_LOG_DIR)/htree_layers.log | grep -q '^PASS'
 
 htree-layers-negative:
 	@mkdir -p $(HTREE_LOG_DIR)
 	HTREE_DB=$(HTREE_DB) HTREE_LOWERED_DB=$(HTREE_LOG_DIR)/htree_lowered.odb $(OPENROAD) scripts/htree_lower.tcl \
 	  > $(HTREE_LOG_DIR)/htree_lower.log 2>&1
-	@if HTREE_DB=$(HTREE_LOG_DIR)/htree_lowered.odb HTREE_DROP_UM=10 $(OPENROAD) scripts/htree_layers.tcl \
+	@if HTREE_DB=$(HTREE_LOG_DIR)/htree_lowered.odb HTREE_DROP_UM=1 $(OPENROAD) scripts/htree_layers.tcl \
 	     > $(HTREE_LOG_DIR)/htree_layers_negative.log 2>&1; then \
 	  echo "htree-layers-negative: the check passed a leg routed on met2"; exit 1; \
 	fi

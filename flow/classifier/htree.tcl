@@ -2,7 +2,7 @@ source flow/lib/tie_padding.tcl
 
 # The flow sources this file inside a procedure, so the names that the
 # procedures below share are declared global.
-global clock_cell htree_fixed
+global clock_cell htree_fixed htree_keepout
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -13,6 +13,12 @@ set clock_master [[ord::get_db] findMaster $clock_cell]
 # Buffers along the trunk are spaced so that no buffer drives more than this
 # much wire, which keeps the slew on the long met5 runs near that of a leg.
 set segment_limit 700.0
+
+# Offset of a cell's input pin centre from its left edge.
+proc input_offset {master} {
+  set box [lindex [[lindex [[$master findMTerm A] getMPins] 0] getGeometry] 0]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
 
 proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -39,10 +45,11 @@ proc fixed_cells_by_row {block} {
 # Puts a cell with its centre as near (x, y) as the rows allow, on a site that
 # no fixed cell covers, and fixes it there as FIRM.
 proc place_clock_cell {inst x y} {
-  global htree_fixed
+  global htree_fixed htree_keepout
   set block [ord::get_db_block]
   set master [$inst getMaster]
   set width [$master getWidth]
+  set input [input_offset $master]
   set best {}
   set best_distance {}
   foreach row [$block getRows] {
@@ -62,6 +69,12 @@ proc place_clock_cell {inst x y} {
         set free 1
         foreach span $taken {
           if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+            set free 0
+            break
+          }
+        }
+        foreach span $htree_keepout {
+          if {$candidate + $input > [lindex $span 0] && $candidate + $input < [lindex $span 1]} {
             set free 0
             break
           }
@@ -160,6 +173,25 @@ if {abs($centre_x - [$die xCenter]) > 460} {
 utl::info FLW 926 [format "H-tree: clk at y %.2f, centre at x %.2f, columns at x %.2f and %.2f" \
   [microns $spine_y] [microns $centre_x] [microns [dict get $columns west]] [microns [dict get $columns east]]]
 
+# MET4 STRAPS
+# Each input pin of the tree's buffers is reached by a via stack up to met4
+# (flow/classifier/htree_wires.tcl), which must stand clear of the met4
+# straps with the via down from a met5 arm, so no buffer is placed with its
+# input within 1.1 um of one.
+set htree_keepout {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "met4"} {
+        lappend htree_keepout [list [expr {[$box xMin] - 1100}] [expr {[$box xMax] + 1100}]]
+      }
+    }
+  }
+}
+
 # TRUNK
 set htree_fixed [fixed_cells_by_row $block]
 set root_x [expr {[$core xMin] + 5 * $dbu}]
@@ -244,15 +276,17 @@ foreach side {west east} north {0 1} south {2 3} {
     lappend htree_cells htree_leg_$leg
     lappend htree_nets htree_leg_$leg
 
-    # The leg ends in a buffer right at the lane's clock pin.
+    # The leg ends in a buffer right at the lane's clock pin. The leg's own
+    # loads have their inputs on the leg's column, so that each drops from it.
     lassign [dict get $leg_ends $lane] pin_x pin_y
+    set on_column [expr {$pin_x - [input_offset $clock_master] + [$clock_master getWidth] / 2}]
     set buffer [add_clock_buffer htree_leg_$leg [list [dict get $lane_loads $lane]] htree_lane$lane]
-    place_clock_cell $buffer $pin_x [expr {$pin_y + $direction * [$clock_master getHeight]}]
+    place_clock_cell $buffer $on_column [expr {$pin_y + $direction * [$clock_master getHeight]}]
     lappend htree_cells htree_lane$lane
     lappend htree_nets htree_lane$lane
 
     set buffer [add_clock_buffer htree_leg_$leg [dict get $tap_loads $leg] htree_tap_$leg]
-    place_clock_cell $buffer $pin_x [expr {$pin_y + 3 * $direction * [$clock_master getHeight]}]
+    place_clock_cell $buffer $on_column [expr {$pin_y + 3 * $direction * [$clock_master getHeight]}]
     lappend htree_cells htree_tap_$leg
   }
 
@@ -289,10 +323,8 @@ foreach name $htree_nets {
   }
 }
 
-# The H-tree is held to met4 and met5 at global routing by a session of its
-# own (flow/classifier/htree_route.tcl). A clock layer range in the flow's
-# global route counted about 200 tracks of false usage in every gcell of
-# each clock net that it held.
+# The wires of the trunk, the crossbar and the legs are drawn before the
+# global route (flow/classifier/htree_wires.tcl).
 
 detailed_placement
 check_placement -verbose

@@ -1,21 +1,12 @@
 # DATABASE
 # The guides of this route go to a file that the flow's global-route stage
-# puts back on the H-tree nets after its own route of every net.
+# puts back on these nets after its own route of every net. The H-tree's
+# wires are drawn first, as in the flow's session.
 read_db $::env(HTREE_DB)
 set block [ord::get_db_block]
-
-# H-TREE NETS
-# The trunk, the crossbar arms and the legs. The port net and the stubs to
-# the lane pins are a few microns long and route freely.
-set names {}
-foreach net [$block getNets] {
-  if {[regexp {^htree_(root|trunk_[0-9]+|centre_(west|east)|leg_(north|south)_(west|east))$} [$net getName]]} {
-    lappend names [$net getName]
-  }
-}
-if {[llength $names] < 8} {
-  utl::error FLW 940 "Found [llength $names] H-tree nets, expected at least 8."
-}
+source [file join [file dirname [info script]] htree_wires.tcl]
+htree_wires::draw_special
+htree_wires::block_global_route
 
 # PCLK ROOT WIRES
 # The wires from the pclk root buffer to its repeater and from the repeater
@@ -23,7 +14,7 @@ if {[llength $names] < 8} {
 # global route sent the second one round that SRAM (805 um half perimeter,
 # 2,289 um routed, 1,703 um of it on met1 and met2) and it reached the tree's
 # first buffer at 1.431 ns of slew at the slow corner. Both are routed here
-# with the H-tree, on met4 and met5.
+# on met4 and met5.
 set pclk_names {}
 foreach driver {pclk_root pclk_root_repeater} {
   set inst [$block findInst $driver]
@@ -33,14 +24,13 @@ foreach driver {pclk_root pclk_root_repeater} {
   }
   lappend pclk_names [$net getName]
 }
-set names [concat $names $pclk_names]
+set names $pclk_names
 
 # ROUTE
 # Only these nets are routed here, so met4 and met5 keep all their tracks.
 # The global router counts a double-width wire on met5 as both tracks of a
-# gcell row, and stopped where the crossbar end meets its leg buffers
-# (GRT-0228). The rule is taken off in this session alone, which leaves the
-# guides one gcell wide as before. Detailed routing keeps the rule.
+# gcell row, and stopped on it (GRT-0228), so the rule is taken off in this
+# session alone. Detailed routing keeps the rule.
 set_global_routing_layer_adjustment met4 0.0
 set_global_routing_layer_adjustment met5 0.0
 foreach name $names {
@@ -63,8 +53,8 @@ foreach name $names {
     incr count
   }
   if {$count == 0} {
-    utl::error FLW 941 "The H-tree net $name has no guides."
+    utl::error FLW 941 "The pclk root net $name has no guides."
   }
 }
 close $file
-utl::info FLW 942 "H-tree and pclk root wires: guides of [llength $names] nets written to $::env(HTREE_GUIDES)."
+utl::info FLW 942 "pclk root wires: guides of [llength $names] nets written to $::env(HTREE_GUIDES)."

@@ -135,11 +135,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 utl::info FLW 984 "After the second repair: [count_violators] (at $sdc_max_slew ns)."
 source flow/lib/stage_summary.tcl
+source flow/lib/functional_summary.tcl
 
-# H-TREE AND PCLK ROOT GUIDES
-# The flow's own route of the H-tree nets and of the two pclk root wires is
-# replaced by the guides of their route on met4 and met5
-# (htree_route.tcl), which detailed routing then follows.
+# PCLK ROOT GUIDES
+# The flow's own route of the two pclk root wires is replaced by the guides
+# of their route on met4 and met5 (htree_route.tcl), which detailed routing
+# then follows.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set file [open $::env(RESULTS_DIR)/htree_guides.txt]
@@ -151,7 +152,7 @@ close $file
 dict for {name net_guides} $guides {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    utl::error FLW 943 "The H-tree net $name is not in the database."
+    utl::error FLW 943 "The pclk root net $name is not in the database."
   }
   $net clearGuides
   foreach guide $net_guides {
@@ -165,7 +166,7 @@ dict for {name net_guides} $guides {
 
 # A diode that the repair put on one of these nets would have no guide of
 # their own route: those diodes are taken out, and the detailed route's
-# repair judges the H-tree nets on their final wires.
+# repair judges the nets on their final wires.
 set removed 0
 dict for {name net_guides} $guides {
   set net [$block findNet $name]
@@ -178,3 +179,6 @@ dict for {name net_guides} $guides {
   }
 }
 utl::info FLW 972 "Diodes taken off the nets of the own route: $removed."
+
+# H-TREE OBSTRUCTIONS
+htree_wires::unblock_global_route

@@ -16,7 +16,14 @@ source flow/lib/tie_padding.tcl
 source flow/lib/hold_cells.tcl
 
 # H-TREE
-# Its guides come from a route of its own nets on met4 and met5, in a
+# The trunk, the crossbar and the legs are drawn as special wiring, which
+# both routers leave in place and route around.
+source [file join $hook_dir htree_wires.tcl]
+htree_wires::draw_special
+htree_wires::block_global_route
+
+# PCLK ROOT WIRES
+# Their guides come from a route of their own on met4 and met5, in a
 # separate session on the same database.
 set ::env(HTREE_DB) $::env(RESULTS_DIR)/4_cts.odb
 set ::env(HTREE_GUIDES) $::env(RESULTS_DIR)/htree_guides.txt
@@ -26,21 +33,22 @@ exec openroad -no_init -threads $::env(NUM_CORES) -exit [file join $hook_dir htr
 # The global router drops the tree's non-default rule from one congested
 # clock net at a time and then starts its overflow iterations again: with
 # thirty iterations it restarted three times in 35 minutes. The subtrees and
-# the pclk tree route with the default rule, and only the H-tree keeps its own.
-set htree_nets {}
+# the pclk tree route with the default rule. The H-tree and the pclk root
+# wires keep theirs.
+set held_rules {}
 set file [open $::env(HTREE_GUIDES)]
 while {[gets $file line] >= 0} {
-  lappend htree_nets [lindex $line 0]
+  lappend held_rules [lindex $line 0]
 }
 close $file
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getName] ni $htree_nets} {
+  if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial] && [$net getName] ni $held_rules} {
     $net setNonDefaultRule NULL
     incr cleared
   }
 }
-utl::info FLW 973 "Non-default rule taken off $cleared clock nets outside the H-tree."
+utl::info FLW 973 "Non-default rule taken off $cleared clock nets outside the H-tree and the pclk root wires."
 
 # INCREMENTAL ROUTES
 # The flow reroutes the nets of its power recovery with an incremental

@@ -1,3 +1,9 @@
+# H-TREE WIRES
+# The special wiring that held the H-tree through detailed routing becomes
+# routed wiring of the same shapes.
+source [file join [file dirname [info script]] htree_wires.tcl]
+htree_wires::draw_routed
+
 # NAMES FOR PARASITICS
 # The SPEF reader takes a bracket as a bus index and keeps instance and net
 # names in one map. A bracket without its backslash outside a bus index, or a
