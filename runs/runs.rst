@@ -9,6 +9,16 @@ propagated clocks at the last stage reached, and their overflow is that of
 global routing. Area is the placed standard-cell area with taps, and for the
 top its own cells only.
 
+What the timing columns hold changed twice. Runs that reached sign-off give
+sign-off's worst setup (slow) and hold (fast), as marked. Until top-30 the
+flow's own figures in the other rows time the free ``scan_en`` against half
+a period, so they carry paths that no sign-off mode times (about -1.8 ns at
+the top and -0.5 ns in the lane). From top-31 on the top's flow reports those
+paths in a path group of their own (``scan_en``) and prints its functional
+figures with the enable held low (``FUNCTIONAL`` lines of
+``flow/lib/functional_summary.tcl``), and the rows give the functional
+figure at global routing, then sign-off's.
+
 .. list-table::
    :header-rows: 1
 
@@ -522,3 +532,23 @@ top its own cells only.
      - 0 (router); deck passes at both levels
      - lane 3.2789e5, top 2.7848e5 (sign-off's cell area)
      - make signoff from a clean checkout
+   * - top-31
+     - top, 6
+     - GDS with the H-tree drawn by its own script and held as special wiring through both routes, then an ECO round with the cell list, antenna diodes, a split buf_16 net and a 0.15 ns setup margin; whole sign-off run on the ECO layout (SIGNOFF PASS)
+     - flow -0.348 (functional, global route); sign-off 0.082 (slow)
+     - flow -0.59 (functional, global route); sign-off 0
+     - flow 0.049 (fast, global route); sign-off 0.036 (fast)
+     - 1 gcell (met1)
+     - 0 (router); deck passes
+     - 276,750 (sign-off's cell area)
+     - Top clock tree and routing
+   * - top-32
+     - top, 6
+     - top-31's flow with timing-driven global placement and ``scan_en`` held low in it; sign-off checks slack, clocks and electrical only on the ECO layout; not kept
+     - flow -0.478 (functional, global route); sign-off -0.020 (slow)
+     - flow -0.48 (functional, global route)
+     - flow 0.033 (fast, global route)
+     - not recorded
+     - 2 router markers left by the ECO round
+     - not recorded
+     - Top clock tree and routing

@@ -2,19 +2,19 @@ name,figure,value
 classifier,bench_decisions_per_us,320.64
 classifier,bench_latency_cycles,12
 classifier,bench_latency_spread_cycles,0
-classifier,cell_area_um2,278480
+classifier,cell_area_um2,276750
 classifier,core_area_um2,5.88839e+06
 classifier,die_area_um2,5.99075e+06
 classifier,excepted_endpoints,518
 classifier,exceptions,12
-classifier,hold_slack_ns,0.044636
+classifier,hold_slack_ns,0.036136
 classifier,max_delays_ns,73.425
 classifier,period_ns,12.475
-classifier,power_mw,133.999
-classifier,setup_slack_ns,0.233959
+classifier,power_mw,134.002
+classifier,setup_slack_ns,0.081902
 classifier,synth_cells,11335
 classifier,timed_endpoints,15516
-classifier,wire_length_um,2.42172e+06
+classifier,wire_length_um,2.41478e+06
 lane,bench_decisions_per_us,320.64
 lane,bench_latency_cycles,12
 lane,bench_latency_spread_cycles,0
