@@ -11,8 +11,9 @@ classifier). This note gives what the chip needs to place, time, feed and test
 the block.
 
 Every figure names the run that made it. The layouts handed off are the ECO
-layouts of top-29 (top) and lane-18 (lane), which release-3 rebuilt from a
-clean checkout with the same sign-off figures. Both levels end SIGNOFF PASS.
+layouts of top-31 (top) and lane-18 (lane), which release-1.0 rebuilt from a
+clean checkout of 0939db2 with the same sign-off figures. Both levels end
+SIGNOFF PASS.
 
 Views
 -----
@@ -30,7 +31,8 @@ other databases. The target fails when a file is missing or empty.
      - Made from
    * - ``LEVEL.gds``
      - layout
-     - the final layout's GDS (top-29 and lane-18 ECO layouts)
+     - the final layout's GDS (ECO layouts of top-31 and lane-18, as
+       release-1.0 built them)
    * - ``LEVEL.lef``
      - abstract, with the occupied layers blocked
      - ``make abstract-lane`` for the lane, ``scripts/timing_view.tcl`` in
@@ -69,12 +71,13 @@ compares the worst slacks with sign-off's.
      - Result
      - Run
    * - worst setup and hold, func and shift, slow and fast, both levels
-     - 16 of 16 within 5 ps of sign-off, largest difference 1.6 ps
-       (top, hold at fast)
-     - top-29, lane-18
+     - 16 of 16 within 5 ps of sign-off, largest difference 3.3 ps
+       (top, func setup at slow)
+     - ``make views-sdc-check``, release-1.0
    * - the same at typical
-     - 8 of 8 within 5 ps, largest difference 1.4 ps
-     - top-29, lane-18
+     - not checked in release-1.0, since the target checks slow and fast
+       only (the typical SDCs were written)
+     - release-1.0
 
 The run record (Stand-alone view constraints) gives every figure and the
 cause of the remaining difference, which is the views' own extraction.
@@ -125,17 +128,17 @@ parasitics.
      - 2.943
      - 1.628
      - 1.077
-     - lane-18 sign-off
+     - release-1.0 sign-off
    * - top, ``clk``
-     - 4.597
-     - 2.548
-     - 1.699
-     - top-29 sign-off
+     - 4.671
+     - 2.586
+     - 1.724
+     - release-1.0 sign-off
    * - top, ``pclk``
-     - 1.944
-     - 1.106
-     - 0.742
-     - top-29 sign-off
+     - 1.981
+     - 1.127
+     - 0.754
+     - release-1.0 sign-off
 
 Lane partition ports
 --------------------
@@ -233,7 +236,7 @@ its own check. The hold credit in ``shift`` is the same as in ``func``.
 
 The lane side of each group was measured by the lane's sign-off, whose timing
 reports give the slack of every path from or to a port. The worst per group
-are below (lane-18 sign-off, slack in ns).
+are below (release-1.0 sign-off, the same as lane-18's, slack in ns).
 
 .. list-table::
    :header-rows: 1
@@ -347,8 +350,7 @@ across the boundary, not each group. Its log names the endpoint of each
 worst path, which gives the group that sets it: ``decision_*`` for setup and
 ``density_request_*`` for hold from lane to spine, ``density_cut`` for setup
 and ``density_rho`` for hold from spine to lane. The top's side of the other
-groups is not reported on its own. Figures are from top-29 with lane-18, in
-ns.
+groups is not reported on its own. Figures are from release-1.0, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -361,40 +363,40 @@ ns.
      - Hold fast
    * - lane to spine
      - ``func``
-     - 8.136
-     - 10.701
-     - 0.492
-     - 0.107
+     - 8.095
+     - 10.706
+     - 0.547
+     - 0.121
    * - spine to lane
      - ``func``
-     - 5.667
-     - 9.970
-     - 0.671
-     - 0.120
+     - 5.997
+     - 10.115
+     - 0.686
+     - 0.127
    * - whole design
      - ``func``
-     - 0.234
-     - 4.730
-     - 0.209
-     - 0.038
+     - 0.085
+     - 4.701
+     - 0.189
+     - 0.025
    * - lane to spine
      - ``shift``
-     - 45.661
-     - 48.226
-     - 0.492
-     - 0.107
+     - 45.620
+     - 48.231
+     - 0.547
+     - 0.121
    * - spine to lane
      - ``shift``
-     - 43.192
-     - 47.495
-     - 0.671
-     - 0.120
+     - 43.522
+     - 47.640
+     - 0.686
+     - 0.127
    * - whole design
      - ``shift``
-     - 4.300
-     - 7.900
-     - 0.209
-     - 0.038
+     - 4.204
+     - 7.871
+     - 0.189
+     - 0.025
 
 Top-level ports
 ---------------
@@ -446,13 +448,15 @@ credit is 0.0 ns.
      - 
      - 
 
-The 0.35 ns setup uncertainty is taken from the block's share. The worst
-slack per group, from top-29's sign-off timing reports, is below in ns. The
-worst APB output path starts at ``apb_presetn``. ``make flat-timing`` gives
-no figure per port group at the top. Its worst hold in the whole design is on
-a cluster input (``cluster0_word[52]``, 0.038 ns fast), where sign-off reads
-0.045 ns. The flat view counts the port budgets from the mean arrival over
-the registers of both levels, not of the top alone.
+The 0.35 ns setup uncertainty is taken from the block's share. The worst slack
+per group, from the sign-off timing reports of release-1.0, is below in ns.
+The worst setup paths of the APB inputs and of the APB outputs both start at
+``apb_presetn``. ``make flat-timing`` gives no figure per port group at the
+top. Its worst hold in the whole design is at the register of a cluster input
+(``u_station0/cluster_word[53]``, 0.025 ns fast), where sign-off reads
+0.036 ns from ``cluster0_word[53]``. The flat view counts the port budgets
+from the mean arrival over the registers of both levels, not of the top
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -465,112 +469,112 @@ the registers of both levels, not of the top alone.
      - Hold fast
    * - ``cluster*``
      - ``func``
-     - 1.747
-     - 5.157
-     - 0.271
-     - 0.045
+     - 1.955
+     - 5.273
+     - 0.260
+     - 0.036
    * - ``rst_n``
      - ``func``
-     - 4.989
-     - 6.424
-     - 0.417
-     - 0.083
+     - 4.955
+     - 6.408
+     - 0.452
+     - 0.098
    * - ``scan_in[10:0]``
      - ``func``
-     - 1.543
-     - 5.132
-     - 0.442
-     - 0.093
+     - 1.598
+     - 5.149
+     - 0.476
+     - 0.105
    * - ``decision*``
      - ``func``
-     - 2.435
-     - 5.003
-     - 0.636
-     - 0.180
+     - 2.402
+     - 4.985
+     - 0.672
+     - 0.194
    * - ``scan_out[10:0]``
      - ``func``
-     - 2.888
-     - 5.210
-     - 1.284
-     - 0.429
+     - 2.890
+     - 5.217
+     - 1.278
+     - 0.430
    * - APB inputs
      - ``func``
-     - 8.541
-     - 11.054
-     - 1.152
-     - 0.337
+     - 8.500
+     - 11.038
+     - 1.267
+     - 0.377
    * - APB outputs
      - ``func``
-     - 2.300
-     - 5.900
-     - 1.886
-     - 0.625
+     - 2.204
+     - 5.871
+     - 1.911
+     - 0.632
    * - ``scan_in[11]``
      - ``func``
-     - 20.807
-     - 22.642
-     - 1.962
-     - 0.664
+     - 21.151
+     - 22.765
+     - 1.583
+     - 0.537
    * - ``scan_out[11]``
      - ``func``
-     - 21.190
-     - 22.766
-     - 2.104
-     - 0.736
+     - 21.334
+     - 22.842
+     - 1.913
+     - 0.675
    * - ``cluster*``
      - ``shift``
-     - 24.272
-     - 27.682
-     - 0.271
-     - 0.045
+     - 24.480
+     - 27.798
+     - 0.260
+     - 0.036
    * - ``rst_n``
      - ``shift``
-     - 27.514
-     - 28.949
-     - 0.417
-     - 0.083
+     - 27.480
+     - 28.933
+     - 0.452
+     - 0.098
    * - ``scan_in[10:0]``
      - ``shift``
-     - 24.068
-     - 27.657
-     - 0.442
-     - 0.093
+     - 24.123
+     - 27.674
+     - 0.476
+     - 0.105
    * - ``decision*``
      - ``shift``
-     - 25.560
-     - 28.128
-     - 0.636
-     - 0.180
+     - 25.527
+     - 28.110
+     - 0.672
+     - 0.194
    * - ``scan_out[10:0]``
      - ``shift``
-     - 26.013
-     - 28.335
-     - 1.284
-     - 0.429
+     - 26.015
+     - 28.342
+     - 1.278
+     - 0.430
    * - APB inputs
      - ``shift``
-     - 8.541
-     - 11.054
-     - 1.152
-     - 0.337
+     - 8.500
+     - 11.038
+     - 1.267
+     - 0.377
    * - APB outputs
      - ``shift``
-     - 4.300
-     - 7.900
-     - 1.886
-     - 0.625
+     - 4.204
+     - 7.871
+     - 1.911
+     - 0.632
    * - ``scan_in[11]``
      - ``shift``
-     - 26.807
-     - 28.642
-     - 1.962
-     - 0.664
+     - 27.151
+     - 28.765
+     - 1.583
+     - 0.537
    * - ``scan_out[11]``
      - ``shift``
-     - 27.190
-     - 28.766
-     - 2.104
-     - 0.736
+     - 27.334
+     - 28.842
+     - 1.913
+     - 0.675
 
 Clock
 -----
@@ -588,33 +592,46 @@ input transition. The ``clk`` pin loads only the root buffer of the H-tree.
      - fast
      - Run
    * - pin load
-     - 9.08 fF
-     - 9.01 fF
-     - 9.00 fF
-     - top-29 sign-off
+     - 9.03 fF
+     - 8.97 fF
+     - 8.98 fF
+     - release-1.0 sign-off
    * - transition with the buf_2 driver
-     - 0.089 ns
-     - 0.054 ns
-     - 0.039 ns
-     - top-29 sign-off
+     - 0.0885 ns
+     - 0.0536 ns
+     - 0.0393 ns
+     - release-1.0 sign-off
 
 The chip's clock must reach the pin no slower than this. The lane's own
 sign-off drives its ``clk`` pin from the same buf_2, which gives 0.489 ns of
-transition into 63.5 fF at slow (lane-18), while in the top each lane pin is
-driven by a clkbuf_16 of the H-tree.
+transition into 63.5 fF at slow (release-1.0, as in lane-18), while in the
+top each lane pin is driven by a clkbuf_16 of the H-tree.
 
 The H-tree carries ``clk`` from the pin to the four lane clock pins.
 ``flow/classifier/htree.tcl`` places its buffers, all
-sky130_fd_sc_hd__clkbuf_16, finds the six taps for the top's own registers
-and gives the trunk, crossbar and legs a rule of twice the default width and
-spacing on met4 and met5 (0.6 um on met4, 3.2 um on met5).
-``flow/classifier/htree_route.tcl`` routes those nets in a session of their
-own on met4 and met5, and their guides replace the main global route's.
-The tree builder makes the top's own subtrees below the taps, and
-``flow/classifier/clock_subtrees.tcl`` delays each of them, and each SRAM
-clock pin, to the lanes' mean register arrival. A wiring script
-that draws the trunk, crossbar and legs before the global route is being
-added as ``flow/classifier/htree_wires.tcl``. top-29 was built without it.
+sky130_fd_sc_hd__clkbuf_16, with their inputs clear of the met4 straps, finds
+the six taps for the top's own registers and gives the trunk, crossbar and
+legs a rule of twice the default width and spacing on met4 and met5 (0.6 um
+on met4, 3.2 um on met5). The tree builder makes the top's own subtrees below
+the taps, and ``flow/classifier/clock_subtrees.tcl`` delays each of them, and
+each SRAM clock pin, to the lanes' mean register arrival.
+
+The wires of the trunk, the crossbar and the legs are drawn by
+``flow/classifier/htree_wires.tcl`` before the global route, not left to the
+routers. Each horizontal arm (trunk and crossbar) takes one met5 track near
+the spine centre line and each leg one met4 track on its lane's clock pin
+column, chosen clear of the straps, the SRAMs, the lanes and the other arms.
+Every buffer pin is reached by a via stack of its own. The wires are held as
+special wiring through the global route, the detailed route and the ECO round,
+so no router can move them or take their tracks, and they become routed wiring
+of the same shapes before fill and extraction. During the global route alone,
+their met4 and met5 shapes, widened by the tree's spacing, are also routing
+obstructions.
+
+``flow/classifier/htree_route.tcl`` draws the same wires in a session of its
+own, where they stand as obstacles, and routes only the two ``pclk`` root
+wires (from ``pclk_root`` to its repeater and on to the ``pclk`` tree) on met4
+and met5, and their guides replace the main global route's.
 
 .. list-table::
    :header-rows: 1
@@ -641,15 +658,53 @@ added as ``flow/classifier/htree_wires.tcl``. top-29 was built without it.
      - crossbar ends and leg ends
      - the top's own subtrees
 
-top-29 holds these 18 buffers and 333 delay buffers (``htree_delay_*``,
-clkbuf_2 and clkbuf_4) in the subtrees. ``make htree-layers`` fails on
-top-29: ``htree_trunk_1_net`` leaves met5 for 82.8 um of met3 in the spine's
-centre band, and ``htree_centre_east_net`` runs 10.1 um on met1 between two of
-its load pins, against the 10 um allowed. The miss stands in the pending
-list. The clock targets below pass.
+The top of release-1.0 holds these 18 buffers and 333 delay buffers
+(``htree_delay_*``, 329 clkbuf_2 and 4 clkbuf_4) in the subtrees, as counted
+in its view netlist. ``make htree-layers`` passes on release-1.0. Each of the
+eight nets of the trunk, the crossbar and the legs runs on met4 and met5, and
+its longest piece below met4 is 0.0 um, against the 1 um allowed for a drop
+to a buffer pin. Its wires
+by layer are below, in um.
 
-The arrival at each lane clock pin, from ``make tap-arrival`` on top-29's
-extracted parasitics, in ns:
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - met4
+     - met5
+   * - ``htree_root_net``
+     - 1.2
+     - 595.2
+   * - ``htree_trunk_1_net``
+     - 22.8
+     - 596.6
+   * - ``htree_centre_west_net``
+     - 7.9
+     - 557.9
+   * - ``htree_centre_east_net``
+     - 11.8
+     - 544.6
+   * - ``htree_leg_north_west_net``
+     - 663.1
+     - 
+   * - ``htree_leg_south_west_net``
+     - 656.5
+     - 
+   * - ``htree_leg_north_east_net``
+     - 657.7
+     - 
+   * - ``htree_leg_south_east_net``
+     - 656.0
+     - 
+   * - total
+     - 2,677.0
+     - 2,294.3
+
+The met4 of the trunk and crossbar nets is the short runs between their met5
+track and the via stacks at the buffer pins. The clock targets below pass.
+
+The arrival at each lane clock pin, from ``make tap-arrival`` on the
+extracted parasitics of release-1.0, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -661,27 +716,27 @@ extracted parasitics, in ns:
      - ``u_lane3``
      - Spread (limit 0.15)
    * - slow
-     - 2.241
-     - 2.194
-     - 2.206
-     - 2.129
-     - 0.111
+     - 2.283
+     - 2.248
+     - 2.284
+     - 2.209
+     - 0.076
    * - typical
-     - 1.242
+     - 1.262
+     - 1.248
+     - 1.265
      - 1.224
-     - 1.223
-     - 1.183
-     - 0.059
-   * - fast
-     - 0.836
-     - 0.825
-     - 0.823
-     - 0.796
      - 0.041
+   * - fast
+     - 0.851
+     - 0.842
+     - 0.853
+     - 0.825
+     - 0.028
 
 ``make clock-report`` times both levels flat and measures every clock pin on
 ``clk``. Insertion and skew count the registers of both levels, and the SRAM
-clock pins are listed apart (top-29 with lane-18, in ns).
+clock pins are listed apart (release-1.0, in ns).
 
 .. list-table::
    :header-rows: 1
@@ -692,20 +747,20 @@ clock pins are listed apart (top-29 with lane-18, in ns).
      - SRAM clock pins
      - Skew, registers of both levels (limit 0.7)
    * - slow
-     - 4.481 to 5.031
-     - 4.516 to 5.047
-     - 4.714 to 5.188
-     - 0.566
+     - 4.560 to 5.075
+     - 4.628 to 5.183
+     - 4.793 to 5.308
+     - 0.623
    * - typical
-     - 2.487 to 2.795
-     - 2.509 to 2.784
-     - 2.592 to 2.844
-     - 0.308
+     - 2.529 to 2.819
+     - 2.564 to 2.855
+     - 2.626 to 2.908
+     - 0.326
    * - fast
-     - 1.665 to 1.870
-     - 1.671 to 1.852
-     - 1.729 to 1.886
-     - 0.205
+     - 1.694 to 1.887
+     - 1.709 to 1.892
+     - 1.754 to 1.925
+     - 0.198
 
 The insertion limit is 6.0 ns from the pin to any register. Every figure
 above holds only while the following stay as they are:
@@ -735,20 +790,20 @@ boundary hold and the hold buffer area.
      - Value
      - Run
    * - hold, lane to spine, fast, ``func`` and ``shift``
-     - 0.107 ns
-     - ``make flat-timing``, top-29 with lane-18
+     - 0.121 ns
+     - ``make flat-timing``, release-1.0
    * - hold, spine to lane, fast, ``func`` and ``shift``
-     - 0.120 ns
-     - ``make flat-timing``, top-29 with lane-18
+     - 0.127 ns
+     - ``make flat-timing``, release-1.0
    * - hold buffers of the whole design (limit 8%)
-     - 227 cells, 2,272 um2, 0.15% of 1,563,149 um2
-     - ``make hold-area``, top-29 with lane-18
+     - 249 cells, 2,492 um2, 0.16% of 1,561,670 um2
+     - ``make hold-area``, release-1.0
    * - the top's own share
-     - 187 cells, 1,872 um2, 0.69% of 269,654 um2
-     - ``make hold-area``, top-29
+     - 209 cells, 2,092 um2, 0.78% of 268,175 um2
+     - ``make hold-area``, release-1.0
    * - each lane
      - 10 cells, 100 um2
-     - ``make hold-area``, lane-18
+     - ``make hold-area``, release-1.0
 
 Power
 -----
@@ -775,21 +830,22 @@ and the lanes' supply pins are tied to them inside the block.
      - 1%
      - 2%
    * - measured drop, ``VDD``
-     - 0.009% (0.162 mV), lane-18 sign-off
-     - 0.285% (5.13 mV), top-29 sign-off
+     - 0.009% (0.162 mV), release-1.0 sign-off
+     - 0.285% (5.13 mV), release-1.0 sign-off
    * - measured drop, ``VSS``
-     - 0.0069% (0.124 mV), lane-18 sign-off
-     - 0.269% (4.84 mV), top-29 sign-off
+     - 0.0069% (0.124 mV), release-1.0 sign-off
+     - 0.269% (4.84 mV), release-1.0 sign-off
    * - power on the workload, typical
-     - 12.25 mW, 6.18 mW of it clock, lane-18 sign-off
-     - 134 mW, top-29 sign-off
+     - 12.25 mW, 6.18 mW of it clock, release-1.0 sign-off
+     - 134 mW, release-1.0 sign-off
 
 The top's drop is worst at ``u_model/u_model_a`` and the lane's at a clock
 buffer. Both analyses are static with ideal supplies at the pins, and the
 top's assumes 6 mW for each SRAM, as the locked limits set. The top's power
-report gives 106.27 mW to its macros, the four lanes and the six SRAMs
-together. With the lanes at 12.25 mW each, the SRAMs would take about 57 mW,
-or about 9.5 mW each, which is more than the IR analysis assumes. The SRAMs'
+report of release-1.0 gives 106.27 mW to its macros, the four lanes and the
+six SRAMs together. With the lanes at 12.25 mW each, the SRAMs would take
+about 57 mW, or about 9.5 mW each, which is more than the IR analysis
+assumes. The SRAMs'
 own share was not read apart. The activity comes from the workload run
 without cell delays, so glitch power is left out.
 
@@ -799,8 +855,8 @@ Scan
 Both levels have full scan. In ``shift`` ``scan_en`` is 1 and both clocks run
 at 50 ns. ``scan_en`` is also the test enable of every clock gate
 (sky130_fd_sc_hd__sdlclkp_1), so every gate is open during shift. No chain
-mixes the clocks. The chains, from ``make scan-shift`` on top-29 and lane-18,
-all pass.
+mixes the clocks. The chains, from ``make scan-shift`` in release-1.0, all
+pass.
 
 .. list-table::
    :header-rows: 1
@@ -852,9 +908,10 @@ What the views leave out or estimate
 * The SRAMs have a typical view only. Their timing at the slow and fast
   corners is the typical figure with a 10% derate, an estimate.
 * The top's Liberty view and the top's sign-off rest on the lane's Liberty
-  view, an abstract of lane-18.
+  view, an abstract of the lane that release-1.0 built (the layout of
+  lane-18).
 * The view SDCs are exact only for the layout and corner that wrote them.
   They come from the views' own extraction and agree with sign-off within
-  1.6 ps (run record Stand-alone view constraints).
+  3.3 ps in release-1.0 (run record Stand-alone view constraints).
 * The top's IR analysis assumes 6 mW for each SRAM, and the power is that of
   a run without cell delays.

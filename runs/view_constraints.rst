@@ -165,3 +165,158 @@ What was not run or checked
 * The top's SDC that this run read differs from the one that top-29's
   sign-off read only by a ``group_path`` in its ``SCAN_EN_FREE`` branch,
   which neither session takes.
+
+release-1.0
+-----------
+
+In release-1.0, ``make signoff`` on a clean checkout of 0939db2 ran ``make
+views`` and then ``make views-sdc-check`` in its own build folder, on the ECO
+layouts that it had just built (top-31 and lane-18) and against its own
+sign-off reports. ``make views`` wrote all 30 files in 382 s, and the check
+took 73 s. From its log::
+
+    view SDCs against sign-off in build/signoff, tolerance 5 ps
+    VIEW-SDC classifier func  slow    setup view   0.085215  sign-off   0.081902 ns  difference     3.3 ps  PASS
+    VIEWS-SDC-CHECK PASS
+
+Every figure of the check is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Check
+     - Sign-off (ns)
+     - View (ns)
+     - Difference (ps)
+   * - lane
+     - ``func``
+     - slow
+     - setup
+     - 0.052398
+     - 0.053469
+     - 1.1
+   * - lane
+     - ``func``
+     - slow
+     - hold
+     - 0.327942
+     - 0.328175
+     - 0.2
+   * - lane
+     - ``func``
+     - fast
+     - setup
+     - 0.797027
+     - 0.796762
+     - -0.3
+   * - lane
+     - ``func``
+     - fast
+     - hold
+     - 0.040268
+     - 0.041297
+     - 1.0
+   * - lane
+     - ``shift``
+     - slow
+     - setup
+     - 28.052394
+     - 28.053466
+     - 1.1
+   * - lane
+     - ``shift``
+     - slow
+     - hold
+     - 0.327942
+     - 0.328175
+     - 0.2
+   * - lane
+     - ``shift``
+     - fast
+     - setup
+     - 29.143674
+     - 29.144075
+     - 0.4
+   * - lane
+     - ``shift``
+     - fast
+     - hold
+     - 0.040268
+     - 0.041297
+     - 1.0
+   * - top
+     - ``func``
+     - slow
+     - setup
+     - 0.081902
+     - 0.085215
+     - 3.3
+   * - top
+     - ``func``
+     - slow
+     - hold
+     - 0.260039
+     - 0.260782
+     - 0.7
+   * - top
+     - ``func``
+     - fast
+     - setup
+     - 4.701508
+     - 4.701495
+     - -0.0
+   * - top
+     - ``func``
+     - fast
+     - hold
+     - 0.036136
+     - 0.036506
+     - 0.4
+   * - top
+     - ``shift``
+     - slow
+     - setup
+     - 4.203740
+     - 4.204191
+     - 0.5
+   * - top
+     - ``shift``
+     - slow
+     - hold
+     - 0.260039
+     - 0.260782
+     - 0.7
+   * - top
+     - ``shift``
+     - fast
+     - setup
+     - 7.870689
+     - 7.870899
+     - 0.2
+   * - top
+     - ``shift``
+     - fast
+     - hold
+     - 0.036136
+     - 0.036506
+     - 0.4
+
+The lane's figures are lane-18's to the last digit, and its func slow view SDC
+again takes ``g_tree[0].g_word[15]...leaf[4]`` as its reference register,
+against sign-off's ``g_tree[4].g_word[12]...leaf[1]``. At the top the view
+SDCs and sign-off take the same registers (``u_density2/result2_rho[15]`` for
+``clk`` and ``u_registers/bridge_address[5]`` for ``pclk`` at slow), which
+leaves the two extractions as the cause of the difference, as on top-29. The
+top's slow SPEF is 32,392,907 bytes at sign-off and 32,423,314 in the views.
+The largest difference, 3.3 ps on the top's func setup at slow, is larger than
+top-29's 1.6 ps and stays within the 5 ps tolerance.
+
+Not run in release-1.0:
+
+* the check at the typical corner, since the target checks slow and fast
+  only (the typical view SDCs were written);
+* ``make views-sdc-check-negative`` and ``make views-negative``, which
+  ``make signoff`` does not run.
