@@ -23,7 +23,7 @@ while {[gets $input line] >= 0} {
   if {$section eq "NAME_MAP" && [regexp {^(\*\d+)\s+(\S+)$} $line -> index name] && $name eq $instance} {
     set node $index:$pin
   }
-  if {$section eq "RES" && [regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+$} $line -> id first second]
+  if {$section eq "RES" && [regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s*$} $line -> id first second]
       && $node in [list $first $second]} {
     if {$ohms_per_unit eq ""} {
       puts "SPEF EDIT FAIL: no *R_UNIT ahead of the resistors"
