@@ -248,8 +248,7 @@ doc/images/%_routed.png: FORCE
 	PICTURE_DB=build/$*/results/sky130hd/$*/$(PICTURE_VARIANT)/6_final.odb PICTURE_FILE=$@ PICTURE_WIDTH=600 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
 
-# The lane's final layout is its ECO round (lane-18), and so is the top's
-# (top-29).
+# The final layout of each level is its ECO round.
 doc/images/lane_routed.png: PICTURE_VARIANT = eco
 doc/images/classifier_routed.png: PICTURE_VARIANT = eco
 

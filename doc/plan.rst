@@ -779,8 +779,10 @@ clock pins.
   legs' loads with their inputs on the leg's column.
 - ``make tap-arrival`` reports the arrival at each lane pin at each corner,
   ``make clock-report`` the insertion and skew of both levels, and
-  ``make htree-layers`` the tree's wires by layer. The run record of the
-  release (make signoff from a clean checkout) keeps their excerpts.
+  ``make htree-layers`` the tree's wires by layer. The run record make
+  signoff from a clean checkout keeps their excerpts from release 1.0
+  (section release-1.0): lane pin spread 0.076 ns slow, no H-tree wire below
+  met4, skew 0.623 ns slow.
 
 The top's registers and the SRAM clock pins hang on clock-tree subtrees
 that start at the crossbar ends and the legs. Their latency is matched to the

@@ -180,3 +180,203 @@ The lane's run ends ``SIGNOFF PASS lane: 27 passed`` and the top's ``SIGNOFF
 PASS classifier: 30 passed``, again with top-29's figures (setup 0.23396 ns,
 hold 0.044636 ns, cell area 2.7848e5 um2 as printed). The one failure is the
 listed htree-layers miss.
+
+release-1.0: ``make signoff`` at 0939db2
+----------------------------------------
+
+Release 1.0 was built from a clean clone of 0939db2 with an empty build
+folder. ``make signoff NUM_CORES=14`` ran synthesis of both levels to their
+GDS, the ECO round of each level, ``signoff run`` at each level, every own
+check and the views. It took 3 h 24 min of wall time (906 min of CPU, 6.1 GB
+at most). The flows ran at their fixed eight threads. This machine is slower
+than the one of release-3, and the top's flow now draws the H-tree and runs
+the longer ECO round of top-31, so the top's build took 93 min (release-3:
+40 min).
+
+Summary that the script printed (times in seconds)::
+
+    PASS lane-gds in 3707
+    PASS lane-abstract in 81
+    PASS lane-signoff in 625
+    PASS classifier-gds in 5603         synthesis to the ECO round's GDS
+    PASS classifier-signoff in 1758
+    PASS scan-shift in 223
+    PASS floorplan in 14
+    PASS flat-timing in 222
+    PASS clock-report in 112
+    PASS tap-arrival in 56
+    PASS htree-layers in 2
+    PASS hold-area in 9
+    PASS views in 382
+    PASS views-sdc-check in 73
+    PASS four-state in 2
+    0 steps failed
+
+Both levels came out with the figures of the layouts signed off before, so
+the release's layouts are lane-18 and top-31. The record check of each run
+compares every figure in runs/signoff.csv and passed (lane 17 of 17, top 18
+of 18). ``make pictures`` on this build gave both layout pictures byte for
+byte as committed. The global route's functional figures equal top-31's
+(``FUNCTIONAL slow setup wns -0.348 tns -0.59 hold wns 0.306``, fast hold
+0.049 ns).
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+The runs inside ``make signoff``::
+
+    SIGNOFF PASS lane: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS classifier: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Then, with the pending list empty, the release runs on the same build::
+
+    $ signoff run signoff/lane.toml --release -j 14
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lane: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    $ signoff run signoff/classifier.toml --release -j 14
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS classifier: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Each report.json of these runs marks the run as a release run with nothing
+left out. The lane's run took 15 min and the top's 28 min. ``lock`` is not
+applicable in the clean clone, which holds the project alone.
+
+The goals were judged in each run (``goals`` in report.json): the lane's die
+area, 595,966.6 um2 (at most 595,967), and the top's throughput 320.64
+decisions per us (at least 320), latency 12 cycles (at most 16), latency
+spread 0 (at most 0) and die area 5,990,745.6 um2 (at most 5,990,746).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - setup, slow (ns)
+     - 0.052398
+     - 0.081902
+   * - hold, fast (ns)
+     - 0.040268
+     - 0.036136
+   * - clock pin slew (ps)
+     - 105.4
+     - 125.4
+   * - cell area (um2)
+     - 327,888
+     - 276,750
+   * - wire length (um)
+     - 1,203,439
+     - 2,414,783
+   * - power on the workload (mW)
+     - 12.25 (6.18 clock)
+     - 134.0 (106.27 macros)
+   * - static IR drop, ``VDD``
+     - 0.009% (0.162 mV)
+     - 0.285% (5.134 mV)
+
+Clock: tap arrivals, wires by layer, insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make tap-arrival`` reads the final top with its extracted parasitics, one
+corner per session::
+
+    arrival slow     u_lane0    2.283 ns  driven by htree_lane0
+    arrival slow     u_lane1    2.248 ns  driven by htree_lane1
+    arrival slow     u_lane2    2.284 ns  driven by htree_lane2
+    arrival slow     u_lane3    2.209 ns  driven by htree_lane3
+    spread  slow       0.076 ns  (2.209 to 2.284, limit 0.150, extracted from build/classifier/spef/slow.spef)
+    arrival typical  u_lane0    1.262 ns  driven by htree_lane0
+    arrival typical  u_lane1    1.248 ns  driven by htree_lane1
+    arrival typical  u_lane2    1.265 ns  driven by htree_lane2
+    arrival typical  u_lane3    1.224 ns  driven by htree_lane3
+    spread  typical    0.041 ns  (1.224 to 1.265, limit 0.150, extracted from build/classifier/spef/typical.spef)
+    arrival fast     u_lane0    0.851 ns  driven by htree_lane0
+    arrival fast     u_lane1    0.842 ns  driven by htree_lane1
+    arrival fast     u_lane2    0.853 ns  driven by htree_lane2
+    arrival fast     u_lane3    0.825 ns  driven by htree_lane3
+    spread  fast       0.028 ns  (0.825 to 0.853, limit 0.150, extracted from build/classifier/spef/fast.spef)
+
+``make htree-layers`` gives the wires of the eight H-tree nets by layer (um)::
+
+    HTREE htree_root_net         met4 1.2, met5 595.2; longest piece below met4 0.0 um
+    HTREE htree_trunk_1_net      met4 22.8, met5 596.6; longest piece below met4 0.0 um
+    HTREE htree_centre_west_net  met4 7.9, met5 557.9; longest piece below met4 0.0 um
+    HTREE htree_leg_north_west_net met4 663.1; longest piece below met4 0.0 um
+    HTREE htree_leg_south_west_net met4 656.5; longest piece below met4 0.0 um
+    HTREE htree_centre_east_net  met4 11.8, met5 544.6; longest piece below met4 0.0 um
+    HTREE htree_leg_north_east_net met4 657.7; longest piece below met4 0.0 um
+    HTREE htree_leg_south_east_net met4 656.0; longest piece below met4 0.0 um
+    PASS every H-tree net runs on met4 and met5 but for its pin drops
+
+``make clock-report`` times both levels flat and counts the registers of
+both levels (ns). Its lane pin arrivals lie within 2 ps of tap-arrival's,
+since it reads the lanes through their own parasitics rather than their
+timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, pin to register (limit 6.0)
+     - Skew (limit 0.7)
+     - Lane pin spread (limit 0.15)
+   * - slow
+     - 4.560 to 5.183
+     - 0.623
+     - 0.076
+   * - typical
+     - 2.529 to 2.855
+     - 0.326
+     - 0.041
+   * - fast
+     - 1.694 to 1.892
+     - 0.198
+     - 0.028
+
+Other own checks
+~~~~~~~~~~~~~~~~
+
+* ``make flat-timing``: PASS. Whole design setup 0.085 ns slow, hold 0.025
+  ns fast (``func``); lane to spine setup 8.095 ns slow, hold 0.121 ns fast;
+  spine to lane setup 5.997 ns slow, hold 0.127 ns fast; ``shift`` whole
+  design setup 4.204 ns slow, hold 0.025 ns fast.
+* ``make hold-area``: PASS, 0.16% of the whole design's cell area (the top's
+  own share 0.78%).
+* ``make scan-shift``: PASS at both levels, 12 chains flushed.
+* ``make check-floorplan``: FLOORPLAN CHECK PASSED at both levels.
+* ``make views``: PASS, and ``make views-sdc-check``: 16 of 16 within 5 ps
+  of sign-off, largest difference 3.3 ps (top, ``func`` setup at slow).
+* ``make four-state``: PASS, no control output unknown after reset.
+
+Negative tests
+~~~~~~~~~~~~~~
+
+``make signoff`` does not run the own checks' negative tests, so they were
+run afterwards on this build. Six of them failed as they should (tap-arrival,
+htree-layers, hold-area, scan-shift, four-state and check-floorplan).
+``make flat-timing-negative`` and ``make clock-report-negative`` could not
+run: both stopped in ``scripts/spef_pin_resistance.tcl``, the editor that
+raises the resistance at ``u_lane1:clk`` in a copy of the top's SPEF, with
+``SPEF EDIT FAIL: no resistor touches u_lane1:clk``. Since the H-tree is
+drawn, the leg-end buffer reaches the lane pin by one resistor, and OpenRCX
+writes that line with a trailing space, which the editor's pattern did not
+allow. With the pattern fixed (committed with this record), both ran
+on this build and failed as they should::
+
+    edited copy: 1 resistors at u_lane1:clk set to 50 kOhm
+    FAIL hold spine_to_lane -1.833 ns
+    flat-timing-negative: the check failed on hold into u_lane1, as it should
+    edited copy: 1 resistors at u_lane1:clk set to 10 kOhm
+    FAIL skew across both levels 0.843 ns, limit 0.7 ns
+    FAIL lane clock pin spread 0.429 ns, limit 0.15 ns
+    clock-report-negative: the check failed on the spread with u_lane1 latest, as it should
+
+``make views-negative`` and ``make views-sdc-check-negative`` ran after the
+lane's release run and failed as they should (a view SPEF with one net
+missing, and a lane view SDC with one input delay raised by 0.5 ns).
+
+Not run in this build: ``make model``, and the view SDC check at the typical
+corner (the target compares slow and fast only).

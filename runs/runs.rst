@@ -552,3 +552,13 @@ figure at global routing, then sign-off's.
      - 2 router markers left by the ECO round
      - not recorded
      - Top clock tree and routing
+   * - release-1.0
+     - both, 6
+     - ``make signoff`` from a clean checkout of 0939db2, 15 of 15 steps passing, then ``signoff run --release`` at both levels: lane and top SIGNOFF PASS with the layouts and figures of lane-18 and top-31
+     - flow -0.348 (functional, global route); sign-off lane 0.052, top 0.082 (slow)
+     - flow -0.59 (functional, global route); sign-off 0
+     - sign-off lane 0.040, top 0.036 (fast)
+     - 1 gcell (met1), as top-31
+     - 0 (router); deck passes at both levels
+     - lane 327,888, top 276,750 (sign-off's cell area)
+     - make signoff from a clean checkout

@@ -314,9 +314,14 @@ top's slow SPEF is 32,392,907 bytes at sign-off and 32,423,314 in the views.
 The largest difference, 3.3 ps on the top's func setup at slow, is larger than
 top-29's 1.6 ps and stays within the 5 ps tolerance.
 
-Not run in release-1.0:
+``make signoff`` does not run ``make views-sdc-check-negative`` and ``make
+views-negative``. Both were run on the same build after the lane's release
+run and failed as they should::
 
-* the check at the typical corner, since the target checks slow and fast
-  only (the typical view SDCs were written);
-* ``make views-sdc-check-negative`` and ``make views-negative``, which
-  ``make signoff`` does not run.
+    VIEW SDC CHECK FAIL: lane func slow: 1 figures differ from sign-off by more than 5 ps
+    views-sdc-check-negative: the check failed on the changed port delay, as it should
+    FAIL 1 drivers with loads have no parasitics in build/views/negative/typical.spef
+    views-negative: the view failed on the missing net, as it should
+
+Not run in release-1.0: the check at the typical corner, since the target
+checks slow and fast only (the typical view SDCs were written).

@@ -12,29 +12,37 @@ APB register block and the pipeline stations.
 
 ![Routed top level](doc/images/classifier_routed.png)
 
-The picture shows the routed top of run top-31 after its ECO round: the four
-lane abstracts in a 2x2 grid, the two SRAM rows in the spine, the H-tree's
-drawn met5 trunk and crossbar along the spine centre line with its met4 legs
-to the lane clock pins, and the top's own routing in the bands between them.
-The routed lane (lane-18, which this build rebuilt with the same figures) and
-the top's placement are in `doc/images` beside it.
+The picture shows the routed top of release 1.0 (the layout of top-31 after
+its ECO round): the four lane abstracts in a 2x2 grid, the two SRAM rows in
+the spine, the H-tree's drawn met5 trunk and crossbar along the spine centre
+line with its met4 legs to the lane clock pins, and the top's own routing in
+the bands between them. The release build drew it again byte for byte. The
+routed lane and the top's placement are in `doc/images` beside it.
 
 ## Status
 
-Both levels are **signed off** on the layouts of this build. Both levels are
-synthesized at full size from the frozen RTL, placed on their designed
+**Release 1.0** is commit 0939db2. `make signoff` on a clean checkout of it
+with an empty build folder (run release-1.0, 3 h 24 min) rebuilt both levels
+from the frozen RTL to GDS, ran the whole `signoff run` of each level and
+every own check, and wrote the views: 15 of 15 steps passed. With the pending
+list empty, `signoff run signoff/lane.toml --release` and `signoff run
+signoff/classifier.toml --release` on that build both end **SIGNOFF PASS**.
+Both levels are **signed off**. The run record is runs/make_signoff.rst,
+section release-1.0.
+
+Both levels are synthesized at full size, placed on their designed
 floorplans with full scan, given their clock trees (the stock tree inside the
 lane, the scripted H-tree with matched subtrees at the top) and routed to a
-GDS. Release 1.0 (a `make signoff` from a clean checkout of the release
-commit, then the `--release` runs) has not been built; see the open items.
+GDS. The release rebuilt the layouts signed off before it, lane-18 and
+top-31, with the same figures: setup and hold equal to the last printed
+digit, and every recorded figure within the record check's tolerance.
 
-- Lane: rebuilt from its RTL with the figures of lane-18. Its whole
-  `signoff run signoff/lane.toml --record` ends **SIGNOFF PASS** with 28
-  checks passing (setup 0.052 ns, hold 0.040 ns, no slew or capacitance
+- Lane (lane-18's layout): its whole `signoff run signoff/lane.toml` ends
+  **SIGNOFF PASS** with 28 checks passing (setup 0.052 ns, hold 0.040 ns, no slew or capacitance
   miss, drc, lvs, antenna, mutants 30/30 and 20/20, and the die area goal
   at the frozen outline).
-- Top (run top-31 with its ECO round): its whole `signoff run
-  signoff/classifier.toml --record` ends **SIGNOFF PASS** with 30 checks
+- Top (top-31's layout with its ECO round): its whole `signoff run
+  signoff/classifier.toml` ends **SIGNOFF PASS** with 30 checks
   passing: setup 0.082 ns, hold 0.036 ns, no slew, capacitance or fanout
   miss at any corner, clock pin slew 125.4 ps (limit 150), no antenna net,
   routing, drc, lvs, ir (0.285%), power (134 mW), mutants, levels, and all
@@ -67,30 +75,30 @@ top's timing in the flow rests on the lane's abstract, so both are estimates.
 |---|---|---|---|
 | Throughput | at least 320 decisions per us | 320.64 | bench `test=workload` |
 | West-to-east latency | at most 16 cycles, equal in all lanes | 12, spread 0 | bench `test=workload` |
-| Lane size at 6 trees per ensemble | about 18,000 cells (36,000 in the locked limits) | 21,413 cells synthesized, 19,222 without buffers and ties | trial synthesis, lane-18 sign-off |
+| Lane size at 6 trees per ensemble | about 18,000 cells (36,000 in the locked limits) | 21,413 cells synthesized, 19,222 without buffers and ties | trial synthesis, release-1.0 lane sign-off |
 | Top's own size | about 14,000 cells | 11,268 cells (10,406 without buffers and ties) | trial synthesis |
-| Lane setup, slow corner, extracted | not negative | 0.052 ns | lane-18 sign-off |
-| Lane hold, extracted | not negative | 0.040 ns fast | lane-18 sign-off |
-| Lane slew, capacitance, port buffers | Liberty's limits | none over; both `scan_in` ports buffered (buf_16) | lane-18 sign-off |
-| Top setup and hold, extracted | not negative | setup 0.082 ns (slow), hold 0.036 ns (fast), both modes | top-31 sign-off |
-| Top slew and capacitance | 0.75 ns and Liberty's limits | none over at any corner; clock pin slew 125.4 ps at typical (limit 150) | top-31 sign-off |
-| Top power on the workload | reported | 134 mW (106.3 mW of it in the macros), each lane at the 12.25 mW of its own run | top-31 sign-off |
-| H-tree on met4 and met5 | only, drops to the buffer pins aside | met4 and met5 only: no wire piece of the eight H-tree nets below met4 (the check allows 1 um) | `make htree-layers`, top-31 |
+| Lane setup, slow corner, extracted | not negative | 0.052 ns | release-1.0 lane sign-off |
+| Lane hold, extracted | not negative | 0.040 ns fast | release-1.0 lane sign-off |
+| Lane slew, capacitance, port buffers | Liberty's limits | none over; both `scan_in` ports buffered (buf_16) | release-1.0 lane sign-off |
+| Top setup and hold, extracted | not negative | setup 0.082 ns (slow), hold 0.036 ns (fast), both modes | release-1.0 sign-off |
+| Top slew and capacitance | 0.75 ns and Liberty's limits | none over at any corner; clock pin slew 125.4 ps at typical (limit 150) | release-1.0 sign-off |
+| Top power on the workload | reported | 134 mW (106.3 mW of it in the macros), each lane at the 12.25 mW of its own run | release-1.0 sign-off |
+| H-tree on met4 and met5 | only, drops to the buffer pins aside | met4 and met5 only: no wire piece of the eight H-tree nets below met4 (the check allows 1 um) | `make htree-layers`, release-1.0 |
 | Lane starting utilization | 50% | 51.8% with a tie cell for each load | lane-14 placement |
-| Top starting utilization, flat measure | 46% | 46.9% | `make check-floorplan`, the placement of top-27, top-29 and top-31 |
-| Channel between west and east lanes | at most 25 um | 24.84 um | `make check-floorplan`, the placement of top-27, top-29 and top-31 |
-| Clock insertion from the pin to any flop | at most 6.0 ns | 4.560 to 5.183 ns at the slow corner (2.529 to 2.855 typical, 1.694 to 1.892 fast), registers of both levels | `make clock-report`, top-31 |
-| Skew across both levels | at most 0.7 ns | 0.623 ns slow, 0.326 ns typical, 0.198 ns fast | `make clock-report`, top-31 |
-| Spread at the four lane clock pins | at most 0.15 ns | 0.076 ns slow, 0.041 ns typical, 0.028 ns fast, routed, from both `make clock-report` and `make tap-arrival` | top-31 |
-| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.121 ns, spine to lane 0.127 ns (fast, both modes); setup 8.095 and 5.997 ns (slow); whole design: hold 0.025 ns fast, setup 0.085 ns slow | `make flat-timing`, top-31 |
-| Hold buffer area | under 8% of cell area | 0.16%, the top's own share 0.78% | `make hold-area`, top-31 |
-| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.16 mV); top 0.285% (5.13 mV), fed at the 176 met5 strap ends of each net | lane-18 and top-31 sign-off |
-| Lane power on the workload | reported | 12.25 mW (6.18 mW of it clock) | lane-18 sign-off |
+| Top starting utilization, flat measure | 46% | 46.9% | `make check-floorplan`, the placement of top-27, top-29, top-31 and release-1.0 |
+| Channel between west and east lanes | at most 25 um | 24.84 um | `make check-floorplan`, the placement of top-27, top-29, top-31 and release-1.0 |
+| Clock insertion from the pin to any flop | at most 6.0 ns | 4.560 to 5.183 ns at the slow corner (2.529 to 2.855 typical, 1.694 to 1.892 fast), registers of both levels | `make clock-report`, release-1.0 |
+| Skew across both levels | at most 0.7 ns | 0.623 ns slow, 0.326 ns typical, 0.198 ns fast | `make clock-report`, release-1.0 |
+| Spread at the four lane clock pins | at most 0.15 ns | 0.076 ns slow, 0.041 ns typical, 0.028 ns fast, routed | `make clock-report` and `make tap-arrival`, release-1.0 |
+| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.121 ns, spine to lane 0.127 ns (fast, both modes); setup 8.095 and 5.997 ns (slow); whole design: hold 0.025 ns fast, setup 0.085 ns slow | `make flat-timing`, release-1.0 |
+| Hold buffer area | under 8% of cell area | 0.16%, the top's own share 0.78% | `make hold-area`, release-1.0 |
+| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.16 mV); top 0.285% (5.13 mV), fed at the 176 met5 strap ends of each net | release-1.0 sign-off of both levels |
+| Lane power on the workload | reported | 12.25 mW (6.18 mW of it clock) | release-1.0 lane sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.3% (the empty default of the APB register decode is missed); the check passes in CI | earlier coverage run on the frozen RTL; `make test` |
 | Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 with the lane testbench (29/30 and 18/20 without it); top 30/30 and 19/20 or 20/20 | `make test` |
 | No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
-| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed | `make scan-shift` on the routed lane and top-31 |
-| View SDCs read without the `signoff` command | worst slack of each mode as sign-off's, slow and fast | 16 of 16 within 5 ps, largest difference 3.3 ps (top, func setup at slow) | `make views-sdc-check`, top-31 and lane-18 |
+| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed | `make scan-shift` on the routed lane and top, release-1.0 |
+| View SDCs read without the `signoff` command | worst slack of each mode as sign-off's, slow and fast | 16 of 16 within 5 ps, largest difference 3.3 ps (top, func setup at slow) | `make views-sdc-check`, release-1.0 |
 
 ## Using the repository
 
@@ -147,17 +155,20 @@ writes carry those delays as fixed figures and read without the command.
 
 ## Open items
 
-Every miss below stands in `signoff/pending` with its figure.
+The pending list (`signoff/pending`) is empty: no check of either level
+fails. The items below are known weaknesses of release 1.0.
+
+- At the release commit, `make flat-timing-negative` and `make
+  clock-report-negative` stop before their check: the SPEF editor that
+  delays a lane clock pin did not accept the trailing space that OpenRCX
+  writes after the drawn H-tree's lane pin resistor. The editor is fixed
+  after the release (ebf59b5), and both tests then failed as they should on
+  the release build. `make signoff` does not run the negative tests.
 
 - The top's setup margin is 0.082 ns (top-29: 0.234 ns). The worst path lies
   between two `u_density0` registers whose clocks drew 0.55 ns apart at the
   slow corner with the new tree, and the ECO round mends it by resizing; the
   subtree matching at the taps was not changed.
-- Release 1.0 is not built: `make signoff` from a clean checkout of the
-  commit that the top-31 layout comes from, and the `--release` runs of both
-  levels, have not been run. The last clean-checkout run is release-3
-  (4a47e49, before the H-tree wiring), which rebuilt lane-18 and top-29 with
-  their figures in 103 min.
 - The repairs on the global route move each of their repeaters that lands
   over a lane to the nearest free row, up to 1,000 um away, so a net can
   end up longer than the repair judged it.
