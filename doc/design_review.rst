@@ -5,7 +5,10 @@ The plan was reviewed before design work began, by working concrete cases
 through it and recomputing its budgets. Rows 1 to 9 are the faults that review
 found, and N1 to N4 are its smaller notes that led to a change. S1 to S4 are
 cases from a second review of the plan. Every row held for the plan as it then
-stood, and the plan and the interface note now carry the fix.
+stood, and the plan and the interface note now carry the fix. E1 is the hazard
+that release 1.1 mends by a functional ECO, and E2 to E8 are the faults that a
+review of that change found in the specification, given only the interface
+note, the plan and the proposed change.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +161,72 @@ stood, and the plan and the interface note now carry the fix.
        feature index with its source bits and 8-bit mapping. A feature equal
        to the threshold goes to the right child.
      - ``test=broadcast``
+   * - E1
+     - Run is set with ``BLEND_SHIFT`` = 8 and the edges away from their reset
+       values, and ``apb_presetn`` is sampled low on the first ``pclk`` edge
+       after that write, 40 ns later. It clears the settings on that edge,
+       while the ``clk`` side may copy them up to 62.7 ns after the write, so
+       the shadows can take a mix of old and reset bits. Every cluster of the
+       short run is blended with that mix and writes its density back.
+     - high
+     - A register holds the last sample of ``apb_presetn``, and the settings
+       are cleared on the edge after one that sampled it low, so they cannot
+       change before the copy. An assertion in the register block checks
+       that the edge after a start leaves them alone.
+     - ``test=presetn_start``, at 12.475 ns and at a 20.9 ns ``clk`` period;
+       ``make eco-failing-case``
+   * - E2
+     - The first synchronizer stage resolves late on the first ``clk`` edge
+       after the run bit changes, so the copy falls on the fifth edge. A
+       cluster sampled on the fourth edge is ignored, where the acceptance
+       rule said it is accepted, and the same holds for the fall.
+     - medium
+     - The acceptance rule gives five edges for certainty, and four unless the
+       first stage resolves late. The plan's fall of the run bit allows the
+       fourth edge.
+     - none: a simulation without delays has no metastability
+   * - E3
+     - With ``apb_presetn`` first sampled low on ``W + 1``, the ``clk`` side
+       sees the run bit for three or four cycles, not two to four, since its
+       rise and fall take the same path.
+     - low
+     - The interface note says three or four.
+     - ``test=presetn_start`` (accepted clusters counted for each lane)
+   * - E4
+     - The text on ``apb_presetn`` alone said that every ``pclk`` register is
+       cleared on an edge that samples it low, then that the settings are
+       cleared one edge later.
+     - low
+     - The settings are named as the exception.
+     - none (text)
+   * - E5
+     - ``apb_presetn`` sampled low on ``W`` itself: the settings are cleared
+       on ``W + 1``, which the rule "``W + 2`` or later" did not allow for,
+       and a run whose settings were not written since the last reset takes
+       the reset values, not "the written settings".
+     - low
+     - The rule holds once the write has completed. The run takes the
+       settings that stood at ``W``.
+     - ``test=presetn_start`` (offset ``W``: no response, no cluster
+       accepted, settings read back at their reset values)
+   * - E6
+     - ``rst_n`` in the same cycles: clusters accepted on the nine edges
+       before ``rst_n`` is first sampled low are lost with their density
+       write-backs, not decided as usual.
+     - low
+     - The note refers to the ``rst_n`` rules.
+     - ``test=presetn_start`` (two iterations with ``rst_n``)
+   * - E7
+     - A settings write after the copy, followed by ``apb_presetn``, never
+       takes effect, while the register map said that it takes effect at the
+       next start.
+     - low
+     - The register map says "unless ``apb_presetn`` clears it first".
+     - none: no bench case makes this write
+   * - E8
+     - Whether ``apb_pready`` can be high on an edge that samples
+       ``apb_presetn`` low was not stated per edge.
+     - low
+     - The note says that no transfer completes on such an edge and that
+       ``apb_pready`` is 0 there.
+     - ``test=presetn_start`` (offset ``W``: no ``apb_pready``)

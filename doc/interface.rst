@@ -31,7 +31,11 @@ Clocks and resets
      - Synchronous, active low, sampled by ``pclk``. Minimum width two
        ``pclk`` cycles.
 
-In scan shift mode (``scan_en`` = 1) both clocks run at 20 MHz.
+In scan shift mode (``scan_en`` = 1) both clocks run at 20 MHz. Shifting
+leaves every register, the run bit and the settings among them, with the
+chains' data. Before functional use, both resets are asserted for their
+minimum widths with ``scan_en`` = 0, and the model is broadcast again before
+the run bit is set.
 
 Top-level ports
 ---------------
@@ -309,10 +313,11 @@ Acceptance
   cluster words are ignored and produce nothing.
 
   The run bit reaches the ``clk`` side through a two-stage synchronizer. A
-  cluster sampled four or more ``clk`` edges after the ``pclk`` edge that
+  cluster sampled five or more ``clk`` edges after the ``pclk`` edge that
   ends the ``CONTROL`` write is accepted (run set) or ignored (run cleared).
-  Closer to that edge either can happen. The same holds for the fall of the
-  run bit after ``apb_presetn`` is sampled low.
+  Closer to that edge either can happen. Four edges are enough unless the
+  first stage resolves late on the first edge after the change. The same
+  holds for the fall of the run bit after ``apb_presetn`` is sampled low.
 
 APB
 ---
@@ -414,7 +419,8 @@ bits.
 ``BLEND_SHIFT`` and ``EDGE0`` to ``EDGE2`` are copied into the ``clk`` domain
 when the run bit rises there. A write to them while the block runs takes effect
 at the next start, even one in the access right after the write that sets the
-run bit.
+run bit, unless ``apb_presetn`` clears it first. ``apb_presetn`` cannot
+change them before the copy (see "Where requests meet").
 
 Density window
   A write stores the 32-bit word in the bin and sets the bin's valid bit, so
@@ -511,7 +517,18 @@ Resets
 
 ``apb_presetn`` alone
   Clears the ``pclk`` registers, so the run bit falls and clusters are ignored
-  once the ``clk`` side sees it. Through a synchronizer it also resets the
+  once the ``clk`` side sees it. The run bit and the other ``pclk`` registers,
+  except ``BLEND_SHIFT`` and ``EDGE0`` to ``EDGE2``, are cleared on each edge
+  that samples ``apb_presetn`` low. No transfer completes on such an edge,
+  and ``apb_pready`` is 0 there. The four settings are cleared one ``pclk``
+  cycle later, on each edge that follows one that sampled ``apb_presetn``
+  low, so they hold still while the ``clk`` side copies them after a start
+  (see "Where requests meet"). At the minimum width of two cycles, they hold
+  their reset values from the second edge that samples ``apb_presetn`` low,
+  before any access can start. A pulse of one cycle, which is out of
+  specification, still clears them, one edge later.
+
+  ``apb_presetn`` also resets, through a synchronizer, the
   ``clk`` half of the APB bridge and ``model_loaded`` and stops a running
   broadcast. A new broadcast is therefore needed before the run bit can be set
   again. The memories, the node and parameter registers, the density valid
@@ -543,6 +560,41 @@ Run bit against broadcast
   Setting ``CONTROL.run`` gets ``apb_pslverr`` while a broadcast runs or
   ``model_loaded`` is 0. After a ``BROADCAST`` write has completed, the run
   bit can be set once ``STATUS.model_loaded`` reads 1.
+
+``apb_presetn`` against a start
+  Let ``W`` be the ``pclk`` edge that completes the ``CONTROL`` write that
+  sets the run bit, and ``W + n`` the ``n``-th ``pclk`` edge after it. The
+  ``clk`` side copies ``BLEND_SHIFT`` and ``EDGE0`` to ``EDGE2`` on the rise
+  of the synchronized run bit, no later than 62.7 ns after ``W`` at the slow
+  corner (a conservative bound). Once the write has completed, the settings
+  change only on a completed write to them, which comes no sooner than
+  ``W + 2``, and on the edge after one that samples ``apb_presetn`` low,
+  which is then also ``W + 2`` or later. The shadows, the run synchronizer
+  and its edge detect have no reset. So every run uses the settings that
+  stood at ``W``, whatever the resets do:
+
+  * ``apb_presetn`` sampled low on ``W``: the write does not take effect and
+    gets no response. The run bit stays 0, the ``clk`` side makes no copy,
+    and no cluster is accepted. The settings are cleared from ``W + 1``.
+  * ``apb_presetn`` first sampled low on ``W + 1``: the run bit is 1 for one
+    ``pclk`` cycle (40 ns), which the ``clk`` side sees for three or four
+    ``clk`` cycles, since its rise and fall take the same path. The copy
+    takes the settings that stood at ``W``. The clusters accepted while the
+    ``clk`` side sees the run bit are decided with those settings, and their
+    densities are written back as usual. The settings are cleared from
+    ``W + 2`` on, and a later start copies what stands then.
+  * ``apb_presetn`` first sampled low on ``W + 2`` or later: the copy has
+    been made, and the run goes on with the settings that stood at ``W``
+    until the ``clk`` side sees the run bit fall.
+
+  ``rst_n`` in the same cycles, alone or with ``apb_presetn``, changes
+  neither the settings nor the ``clk``-side copies, and otherwise acts as
+  under "``rst_n`` alone": clusters on edges that sample it low are ignored,
+  those accepted on the nine edges before the first such edge are lost with
+  their density write-backs, and a cluster accepted after it, while the
+  ``clk`` side still sees the run bit, uses the copied settings. A start in
+  the first access after ``apb_presetn`` rises gets ``apb_pslverr``, since
+  ``apb_presetn`` clears ``model_loaded`` (see "Run bit against broadcast").
 
 Two resets together
   Each reset does what is listed above for it. Their order does not matter.

@@ -517,16 +517,19 @@ had in fact completed, which is safe. At T = 6 the engine reads
 ``apb_presetn``
 ~~~~~~~~~~~~~~~
 
-``apb_presetn`` clears the ``pclk`` registers. The run bit falls, the settings
-return to their reset values and the bit behind ``STATUS.model_loaded`` is
-cleared. A synchronizer brings the pin into ``clk``, where it resets the
+``apb_presetn`` clears the ``pclk`` registers. The run bit falls and the bit
+behind ``STATUS.model_loaded`` is cleared on each edge that samples the pin
+low. The settings return to their reset values one ``pclk`` cycle later, on
+each edge after one that sampled it low, through a register that holds the
+pin's last sample. A synchronizer brings the pin into ``clk``, where it resets the
 ``clk`` half of the bridge, clears ``model_loaded`` and stops the broadcast
 engine. A new broadcast is then needed before the run bit can be set.
 
 The memories, node and parameter registers, density valid bits, counters and
 shadow settings are kept. Clusters already accepted are decided normally.
 The ``clk`` copy of the run bit falls two or three ``clk`` edges after the
-``pclk`` edge that cleared it, and the input station ignores clusters from the
+``pclk`` edge that cleared it (four when the first synchronizer stage resolves
+late), and the input station ignores clusters from the
 edge after that. ``apb_pready`` stays low while the pin is low.
 
 ``apb_presetn`` must stay low for at least two ``pclk`` cycles (80 ns). The
@@ -583,7 +586,10 @@ on the fifth (62.4 ns) if the first stage resolves too late for the second.
 Every APB transfer takes at least two ``pclk`` cycles, and the registers add no
 wait states, so the settings were last written at least 80 ns before that
 ``pclk`` edge and cannot change until 80 ns after it, even when software writes
-them in the very next access. They are stable at the copy, and the first
+them in the very next access or asserts ``apb_presetn`` in the next cycle,
+whose clearing of the settings waits one more edge. Release 1.0 cleared them on
+the edge that sampled the pin low, 40 ns after the ``pclk`` edge, which could
+come before the copy and give the shadows a mix of old and reset bits. They are stable at the copy, and the first
 cluster uses them at its blend six edges later. The shadows are reloaded only
 by a rise of the synchronized run bit, so a setting written while the block
 runs takes effect at the next start, and ``rst_n`` neither clears nor reloads
