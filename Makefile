@@ -448,3 +448,4 @@ signoff:
 -include scripts/flat.mk
 -include scripts/views.mk
 -include flow/classifier/clock_targets.mk
+-include flow/classifier_eco/eco.mk

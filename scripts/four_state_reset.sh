@@ -27,7 +27,7 @@ for tool in iverilog vvp python3; do
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
-work=build/four_state/$variant
+work=${FOUR_STATE_DIR:-build/four_state}/$variant
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot create $work"
 
@@ -57,10 +57,14 @@ done
 # BUILD
 # The testbench goes first, so that its timescale also covers the RTL and the
 # SRAM models, which have none. The SRAM delays are in ns.
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-  fail "cannot read the file list from design.json"
+# FOUR_STATE_DESIGN names another design file, such as the ECO's patched copy.
+# Icarus cannot run concurrent assertions, so it leaves them out; Verilator
+# runs them in the bench.
+design_file=${FOUR_STATE_DESIGN:-design.json}
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_file") ||
+  fail "cannot read the file list from $design_file"
 start=$EPOCHREALTIME
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s classifier_reset_tb -o "$work/classifier_reset.vvp" \
+iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -DUNIT_DELAY= -s classifier_reset_tb -o "$work/classifier_reset.vvp" \
   tests/four_state/classifier_reset_tb.sv $rtl_files \
   "$work/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$work/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
   -l "$cells/primitives.v" -l "$cells/sky130_fd_sc_hd.v" > "$work/build.log" 2>&1

@@ -23,6 +23,8 @@ function_group() {
   run_step cases bash -c 'python3 model/make_cases.py && git diff --quiet -- tests/cases'
   run_step lane-function signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-lane
   run_step classifier-function signoff run signoff/classifier.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-classifier
+  run_step eco-function bash -c 'make eco-source && signoff run signoff/classifier_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-classifier-eco'
+  run_step eco-failing-case make eco-failing-case
 }
 
 # FLOW THROUGH GLOBAL PLACEMENT
@@ -41,7 +43,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in cases lane-function classifier-function lane-flow lane-early floorplan-negative classifier-synth classifier-early; do
+for name in cases lane-function classifier-function eco-function eco-failing-case lane-flow lane-early floorplan-negative classifier-synth classifier-early; do
   status="build/ci/$name.status"
   log="build/ci/$name.log"
   if [ -f "$status" ] && [ "$(cut -d' ' -f1 "$status")" = passed ]; then

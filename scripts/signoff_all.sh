@@ -65,10 +65,40 @@ if passed lane-gds && passed classifier-gds; then
 fi
 run_step four-state make four-state
 
+# RELEASE 1.1
+# The functional ECO on the released top: the patched copy, its synthesis,
+# the failing case on the released RTL, the ECO on the routed top, its
+# sign-off and the project's checks on it.
+run_step eco-source make eco-source
+run_step eco-failing-case make eco-failing-case
+if passed classifier-gds && passed eco-source; then
+  run_step eco-layout make eco-layout NUM_CORES="$cores"
+fi
+if passed eco-layout && passed lane-signoff; then
+  run_step eco-signoff signoff run signoff/classifier_eco.toml -j "$cores"
+fi
+if passed eco-layout; then
+  run_step eco-scan-shift make eco-scan-shift
+  run_step eco-floorplan make eco-check-floorplan
+  run_step eco-flat-timing make eco-check-flat-timing
+  run_step eco-clock-report make eco-check-clock-report
+  run_step eco-tap-arrival make eco-check-tap-arrival
+  run_step eco-htree-layers make eco-check-htree-layers
+  run_step eco-hold-area make eco-check-hold-area
+  run_step eco-views make eco-check-views
+fi
+if passed eco-signoff && passed eco-views; then
+  run_step eco-views-sdc-check make eco-check-views-sdc-check
+fi
+run_step eco-four-state make eco-four-state
+
 # SUMMARY
 failed=0
 for name in lane-gds lane-abstract lane-signoff classifier-gds classifier-signoff scan-shift floorplan \
-            flat-timing clock-report tap-arrival htree-layers hold-area views views-sdc-check four-state; do
+            flat-timing clock-report tap-arrival htree-layers hold-area views views-sdc-check four-state \
+            eco-source eco-failing-case eco-layout eco-signoff eco-scan-shift eco-floorplan eco-flat-timing \
+            eco-clock-report eco-tap-arrival eco-htree-layers eco-hold-area eco-views eco-views-sdc-check \
+            eco-four-state; do
   log="$out/$name.log"
   if passed "$name"; then
     echo "PASS $name in $(cut -d' ' -f2 "$out/$name.status") s"

@@ -1,0 +1,141 @@
+# FUNCTIONAL ECO OF THE TOP
+# Release 1.1 is release 1.0's routed top with the settings copy held stable
+# against apb_presetn. The released RTL, bench and flow stay as they are; the
+# patch in eco/ is applied to a copy under build/eco/src, which the ECO's
+# synthesis, its bench runs and its sign-off configuration read.
+ECO_PATCH = eco/settings_copy.patch
+ECO_BUILD = build/eco
+ECO_SOURCE = $(ECO_BUILD)/src
+ECO_COPIED = rtl tb model tests design.json
+
+$(ECO_BUILD)/src.sum: $(ECO_PATCH) $(shell git ls-files $(ECO_COPIED)) flow/classifier_eco/design_file.py
+
+# PATCHED COPY
+# The copy's cases are written by its own generator, and the design file names
+# the copy's sources, bench and cases from the project's root.
+$(ECO_BUILD)/src.done: $(ECO_BUILD)/src.sum
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	rsync -a $(ECO_COPIED) $(ECO_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $(ECO_PATCH)
+	python3 $(ECO_SOURCE)/model/make_cases.py
+	python3 flow/classifier_eco/design_file.py $(ECO_SOURCE) > $(ECO_BUILD)/design.json
+	touch $@
+
+eco-source: $(ECO_BUILD)/src.done
+
+# PATCHED SYNTHESIS
+# The flow's own synthesis of the top, on the patched sources, in a work area
+# of its own. Its netlist is the ECO's reference (files.synth).
+ECO_TOP_SOURCES = $(addprefix $(ECO_SOURCE)/,$(TOP_SOURCES))
+ECO_LANE_SOURCES = $(addprefix $(ECO_SOURCE)/,$(filter-out $(TOP_SOURCES),$(LANE_SOURCES)))
+ECO_FLOW = $(FLOW) NUM_CORES=$(FLOW_THREADS) DESIGN_CONFIG=flow/classifier/config.mk WORK_HOME=$(ECO_BUILD)/classifier \
+           VERILOG_FILES="$(ECO_TOP_SOURCES) $(ECO_LANE_SOURCES)"
+ECO_SYNTH = $(ECO_BUILD)/classifier/results/sky130hd/classifier/base/1_2_yosys.v
+
+$(ECO_BUILD)/synth.done: $(ECO_BUILD)/src.done build/classifier/synth.sum $(SRAM_FLOW_LIBS) $(SRAM_FLOW_LEFS)
+	$(ECO_FLOW) clean_synth
+	$(ECO_FLOW) do-yosys-canonicalize
+	$(ECO_FLOW) do-yosys
+	touch $@
+
+eco-synth: $(ECO_BUILD)/synth.done
+
+
+# CONES OF THE CHANGED REGISTERS
+# The settings and the register that holds apb_presetn's last sample, all in
+# the pclk register block.
+ECO_REGISTERS = settings_reset|blend_shift\[[0-9]+\]|edge[012]\[[0-9]+\]
+ECO_CONES = $(ECO_BUILD)/cones.json
+
+$(ECO_CONES): $(ECO_BUILD)/synth.done build/classifier/synth.done flow/classifier_eco/cones.py
+	python3 flow/classifier_eco/cones.py $(ECO_SYNTH) $(TOP_RESULTS)/1_2_yosys.v apb_registers '$(ECO_REGISTERS)' > $@
+
+# ECO ON THE ROUTED TOP
+# The ECO round of flow/lib/eco.tcl on release 1.0's final top, with the cones
+# as its edits. Timing repair has no margin, so it changes only what fails, and
+# the H-tree is held as special wiring as in the top's own ECO round. The flow's
+# final report and GDS then run on it as the variant patch.
+TOP_PATCH = build/classifier/results/sky130hd/classifier/patch
+ECO_INPUT = $(ECO_BUILD)/input
+ECO_INPUT_SPEFS = $(ECO_INPUT)/slow.spef $(ECO_INPUT)/fast.spef
+
+$(ECO_INPUT_SPEFS): $(ECO_INPUT)/%.spef: build/classifier/eco.done scripts/extract_spef.tcl
+	$(call extract_corner,$(TOP_ECO)/6_final.odb,$*,$@)
+
+$(ECO_BUILD)/layout.done: build/classifier/eco.done $(ECO_CONES) $(ECO_FILES) flow/classifier_eco/patch_edits.tcl \
+                          flow/classifier/eco_routing.tcl flow/classifier/htree_wires.tcl flow/classifier/routing_layers.tcl \
+                          constraints/classifier.sdc $(ECO_INPUT_SPEFS) $(SRAM_FLOW_LIBS)
+	mkdir -p $(TOP_PATCH)
+	rm -f $(TOP_PATCH)/eco_route_drc_*.rpt
+	ECO_DB=$(TOP_ECO)/6_final.odb ECO_SDC=constraints/classifier.sdc ECO_DIR=$(TOP_PATCH) $(ECO_COMMON) \
+	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 ECO_DRT_ITERATIONS=40 ECO_DRT_PASSES=1 ECO_PATCH_WINDOW_UM=5 \
+	  ECO_SPEF_SLOW=$(word 1,$(ECO_INPUT_SPEFS)) ECO_SPEF_FAST=$(word 2,$(ECO_INPUT_SPEFS)) \
+	  SLOW_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_slow.lib" \
+	  FAST_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_fast.lib" \
+	  ECO_EDITS=flow/classifier_eco/patch_edits.tcl ECO_CONES=$(ECO_CONES) ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl \
+	  ECO_REPAIR_DESIGN_ARGS="-slew_margin 10" ECO_REPAIR_TIMING_ARGS=-skip_buffer_removal \
+	  DONT_USE_CELLS="$(call TOP_SETTING,DONT_USE_CELLS)" \
+	  FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" $(FLOW_OPENROAD) flow/lib/eco.tcl > $(TOP_PATCH)/eco.log 2>&1
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_PATCH)/6_1_fill.sdc
+	$(TOP_FLOW) FLOW_VARIANT=patch do-6_report do-gds
+	touch $@
+
+eco-layout: $(ECO_BUILD)/layout.done
+
+# OWN CHECKS OF THE ECO'D TOP
+# The project's checks on release 1.1, each with its outputs under build/eco.
+# The view SDCs are compared with the ECO's sign-off run at all three corners.
+ECO_CHECKS = TOP_FINAL=$(TOP_PATCH) TOP_SPEF_DIR=$(ECO_BUILD)/spef FLAT_DIR=$(ECO_BUILD)/flat \
+             VIEWS_DIR=$(ECO_BUILD)/views VIEWS_TOP_SPEF=$(ECO_BUILD)/spef VIEWS_SIGNOFF=$(ECO_BUILD)/signoff_runs \
+             VIEWS_CHECK_CORNERS="slow typical fast" HOLD_AREA_DIR=$(ECO_BUILD)/hold_area \
+             TAP_DB=$(TOP_PATCH)/6_final.odb TAP_SPEF=$(ECO_BUILD)/spef/%.spef TAP_LOG_DIR=$(ECO_BUILD) \
+             HTREE_DB=$(TOP_PATCH)/6_final.odb HTREE_LOG_DIR=$(ECO_BUILD)
+
+eco-check-%:
+	@mkdir -p $(ECO_BUILD)/signoff_runs
+	ln -sfn ../../signoff/lane $(ECO_BUILD)/signoff_runs/lane
+	ln -sfn ../../signoff/classifier_eco $(ECO_BUILD)/signoff_runs/classifier
+	$(MAKE) --no-print-directory $* $(ECO_CHECKS)
+
+eco-check-floorplan:
+	FLOORPLAN_LEVEL=classifier FLOORPLAN_DB=$(TOP_PATCH)/6_final.odb FLOORPLAN_LANE_DB=$(LANE_RESULTS)/3_place.odb \
+	  FLOORPLAN_MAX_LAYER=$(call TOP_SETTING,MAX_ROUTING_LAYER) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_LANE_DB=$(LANE_FINAL)/6_final.odb \
+	  SCAN_SHIFT_TOP_DB=$(TOP_PATCH)/6_final.odb SCAN_SHIFT=$(ECO_BUILD)/scan_shift
+
+.PHONY: eco-source eco-synth eco-layout eco-check-floorplan eco-scan-shift
+
+eco-four-state: $(ECO_BUILD)/src.done
+	FOUR_STATE_DESIGN=$(ECO_BUILD)/design.json FOUR_STATE_DIR=$(ECO_BUILD)/four_state bash scripts/four_state_reset.sh
+
+.PHONY: eco-four-state
+
+# FAILING CASE ON THE RELEASED RTL
+# The patched bench on the released RTL must fail the run that places the copy
+# where the slow corner can (test=presetn_start at a 20.9 ns clk period), and
+# pass every other run.
+ECO_RELEASED = $(ECO_BUILD)/released_src
+
+$(ECO_BUILD)/released_bench.done: $(ECO_BUILD)/src.sum
+	rm -rf $(ECO_RELEASED)
+	mkdir -p $(ECO_RELEASED)
+	rsync -a $(ECO_COPIED) $(ECO_RELEASED)/
+	python3 flow/classifier_eco/bench_part.py $(ECO_PATCH) | patch -p1 --no-backup-if-mismatch -s -d $(ECO_RELEASED)
+	python3 $(ECO_RELEASED)/model/make_cases.py
+	python3 flow/classifier_eco/design_file.py $(ECO_RELEASED) > $(ECO_BUILD)/released_bench.json
+	touch $@
+
+eco-failing-case: $(ECO_BUILD)/released_bench.done
+	@if signoff run signoff/classifier_eco.toml -D source=released_bench --only design,bench -j 4 \
+	     --out $(ECO_BUILD)/released_bench > $(ECO_BUILD)/released_bench.log 2>&1; then \
+	  grep '^SIGNOFF' $(ECO_BUILD)/released_bench.log; \
+	  echo "eco-failing-case: the released RTL passed the patched bench"; exit 1; \
+	fi
+	@grep -E '^(FAIL|SIGNOFF)|test=presetn_start' $(ECO_BUILD)/released_bench.log | head -n 20
+	@python3 flow/classifier_eco/released_runs.py $(ECO_BUILD)/released_bench/report.json
+
+.PHONY: eco-failing-case
