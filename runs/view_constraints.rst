@@ -325,3 +325,27 @@ run and failed as they should::
 
 Not run in release-1.0: the check at the typical corner, since the target
 checks slow and fast only (the typical view SDCs were written).
+
+release-1.0b: the typical corner
+--------------------------------
+
+The check now compares the view SDCs at the typical corner too, against the
+typical figures of sign-off's report (``setup_slack_MODE_tt_025C_1v80_ns`` and
+``hold_slack_MODE_tt_025C_1v80_ns``). On the release-1.0b build (``make
+signoff`` of 2466b04) all 24 comparisons pass, and the typical ones differ by
+at most 0.9 ps:
+
+.. code-block:: text
+
+   VIEW-SDC lane       func  typical setup view   0.602765  sign-off   0.602971 ns  difference    -0.2 ps  PASS
+   VIEW-SDC lane       func  typical hold  view   0.118099  sign-off   0.117215 ns  difference     0.9 ps  PASS
+   VIEW-SDC lane       shift typical setup view  28.853145  sign-off  28.852803 ns  difference     0.3 ps  PASS
+   VIEW-SDC lane       shift typical hold  view   0.118099  sign-off   0.117215 ns  difference     0.9 ps  PASS
+   VIEW-SDC classifier func  typical setup view   4.104758  sign-off   4.103972 ns  difference     0.8 ps  PASS
+   VIEW-SDC classifier func  typical hold  view   0.097828  sign-off   0.097413 ns  difference     0.4 ps  PASS
+   VIEW-SDC classifier shift typical setup view   6.818025  sign-off   6.817723 ns  difference     0.3 ps  PASS
+   VIEW-SDC classifier shift typical hold  view   0.097828  sign-off   0.097413 ns  difference     0.4 ps  PASS
+   VIEWS-SDC-CHECK PASS
+
+At slow and fast the largest difference is 3.3 ps, as in release-1.0. The
+negative test was not run again on this build.

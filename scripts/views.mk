@@ -154,7 +154,7 @@ views-negative: $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_TOP_SPEF)/typical.spef 
 # within the tolerance of sign-off's own figure for that mode and corner
 # (setup_slack_MODE_CORNER_ns and hold_slack_MODE_CORNER_ns in report.json).
 VIEWS_SIGNOFF ?= build/signoff
-VIEWS_CHECK_CORNERS = slow fast
+VIEWS_CHECK_CORNERS = slow typical fast
 VIEWS_TOLERANCE_PS = 5
 VIEWS_SIGNOFF_CORNER_slow = ss_100C_1v60
 VIEWS_SIGNOFF_CORNER_typical = tt_025C_1v80
