@@ -25,6 +25,7 @@ function_group() {
   run_step classifier-function signoff run signoff/classifier.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-classifier
   run_step eco-function bash -c 'make eco-source && signoff run signoff/classifier_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-classifier-eco'
   run_step eco-failing-case make eco-failing-case
+  run_step eco-assertion-negative make eco-assertion-negative
 }
 
 # FLOW THROUGH GLOBAL PLACEMENT
@@ -43,7 +44,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in cases lane-function classifier-function eco-function eco-failing-case lane-flow lane-early floorplan-negative classifier-synth classifier-early; do
+for name in cases lane-function classifier-function eco-function eco-failing-case eco-assertion-negative lane-flow lane-early floorplan-negative classifier-synth classifier-early; do
   status="build/ci/$name.status"
   log="build/ci/$name.log"
   if [ -f "$status" ] && [ "$(cut -d' ' -f1 "$status")" = passed ]; then

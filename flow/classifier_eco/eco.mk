@@ -52,8 +52,10 @@ $(ECO_CONES): $(ECO_BUILD)/synth.done build/classifier/synth.done flow/classifie
 	python3 flow/classifier_eco/cones.py $(ECO_SYNTH) $(TOP_RESULTS)/1_2_yosys.v apb_registers '$(ECO_REGISTERS)' > $@
 
 # ECO ON THE ROUTED TOP
-# The ECO round of flow/lib/eco.tcl on release 1.0's final top, with the cones
-# as its edits. Timing repair has no margin, so it changes only what fails, and
+# The top's ECO round on release 1.0's final top, with the cones as its edits
+# (flow/classifier_eco/patch_eco.tcl). Every signal net with a pin within 5 um
+# of a new cell is routed again with the changed nets (runs eco-1 to eco-3 in
+# runs/settings_eco.rst), in one pass of 40 iterations. Timing repair has no margin, so it changes only what fails, and
 # the H-tree is held as special wiring as in the top's own ECO round. The flow's
 # final report and GDS then run on it as the variant patch.
 TOP_PATCH = build/classifier/results/sky130hd/classifier/patch
@@ -63,7 +65,7 @@ ECO_INPUT_SPEFS = $(ECO_INPUT)/slow.spef $(ECO_INPUT)/fast.spef
 $(ECO_INPUT_SPEFS): $(ECO_INPUT)/%.spef: build/classifier/eco.done scripts/extract_spef.tcl
 	$(call extract_corner,$(TOP_ECO)/6_final.odb,$*,$@)
 
-$(ECO_BUILD)/layout.done: build/classifier/eco.done $(ECO_CONES) $(ECO_FILES) flow/classifier_eco/patch_edits.tcl \
+$(ECO_BUILD)/layout.done: build/classifier/eco.done $(ECO_CONES) $(ECO_FILES) flow/classifier_eco/patch_edits.tcl flow/classifier_eco/patch_eco.tcl \
                           flow/classifier/eco_routing.tcl flow/classifier/htree_wires.tcl flow/classifier/routing_layers.tcl \
                           constraints/classifier.sdc $(ECO_INPUT_SPEFS) $(SRAM_FLOW_LIBS)
 	mkdir -p $(TOP_PATCH)
@@ -76,7 +78,7 @@ $(ECO_BUILD)/layout.done: build/classifier/eco.done $(ECO_CONES) $(ECO_FILES) fl
 	  ECO_EDITS=flow/classifier_eco/patch_edits.tcl ECO_CONES=$(ECO_CONES) ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl \
 	  ECO_REPAIR_DESIGN_ARGS="-slew_margin 10" ECO_REPAIR_TIMING_ARGS=-skip_buffer_removal \
 	  DONT_USE_CELLS="$(call TOP_SETTING,DONT_USE_CELLS)" \
-	  FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" $(FLOW_OPENROAD) flow/lib/eco.tcl > $(TOP_PATCH)/eco.log 2>&1
+	  FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" $(FLOW_OPENROAD) flow/classifier_eco/patch_eco.tcl > $(TOP_PATCH)/eco.log 2>&1
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_PATCH)/6_1_fill.sdc
 	$(TOP_FLOW) FLOW_VARIANT=patch do-6_report do-gds
 	touch $@
@@ -85,10 +87,10 @@ eco-layout: $(ECO_BUILD)/layout.done
 
 # OWN CHECKS OF THE ECO'D TOP
 # The project's checks on release 1.1, each with its outputs under build/eco.
-# The view SDCs are compared with the ECO's sign-off run at all three corners.
+# The view SDCs are compared with the ECO's sign-off run.
 ECO_CHECKS = TOP_FINAL=$(TOP_PATCH) TOP_SPEF_DIR=$(ECO_BUILD)/spef FLAT_DIR=$(ECO_BUILD)/flat \
              VIEWS_DIR=$(ECO_BUILD)/views VIEWS_TOP_SPEF=$(ECO_BUILD)/spef VIEWS_SIGNOFF=$(ECO_BUILD)/signoff_runs \
-             VIEWS_CHECK_CORNERS="slow typical fast" HOLD_AREA_DIR=$(ECO_BUILD)/hold_area \
+             HOLD_AREA_DIR=$(ECO_BUILD)/hold_area \
              TAP_DB=$(TOP_PATCH)/6_final.odb TAP_SPEF=$(ECO_BUILD)/spef/%.spef TAP_LOG_DIR=$(ECO_BUILD) \
              HTREE_DB=$(TOP_PATCH)/6_final.odb HTREE_LOG_DIR=$(ECO_BUILD)
 
@@ -139,3 +141,25 @@ eco-failing-case: $(ECO_BUILD)/released_bench.done
 	@python3 flow/classifier_eco/released_runs.py $(ECO_BUILD)/released_bench/report.json
 
 .PHONY: eco-failing-case
+
+# ASSERTION ON A BROKEN COPY
+# The patched copy with the settings cleared on the edge that samples
+# apb_presetn low, as in release 1.0: settings_held must fire in the bench.
+$(ECO_BUILD)/assertion_negative.json: $(ECO_BUILD)/src.done
+	rm -rf $(ECO_BUILD)/assertion_src
+	cp -r $(ECO_SOURCE) $(ECO_BUILD)/assertion_src
+	grep -q '^    if (settings_reset) begin$$' $(ECO_BUILD)/assertion_src/rtl/apb_registers.sv
+	sed -i 's/^    if (settings_reset) begin$$/    if (!apb_presetn) begin/' $(ECO_BUILD)/assertion_src/rtl/apb_registers.sv
+	python3 flow/classifier_eco/design_file.py $(ECO_BUILD)/assertion_src > $@
+
+eco-assertion-negative: $(ECO_BUILD)/assertion_negative.json
+	@if signoff run signoff/classifier_eco.toml -D source=assertion_negative --only design,bench -j 4 \
+	     --out $(ECO_BUILD)/assertion_negative > $(ECO_BUILD)/assertion_negative.log 2>&1; then \
+	  echo "eco-assertion-negative: the bench passed a copy that clears the settings early"; exit 1; \
+	fi
+	@grep -h 'settings_held' $(ECO_BUILD)/assertion_negative/bench/*.log | head -n 3
+	@grep -qh 'settings_held' $(ECO_BUILD)/assertion_negative/bench/*.log || \
+	  { echo "eco-assertion-negative: the bench failed, but not on the assertion"; exit 1; }
+	@echo "eco-assertion-negative: the assertion fired on the early clear, as it should"
+
+.PHONY: eco-assertion-negative

@@ -216,32 +216,56 @@ while {$swept} {
   }
 }
 # ROOM FOR THE ROUTER
-# Kept wires in the patch's window are fixed obstacles to the changed nets.
-# With ECO_PATCH_WINDOW_UM set, every signal net with a pin on a cell within
-# that distance of the new cells is routed again as well.
-if {[info exists ::env(ECO_PATCH_WINDOW_UM)]} {
+# Kept wires near new cells are fixed obstacles to the changed nets, and the
+# incremental global route leaves the detailed router little room round the
+# register block. With ECO_PATCH_WINDOW_UM set, every signal net with a pin
+# on a cell within that distance of a given cell is routed again as well;
+# clock pins are left out, so the clock nets keep their wires.
+proc patch_window_nets {cells} {
+  if {![info exists ::env(ECO_PATCH_WINDOW_UM)] || [llength $cells] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set margin [expr {round($::env(ECO_PATCH_WINDOW_UM) * $dbu)}]
-  set xs [lmap inst $added_cells {lindex [$inst getLocation] 0}]
-  set ys [lmap inst $added_cells {lindex [$inst getLocation] 1}]
-  set window [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-                   [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-  set window_nets {}
+  set bucket [expr {20 * $dbu}]
+  set buckets {}
   foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    if {$x < [lindex $window 0] || $y < [lindex $window 1] || $x > [lindex $window 2] || $y > [lindex $window 3]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]
-          && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-        dict set window_nets [$net getName] 1
+    set box [$inst getBBox]
+    dict lappend buckets "[expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]" $inst
+  }
+  set nets {}
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set x_low [expr {[$box xMin] - $margin}]
+    set y_low [expr {[$box yMin] - $margin}]
+    set x_high [expr {[$box xMax] + $margin}]
+    set y_high [expr {[$box yMax] + $margin}]
+    for {set i [expr {$x_low / $bucket - 1}]} {$i <= $x_high / $bucket} {incr i} {
+      for {set j [expr {$y_low / $bucket - 1}]} {$j <= $y_high / $bucket} {incr j} {
+        if {![dict exists $buckets "$i $j"]} {
+          continue
+        }
+        foreach inst [dict get $buckets "$i $j"] {
+          set other [$inst getBBox]
+          if {[$other xMax] < $x_low || [$other xMin] > $x_high || [$other yMax] < $y_low || [$other yMin] > $y_high} {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]
+                && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+              dict set nets [$net getName] 1
+            }
+          }
+        }
       }
     }
   }
-  lappend ::eco_reroute {*}[dict keys $window_nets]
-  utl::info FLW 1105 "Patch: [dict size $window_nets] nets in the window of the new cells are routed again."
+  lappend ::eco_reroute {*}[dict keys $nets]
+  utl::info FLW 1105 "Patch: [dict size $nets] nets near [llength $cells] new cells are routed again."
 }
+patch_window_nets $added_cells
 
 global_connect
 set file [open $::env(ECO_DIR)/patch_cells.txt w]
