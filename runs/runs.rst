@@ -562,3 +562,53 @@ figure at global routing, then sign-off's.
      - 0 (router); deck passes at both levels
      - lane 327,888, top 276,750 (sign-off's cell area)
      - make signoff from a clean checkout
+   * - release-1.0b
+     - both, 6
+     - ``make signoff`` of 2466b04 on a new machine with an empty build folder, 15 of 15 steps passing in 2 h 0 min: both levels SIGNOFF PASS with release-1.0's figures
+     - sign-off lane 0.052398, top 0.081902 (slow), as release-1.0
+     - sign-off 0
+     - sign-off lane 0.040268, top 0.036136 (fast), as release-1.0
+     - as release-1.0
+     - 0 (router); deck passes at both levels
+     - top 276,750 (sign-off's cell area)
+     - make signoff from a clean checkout
+   * - eco-1
+     - top, 6
+     - functional ECO of release 1.1 on release-1.0b's top: 135 cells and one register added, 122 removed, 231 nets routed again among kept wires; stopped
+     - no setup miss in the round's timing repair
+     - not judged
+     - no hold miss in the round's timing repair
+     - not judged
+     - 347 router markers after 10 iterations, 586 after three passes
+     - not judged
+     - Settings ECO
+   * - eco-2
+     - top, 6
+     - eco-1 with each new cell started beside the registers that it feeds, 40 iterations in one pass; stopped at iteration 20
+     - as eco-1
+     - not judged
+     - as eco-1
+     - 682 gcells over capacity in a global route of its nets alone
+     - 174 router markers at iteration 20
+     - not judged
+     - Settings ECO
+   * - eco-3
+     - top, 6
+     - eco-2 with the 518 signal nets within 5 um of the new cells routed again; stopped in its second antenna round
+     - as eco-1
+     - not judged
+     - as eco-1
+     - not judged
+     - 5 router markers after the first round, 79 after the second (antenna) round
+     - not judged
+     - Settings ECO
+   * - eco-4
+     - top, 6
+     - ``make eco-layout`` at this record's commit: eco-3 with the window taken round each new cell (448 nets, 546 routed in the first pass) and every antenna round routing the nets round its new diodes again; still in its first route at the end of this work
+     - as eco-1
+     - not judged
+     - as eco-1
+     - not judged
+     - 4,853, 1,203 ... 50, 43, 30, 30, 90 ... 69, 102 router markers at iteration 34 of 40
+     - not judged
+     - Settings ECO

@@ -21,6 +21,26 @@ routed lane and the top's placement are in `doc/images` beside it.
 
 ## Status
 
+**Release 1.1** is in work. It is release 1.0 with the `BLEND_SHIFT` and
+`EDGE0` to `EDGE2` settings held still against `apb_presetn` until the `clk`
+side has copied them (design review, row E1), made as a functional ECO on
+release 1.0's routed top. The released RTL, bench and flow stay as they are,
+and `make` still rebuilds release 1.0 from them. The change is the patch in
+`eco/`, which `make eco-source` applies to a copy under `build/eco`; its
+sign-off configuration is `signoff/classifier_eco.toml`, and its record is
+runs/settings_eco.rst. The lane is not changed and keeps its release 1.0
+sign-off. What stands: the interface note and the
+plan give the new outcome, a fresh review of the change found seven faults in
+their text (design review, rows E2 to E8), the patched RTL and bench pass
+`signoff run signoff/classifier_eco.toml --only
+lock,design,bench,coverage,mutants` (11 of 11 bench runs, mutants 30/30 and
+20/20) and the four-state check, and the released RTL fails the new case
+(`make eco-failing-case`). The ECO on the routed top has not yet given a
+layout: its first rounds (eco-1 to eco-3) did not route clean, and eco-4,
+which routes the nets round the new cells again in every round, was still
+running at the end of this work. Release 1.1 is therefore neither built nor
+signed off, and the README's figures are release 1.0's.
+
 **Release 1.0** is commit 0939db2. `make signoff` on a clean checkout of it
 with an empty build folder (run release-1.0, 3 h 24 min) rebuilt both levels
 from the frozen RTL to GDS, ran the whole `signoff run` of each level and
@@ -98,7 +118,7 @@ top's timing in the flow rests on the lane's abstract, so both are estimates.
 | Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 with the lane testbench (29/30 and 18/20 without it); top 30/30 and 19/20 or 20/20 | `make test` |
 | No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
 | Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed | `make scan-shift` on the routed lane and top, release-1.0 |
-| View SDCs read without the `signoff` command | worst slack of each mode as sign-off's, slow and fast | 16 of 16 within 5 ps, largest difference 3.3 ps (top, func setup at slow) | `make views-sdc-check`, release-1.0 |
+| View SDCs read without the `signoff` command | worst slack of each mode as sign-off's, at every corner | 24 of 24 within 5 ps at the slow, typical and fast corners, largest difference 3.3 ps (top, func setup at slow) | `make views-sdc-check`, release-1.0b |
 
 ## Using the repository
 
@@ -111,10 +131,10 @@ macros, Python 3, and rumur (Debian package) for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: case regeneration check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with its checks, `signoff run --early` at both levels, the floorplan check and its negative test |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each level and every check below on the final layouts (`scripts/signoff_all.sh`) |
+| `make test` | the CI test: case regeneration check, `signoff run --only lock,design,bench,coverage,mutants` at both levels and for release 1.1's patched top, `make eco-failing-case`, `make eco-assertion-negative`, the lane through global placement with its checks, `signoff run --early` at both levels, the floorplan check and its negative test |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each level and every check below on the final layouts, then builds release 1.1's ECO on the released top and runs its sign-off and the same checks on it (`scripts/signoff_all.sh`) |
 | `make views` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, and an SDC for each mode and corner with every port delay fixed (see doc/integration.rst) |
-| `make views-sdc-check`, `make views-sdc-check-negative` | the view SDCs read in a plain `sta` on the views' netlist and SPEF, worst slack of each mode at the slow and fast corners against sign-off's within 5 ps, and the check's failure on a changed port delay |
+| `make views-sdc-check`, `make views-sdc-check-negative` | the view SDCs read in a plain `sta` on the views' netlist and SPEF, worst slack of each mode at the slow, typical and fast corners against sign-off's within 5 ps, and the check's failure on a changed port delay |
 | `make model` | the Murphi model check of the density pipeline (outside CI) |
 | `make trial` | trial synthesis of the lane at 6 to 10 trees and of the top |
 | `make place-lane`, `make cts-lane`, `make route-lane`, `make finish-lane`, `make eco-lane` | the lane by stage: synthesis to placement, clock tree, routing, fill and GDS, and the ECO on the routed lane (variant `eco`) |
@@ -131,6 +151,11 @@ macros, Python 3, and rumur (Debian package) for `make model`.
 | `make hold-area`, `make hold-area-negative` | hold cell area of the whole design against the 8% limit, with the top's own share, and the check's failure on a lane with 15% hold cells |
 | `make four-state`, `make four-state-negative` | the four-state reset simulation in Icarus, and its failure without `rst_n` |
 | `make scan-shift`, `make scan-shift-negative` | a pattern flushed through every chain of both levels, and its failure on a broken chain |
+| `make eco-source`, `make eco-synth` | release 1.1: the patch of `eco/` applied to a copy of the sources in `build/eco/src`, with its cases and design file, and the top's synthesis on it |
+| `make eco-failing-case` | the patched bench on the released RTL, which must fail `test=presetn_start` at a 20.9 ns `clk` period and pass every other run |
+| `make eco-assertion-negative` | the bench on a copy of the patched RTL that clears the settings early, which the assertion `settings_held` must fail |
+| `make eco-layout` | the functional ECO on release 1.0's final top: the changed registers' cones from the patched netlist, the old cones swept, new cells legalized into free sites, the changed nets and those of the patch's window routed again (variant `patch`) |
+| `make eco-check-NAME`, `make eco-check-floorplan`, `make eco-scan-shift`, `make eco-four-state` | the project's checks (flat-timing, clock-report, tap-arrival, htree-layers, hold-area, views, views-sdc-check) on the ECO'd top, with outputs under `build/eco`, and the four-state check on the patched RTL |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
 `build/` holds every result and is not committed.
@@ -149,14 +174,34 @@ writes carry those delays as fixed figures and read without the command.
 | `constraints/` | SDC per level and mode |
 | `flow/` | the Tcl flow on OpenROAD-flow-scripts: shared scripts in `flow/lib`, settings, pins, macros, grid, H-tree and routing hooks per level |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations (release 1.1's top in `classifier_eco.toml`), the locked limits and the pending list |
+| `eco/` | release 1.1's RTL and bench change, as one patch |
 | `doc/` | the specification, the interface note, the integration notes, the design review, the model check note and the layout pictures |
 | `runs/` | the run table and a record of every run that decided something |
 
 ## Open items
 
 The pending list (`signoff/pending`) is empty: no check of either level
-fails. The items below are known weaknesses of release 1.0.
+fails. Release 1.1 is open on these items:
+
+- The ECO on the routed top has not given a clean route. The incremental
+  global route overflows round the register block and sends some of the
+  patch's nets through the north-west SRAM; routing the nets round the new
+  cells again brought eco-3 to 5 router markers, but eco-4 did not follow it
+  (runs/settings_eco.rst). No ECO'd layout exists, so its sign-off, the
+  project's checks on it, its views and its integration notes have not run,
+  and the [frozen] table has no `except` list yet.
+- Release 1.1 has not been built from a clean checkout, and `make signoff`,
+  which now ends with the ECO's steps, has not run as one command since they
+  were added.
+- The failing case shows the hazard at a 20.9 ns `clk` period, which places
+  the copy where the slow corner's delays can; at 12.475 ns a simulation
+  without delays copies the settings before release 1.0 clears them, and only
+  the assertion `settings_held` shows it there.
+- Design review rows E2 (late resolution of the run synchronizer) and E7 (a
+  settings write after the copy, then `apb_presetn`) have no bench case.
+
+The items below are known weaknesses of release 1.0.
 
 - At the release commit, `make flat-timing-negative` and `make
   clock-report-negative` stop before their check: the SPEF editor that
@@ -183,10 +228,12 @@ fails. The items below are known weaknesses of release 1.0.
   left setup at -0.020 ns, so the top places without it.
 - `apb_presetn` enters the `clk` domain through its own synchronizer and is
   bounded by its 16 ns APB budget plus one `clk` period, with no hold check.
-  An `apb_presetn` assertion in the cycle right after the write that sets
-  the run bit falls inside the window in which the `clk` domain loads its
-  shadow copies of the settings, so those clusters could see a mix of old and
-  reset settings. No test covers it; the next start loads the shadows again.
+- In release 1.0, an `apb_presetn` assertion in the cycle right after the
+  write that sets the run bit clears the settings inside the window in which
+  the `clk` domain loads its shadow copies, so the clusters of that short run
+  can see a mix of old and reset settings, and their densities keep the
+  error. Release 1.1 mends it; `make eco-failing-case` shows the released RTL
+  failing `test=presetn_start` at a 20.9 ns `clk` period.
 - One mutant of the top survives the sign-off draw (or is set aside, from run
   to run): it changes the broadcast bus address only while its valid is low,
   which the specification leaves undefined (section Sign-off). The lane's
