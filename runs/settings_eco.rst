@@ -94,25 +94,25 @@ was corrected before the RTL was written.
 The ECO on the routed top
 -------------------------
 
-``make eco-layout`` runs the top's ECO round (``flow/lib/eco.tcl``) on
-release 1.0's final top with the patch as its edits
-(``flow/classifier_eco/patch_edits.tcl``):
+``make eco-layout`` runs the top's ECO round on release 1.0's final top with
+the patch as its edits. Two ways of making the patch were tried.
 
-- ``flow/classifier_eco/cones.py`` reads the patched synthesis and the
-  released one and traces the data pin of each changed register
-  (``settings_reset``, ``blend_shift``, ``edge0`` to ``edge2``) back to
-  register outputs and inputs of the register block. The 41 cones hold 135
-  cells and reach 73 cut points.
-- The edits create those cells in the database, join the cut points to the
-  nets that the released cells reading them have, connect the registers'
-  data pins, add ``settings_reset`` as an ``sdfxtp_1`` on the ``pclk`` chain,
-  and remove the 122 cells of the old cones that nothing reads any longer.
-- Each new cell starts at the mean place of the registers that it feeds, and
-  only the new cells are legalized (136 cells, 789 um of displacement in all,
-  14.6 um at most). Timing repair found no setup or hold miss.
+Copied cones (eco-1 to eco-5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first two rounds (eco-1, eco-2) legalized the cells, then routed the 231
-changed nets among the kept wires. Neither converged, and both were stopped:
+The first way copied the changed registers' fan-in cones from the patched
+synthesis into the layout and swept the old cones:
+
+- A script (``cones.py``, since removed) traced the data pin of each changed
+  register (``settings_reset``, ``blend_shift``, ``edge0`` to ``edge2``) in
+  the patched synthesis back to register outputs and inputs of the register
+  block. The 41 cones held 135 cells and reached 73 cut points.
+- The edits created those cells, joined the cut points to the layout's nets,
+  added ``settings_reset`` as an ``sdfxtp_1`` on the ``pclk`` chain, and
+  removed the 122 cells of the old cones that nothing read any longer.
+- Timing repair found no setup or hold miss.
+
+None of these rounds routed clean:
 
 .. list-table::
    :header-rows: 1
@@ -134,34 +134,96 @@ changed nets among the kept wires. Neither converged, and both were stopped:
      - stopped at iteration 20
    * - eco-3
      - eco-2, and every signal net with a pin on a cell within 5 um of the
-       new cells routed again (518 nets, 531 with the changed ones)
+       new cells' first places routed again (518 nets, 531 with the changed
+       ones), six threads
      - 5,092, 1,112 ... 80, 77, 76 ... 15, 5, 6, 5 at iteration 40
-     - see below
+     - its antenna round, which routed its 25 changed nets among kept wires,
+       ended at 79 markers
+   * - eco-4
+     - eco-3 with the window taken round each new cell (448 nets) and each
+       antenna round routing the nets round its diodes; eight threads
+     - 30 at iteration 24, then rising; 102 at iteration 34
+     - stopped after more than 50 minutes in iteration 35
+   * - eco-5
+     - one window box round all new cells (587 nets), six threads
+     - 71 at the end of the first route
+     - its antenna round took 2,974 nets; stopped
 
 A global route of eco-2's nets alone, read before any detailed route, showed
-the cause. The incremental global route ended with 682 gcells over capacity
-round the register block and gave eight of the changed nets guides inside the
-north-west SRAM on met1 to met4, 20 um and more from its edges, which the
-flow's own global route never did (no guide of the released top lies there).
-Closing the macros to the global route by region adjustments did not change
-that (nine nets), since the route is allowed to overflow. A detailed route on
-the flow's old guides with the window of the new cells added on met1 to met4,
-tried in place of the incremental global route, ran out of memory (44 GB)
-before its first iteration. Routing the kept nets of the window again gives
-the detailed router the room that the guides lack, and eco-3 brought the
-markers from 5,092 to 5 in 40 iterations.
+why. The incremental global route ended with 682 gcells over capacity round
+the register block and gave eight of the changed nets guides inside the
+north-west SRAM on met1 to met4. Closing the macros to the global route by
+region adjustments did not change that, since the route is allowed to
+overflow. A detailed route on the flow's old guides, tried in place of the
+incremental global route, ran out of memory (44 GB). The changed nets of the
+copied cones reach far: the cut points include ``bridge_address[6]`` to
+``[15]``, ``bridge_wdata[4]`` to ``[11]``, ``ready`` and ``error``, whose
+registers sit about 500 um north of the register block, across the
+north-west SRAM. 23 of the 208 nets on new cells spanned more than 500 um
+(half-perimeter), and each had to be routed again in full, since its pins
+had changed.
 
-eco-3 took the window as one box round all new cells at their first places,
-and its antenna rounds routed only the nets that they changed. Its second
-round, with the diodes that the first round's long nets needed, ended at 79
-markers. ``flow/classifier_eco/patch_eco.tcl`` is therefore the top's ECO
-round with one change, made for eco-4: each antenna round also routes again
-the nets round the diodes that it adds. eco-4 takes the window round each new
-cell (448 nets, 546 routed in its first pass). Its first route did not follow
-eco-3's: at 30 markers after 24 iterations it rose again, and it stood at 102
-at iteration 34 of 40 when this record was written. The detailed router's
-result depends on its thread count as well as on its input, and eco-3 ran at
-six threads where ``make eco-layout`` runs at eight.
+Rectification (eco-6 on)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch changes only when the settings are cleared, so each changed
+register's new next state can be written with its released one.
+``flow/classifier_eco/rectify.py`` proves, from the two synthesized netlists
+of the register block, that for each of the 40 settings registers the patched
+data input equals
+
+.. code-block:: text
+
+   settings_reset ? R : (apb_presetn ? D : Q)
+
+where ``D`` is the released data input, ``Q`` the register's output and ``R``
+its reset value (0 for 36 registers, 1 for ``blend_shift[2]``,
+``edge0[4]``, ``edge1[5]`` and ``edge2[6]``), and that ``settings_reset``
+takes ``~apb_presetn``. Each proof simulates both cones over every
+assignment of their joint support (up to 23 variables, 8,388,608
+assignments), with the cell functions taken from the kit's Liberty; a wider
+support is not decided and stops the make. The proof also names the released
+cell whose output is ``~apb_presetn`` (``_448_``, a ``clkinv`` in the
+layout). ``make eco-rectify-negative`` swaps the data inputs of ``edge0[3]``
+and ``edge0[4]`` in a copy of the patched netlist, and the proof must reject
+it at ``edge0[3]``; it does:
+
+.. code-block:: text
+
+   rectify: register edge0[3]: the patched data input is not settings_reset ? R : (apb_presetn ? D : Q) for one reset value R
+   eco-rectify-negative: the proof rejected the swapped data inputs, as it should
+
+The edits (``flow/classifier_eco/patch_edits.tcl``) then keep every released
+cell and net of the block and add 82 cells:
+
+- ``settings_reset``, an ``sdfxtp_1`` clocked and scan-enabled as
+  ``blend_shift[0]`` and stitched into the ``pclk`` chain just ahead of it,
+  its data from the net of ``_448_``;
+- ``eco_settings_load``, a ``nor2_1`` giving ``apb_presetn &
+  ~settings_reset``;
+- for each register, a ``mux2_1`` (``eco_hold_*``) that keeps ``Q`` unless
+  the load condition holds, and an ``and2b_1`` or ``or2_1``
+  (``eco_clear_*``) that clears to ``R`` while ``settings_reset`` is 1.
+
+Only short nets change: the 40 released data nets (the longest 18.7 um
+half-perimeter), the 40 register outputs (up to 116 um, to the shadows and
+the read mux), the net of ``_448_`` (53 um) and the new nets. The proof covers the rewritten registers one at a time; the
+whole layout's equivalence is sign-off's equiv check, which compares the
+ECO's final netlist with the patched synthesis (files.synth), register by
+register.
+
+The first rounds of this patch showed where its router markers came from.
+The new cells start on their registers and are legalized into free sites
+(89 cells with the repair buffers, 1,262 um of displacement in all, 31.5 um
+at most), and those sites lie under kept met1 wires of nets that have no pin
+near them. With the window taken from pins alone, at the cells' first places
+(before legalization), the first route stalled (eco-6: 36 markers after 12
+iterations with a 5 um window, 67 with the cells' neighbours alone; both
+stopped). ``patch_window_nets`` therefore now runs after each legalization
+and also routes again every kept signal net whose li1 to met2 wiring comes
+within 1 um of a new cell.
+
+RUN_TABLE_PLACEHOLDER
 
 What was not run
 ----------------

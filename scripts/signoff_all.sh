@@ -71,6 +71,7 @@ run_step four-state make four-state
 # sign-off and the project's checks on it.
 run_step eco-source make eco-source
 run_step eco-failing-case make eco-failing-case
+run_step eco-rectify-negative make eco-rectify-negative
 if passed classifier-gds && passed eco-source; then
   run_step eco-layout make eco-layout NUM_CORES="$cores"
 fi
@@ -96,7 +97,7 @@ run_step eco-four-state make eco-four-state
 failed=0
 for name in lane-gds lane-abstract lane-signoff classifier-gds classifier-signoff scan-shift floorplan \
             flat-timing clock-report tap-arrival htree-layers hold-area views views-sdc-check four-state \
-            eco-source eco-failing-case eco-layout eco-signoff eco-scan-shift eco-floorplan eco-flat-timing \
+            eco-source eco-failing-case eco-rectify-negative eco-layout eco-signoff eco-scan-shift eco-floorplan eco-flat-timing \
             eco-clock-report eco-tap-arrival eco-htree-layers eco-hold-area eco-views eco-views-sdc-check \
             eco-four-state; do
   log="$out/$name.log"

@@ -42,22 +42,49 @@ $(ECO_BUILD)/synth.done: $(ECO_BUILD)/src.done build/classifier/synth.sum $(SRAM
 eco-synth: $(ECO_BUILD)/synth.done
 
 
-# CONES OF THE CHANGED REGISTERS
-# The settings and the register that holds apb_presetn's last sample, all in
-# the pclk register block.
-ECO_REGISTERS = settings_reset|blend_shift\[[0-9]+\]|edge[012]\[[0-9]+\]
-ECO_CONES = $(ECO_BUILD)/cones.json
+# RECTIFICATION
+# Each changed register's patched data input, proven on the two synthesized
+# netlists to be its released one with the clear moved to settings_reset
+# (flow/classifier_eco/rectify.py), so that the routed top keeps the released
+# logic of the block and gains only the gates that differ.
+ECO_RECTIFY = $(ECO_BUILD)/rectify.json
 
-$(ECO_CONES): $(ECO_BUILD)/synth.done build/classifier/synth.done flow/classifier_eco/cones.py
-	python3 flow/classifier_eco/cones.py $(ECO_SYNTH) $(TOP_RESULTS)/1_2_yosys.v apb_registers '$(ECO_REGISTERS)' > $@
+$(ECO_RECTIFY): $(ECO_BUILD)/synth.done build/classifier/synth.done flow/classifier_eco/rectify.py
+	python3 flow/classifier_eco/rectify.py $(ECO_SYNTH) $(TOP_RESULTS)/1_2_yosys.v \
+	  $(KIT_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib > $@.tmp
+	mv $@.tmp $@
+
+eco-rectify: $(ECO_RECTIFY)
+
+# The proof must reject a patched netlist whose edge0[3] and edge0[4] take
+# each other's data inputs (flow/classifier_eco/rectify_negative.py).
+ECO_RECTIFY_NEGATIVE = $(ECO_BUILD)/rectify_negative
+
+eco-rectify-negative: $(ECO_BUILD)/synth.done build/classifier/synth.done flow/classifier_eco/rectify.py \
+                      flow/classifier_eco/rectify_negative.py
+	@mkdir -p $(ECO_RECTIFY_NEGATIVE)
+	python3 flow/classifier_eco/rectify_negative.py $(ECO_SYNTH) 'edge0[3]' 'edge0[4]' > $(ECO_RECTIFY_NEGATIVE)/swapped.v
+	@if python3 flow/classifier_eco/rectify.py $(ECO_RECTIFY_NEGATIVE)/swapped.v $(TOP_RESULTS)/1_2_yosys.v \
+	     $(KIT_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib > $(ECO_RECTIFY_NEGATIVE)/rectify.json 2> $(ECO_RECTIFY_NEGATIVE)/rectify.log; then \
+	  echo "eco-rectify-negative: the proof passed a netlist with two data inputs swapped"; exit 1; \
+	fi
+	@cat $(ECO_RECTIFY_NEGATIVE)/rectify.log
+	@grep -q '^rectify: register edge0\[3\]: the patched data input is not' $(ECO_RECTIFY_NEGATIVE)/rectify.log || \
+	  { echo "eco-rectify-negative: the proof failed, but not on edge0[3]"; exit 1; }
+	@echo "eco-rectify-negative: the proof rejected the swapped data inputs, as it should"
 
 # ECO ON THE ROUTED TOP
-# The top's ECO round on release 1.0's final top, with the cones as its edits
-# (flow/classifier_eco/patch_eco.tcl). Every signal net with a pin within 5 um
-# of a new cell is routed again with the changed nets (runs eco-1 to eco-3 in
-# runs/settings_eco.rst), in one pass of 40 iterations. Timing repair has no margin, so it changes only what fails, and
-# the H-tree is held as special wiring as in the top's own ECO round. The flow's
-# final report and GDS then run on it as the variant patch.
+# The top's ECO round on release 1.0's final top, with the rectification as
+# its edits (flow/classifier_eco/patch_eco.tcl, patch_edits.tcl). Once the new
+# cells are legal, every signal net with a pin within 5 um of one, and every
+# net whose li1 to met2 wiring comes within 1 um of one, is routed again with
+# the changed nets, in one pass of 40 iterations (eco-6 to eco-9 in
+# runs/settings_eco.rst). The router runs at four threads, the count at which
+# eco-9 was judged: its result depends on the thread count. Timing repair has
+# no margin, so it changes only what fails, and the H-tree is held as special
+# wiring as in the top's own ECO round. The flow's final report and GDS then
+# run on it as the variant patch.
+ECO_THREADS = 4
 TOP_PATCH = build/classifier/results/sky130hd/classifier/patch
 ECO_INPUT = $(ECO_BUILD)/input
 ECO_INPUT_SPEFS = $(ECO_INPUT)/slow.spef $(ECO_INPUT)/fast.spef
@@ -65,20 +92,20 @@ ECO_INPUT_SPEFS = $(ECO_INPUT)/slow.spef $(ECO_INPUT)/fast.spef
 $(ECO_INPUT_SPEFS): $(ECO_INPUT)/%.spef: build/classifier/eco.done scripts/extract_spef.tcl
 	$(call extract_corner,$(TOP_ECO)/6_final.odb,$*,$@)
 
-$(ECO_BUILD)/layout.done: build/classifier/eco.done $(ECO_CONES) $(ECO_FILES) flow/classifier_eco/patch_edits.tcl flow/classifier_eco/patch_eco.tcl \
+$(ECO_BUILD)/layout.done: build/classifier/eco.done $(ECO_RECTIFY) $(ECO_FILES) flow/classifier_eco/patch_edits.tcl flow/classifier_eco/patch_eco.tcl \
                           flow/classifier/eco_routing.tcl flow/classifier/htree_wires.tcl flow/classifier/routing_layers.tcl \
                           constraints/classifier.sdc $(ECO_INPUT_SPEFS) $(SRAM_FLOW_LIBS)
 	mkdir -p $(TOP_PATCH)
 	rm -f $(TOP_PATCH)/eco_route_drc_*.rpt
 	ECO_DB=$(TOP_ECO)/6_final.odb ECO_SDC=constraints/classifier.sdc ECO_DIR=$(TOP_PATCH) $(ECO_COMMON) \
-	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 ECO_DRT_ITERATIONS=40 ECO_DRT_PASSES=1 ECO_PATCH_WINDOW_UM=5 \
+	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=0 ECO_DRT_ITERATIONS=40 ECO_DRT_PASSES=1 ECO_PATCH_WINDOW_UM=5 ECO_WIRE_WINDOW_UM=1 \
 	  ECO_SPEF_SLOW=$(word 1,$(ECO_INPUT_SPEFS)) ECO_SPEF_FAST=$(word 2,$(ECO_INPUT_SPEFS)) \
 	  SLOW_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_slow.lib" \
 	  FAST_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FLOW_LIBS) $(LANE_ABSTRACT)/lane_fast.lib" \
-	  ECO_EDITS=flow/classifier_eco/patch_edits.tcl ECO_CONES=$(ECO_CONES) ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl \
+	  ECO_EDITS=flow/classifier_eco/patch_edits.tcl ECO_RECTIFY=$(ECO_RECTIFY) ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl \
 	  ECO_REPAIR_DESIGN_ARGS="-slew_margin 10" ECO_REPAIR_TIMING_ARGS=-skip_buffer_removal \
 	  DONT_USE_CELLS="$(call TOP_SETTING,DONT_USE_CELLS)" \
-	  FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" $(FLOW_OPENROAD) flow/classifier_eco/patch_eco.tcl > $(TOP_PATCH)/eco.log 2>&1
+	  FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" openroad -no_init -threads $(ECO_THREADS) -exit flow/classifier_eco/patch_eco.tcl > $(TOP_PATCH)/eco.log 2>&1
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_PATCH)/6_1_fill.sdc
 	$(TOP_FLOW) FLOW_VARIANT=patch do-6_report do-gds
 	touch $@
@@ -109,7 +136,7 @@ eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_LANE_DB=$(LANE_FINAL)/6_final.odb \
 	  SCAN_SHIFT_TOP_DB=$(TOP_PATCH)/6_final.odb SCAN_SHIFT=$(ECO_BUILD)/scan_shift
 
-.PHONY: eco-source eco-synth eco-layout eco-check-floorplan eco-scan-shift
+.PHONY: eco-source eco-synth eco-rectify eco-rectify-negative eco-layout eco-check-floorplan eco-scan-shift
 
 eco-four-state: $(ECO_BUILD)/src.done
 	FOUR_STATE_DESIGN=$(ECO_BUILD)/design.json FOUR_STATE_DIR=$(ECO_BUILD)/four_state bash scripts/four_state_reset.sh

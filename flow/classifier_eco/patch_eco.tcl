@@ -1,10 +1,10 @@
 # LIBRARIES AND DATABASE
 # The top's ECO round of flow/lib/eco.tcl for the functional patch, with one
-# change: each antenna round also routes again every signal net with a pin
-# near the cells that it adds, as the patch's own round does near the new
-# cells (ECO_PATCH_WINDOW_UM). In eco-3 the second round, which routed its
-# 25 changed nets among kept wires, ended at 79 router markers where the
-# first had left 5.
+# change: once a round has legalized its new cells (the patch's gates, repair
+# buffers, antenna diodes), the kept nets round them are routed again with the
+# changed nets (patch_window_nets in patch_edits.tcl). In eco-3 the second
+# round, which routed its 25 changed nets among kept wires, ended at 79 router
+# markers where the first had left 5.
 set eco_corners $::env(ECO_CORNERS)
 define_corners {*}$eco_corners
 foreach corner $eco_corners {
@@ -111,6 +111,21 @@ proc route_changes {round} {
   }
   check_legal_placement
 
+  # WINDOW
+  # The kept nets round the round's new cells, at their legal places
+  # (patch_window_nets in patch_edits.tcl).
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $::before_cells [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  patch_window_nets $added
+
+  set reroute {}
+  foreach name $::eco_reroute {
+    dict set reroute $name 1
+  }
   set changed 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -118,7 +133,7 @@ proc route_changes {round} {
     }
     set name [$net getName]
     if {![dict exists $::before_nets $name] || [dict get $::before_nets $name] ne [net_pins $net]
-        || $name in $::eco_reroute} {
+        || [dict exists $reroute $name]} {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -261,15 +276,90 @@ while {[check_antennas] && $round <= $::env(ECO_ANTENNA_ROUNDS)} {
   take_snapshot
   global_route -start_incremental
   repair_antennas
-  set added {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $::before_cells [$inst getName]]} {
-      lappend added $inst
-    }
-  }
-  patch_window_nets $added
   route_changes $round
 }
+
+# LAST MARKERS
+# Where the last pass leaves markers, the nets that they name, kept nets among
+# them, lose their wires and are routed once more on their own guides among
+# the kept wires, as a pass of its own (its report follows the last one). In
+# eco-9 one met2 short between a new net and a kept buffer's net stayed
+# through two antenna rounds and the route of every net; routing the two
+# nets alone on that layout left no marker.
+proc route_named_nets {} {
+  set block [ord::get_db_block]
+  set reports [lsort -dictionary [glob -nocomplain $::env(ECO_DIR)/eco_route_drc_*_*.rpt]]
+  if {[llength $reports] == 0} {
+    utl::error FLW 1109 "No router report of the ECO round in $::env(ECO_DIR)."
+  }
+  set last [lindex $reports end]
+  if {![regexp {eco_route_drc_(\d+)_(\d+)\.rpt$} $last -> round pass]} {
+    utl::error FLW 1110 "Router report $last is not named by round and pass."
+  }
+  set violations 0
+  set named {}
+  set file [open $last]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+    foreach word [regexp -all -inline {net:\S+} $line] {
+      set name [string range $word 4 end]
+      if {[dict exists $::eco_guides $name]} {
+        dict set named $name 1
+      }
+    }
+  }
+  close $file
+  if {$violations == 0} {
+    return
+  }
+  if {[dict size $named] == 0} {
+    utl::warn FLW 1111 "$last holds $violations markers on no signal net; they are left to the final route."
+    return
+  }
+  set rules {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set rules $name [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
+    $net clearGuides
+    if {[dict exists $named $name]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      foreach guide [dict get $::eco_guides $name] {
+        lassign $guide layer via x_min y_min x_max y_max to_term
+        set created [odb::dbGuide_create $net $layer $via [odb::new_Rect $x_min $y_min $x_max $y_max] 0]
+        $created setIsConnectedToTerm $to_term
+      }
+    }
+  }
+  set report $::env(ECO_DIR)/eco_route_drc_${round}_[expr {$pass + 1}].rpt
+  utl::info FLW 1112 "ECO: $violations markers in $last; its [dict size $named] signal nets are routed again alone."
+  detailed_route -output_drc $report -droute_end_iter $::env(ECO_DRT_ITERATIONS) -verbose 1
+  set file [open $report]
+  utl::info FLW 1113 "ECO: [regexp -all -line {^violation type:} [read $file]] markers after the named nets' route."
+  close $file
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+  dict for {name guides} $::eco_guides {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via x_min y_min x_max y_max to_term
+      set created [odb::dbGuide_create $net $layer $via [odb::new_Rect $x_min $y_min $x_max $y_max] 0]
+      $created setIsConnectedToTerm $to_term
+    }
+  }
+}
+route_named_nets
 check_antennas -report_file $::env(ECO_DIR)/eco_antennas.log
 
 # FILL

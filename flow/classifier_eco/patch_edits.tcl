@@ -1,9 +1,12 @@
-# PATCH CONES
-# The cones of the changed registers, as flow/classifier_eco/cones.py took
-# them from the patched netlist, go into the routed top. Registers keep their
-# cells and names; their old cones are swept once nothing reads them.
+# RECTIFICATION OF THE SETTINGS
+# The edits that flow/classifier_eco/rectify.py proved on the two synthesized
+# netlists: each changed register's data input becomes
+#     settings_reset ? R : (apb_presetn ? D : Q)
+# where D is the released data net, Q the register's output and R its reset
+# value. Every released cell and net of the block stays; one scan register,
+# one gate for the load condition and two gates a register are added.
 package require json
-set file [open $::env(ECO_CONES)]
+set file [open $::env(ECO_RECTIFY)]
 set patch [json::json2dict [read $file]]
 close $file
 set block [ord::get_db_block]
@@ -34,246 +37,223 @@ proc register_inst {base} {
   dict get $::registers $base
 }
 
-# OLD CONES
-# Logic behind each kept register's data pin, back to registers, macros and
-# ports. What of it is left unread after the new cones are in is removed.
-set old_cone {}
-proc collect_cone {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    if {[dict exists $::old_cone $name] || [is_register_cell $inst] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    dict set ::old_cone $name 1
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        collect_cone [$input getNet]
-      }
-    }
+proc master {name} {
+  set found [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
+  if {$found eq "NULL"} {
+    utl::error FLW 1106 "Patch: no cell sky130_fd_sc_hd__$name."
   }
-}
-foreach register [dict get $patch registers] {
-  if {![dict get $register new]} {
-    collect_cone [[[register_inst [dict get $register base]] findITerm D] getNet]
-  }
+  return $found
 }
 
-# NEW REGISTERS
-# A new register is a scan flop, clocked and scan-enabled as the first kept
-# register of the patch, and stitched into the chain just ahead of it.
-set first {}
-foreach register [dict get $patch registers] {
-  if {![dict get $register new]} {
-    set first [register_inst [dict get $register base]]
-    break
-  }
-}
-set scan_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_1]
-set added_registers 0
-foreach register [dict get $patch registers] {
-  if {![dict get $register new]} {
-    continue
-  }
-  set base [dict get $register base]
-  set inst [odb::dbInst_create $block $scan_master "$prefix/[dict get $register name]"]
-  set q_net [odb::dbNet_create $block "$prefix/$base"]
-  [$inst findITerm Q] connect $q_net
-  [$inst findITerm CLK] connect [[$first findITerm CLK] getNet]
-  [$inst findITerm SCE] connect [[$first findITerm SCE] getNet]
-  set chain_net [[$first findITerm SCD] getNet]
-  [$first findITerm SCD] disconnect
-  [$first findITerm SCD] connect $q_net
-  [$inst findITerm SCD] connect $chain_net
-  $inst setLocation {*}[$first getLocation]
-  $inst setPlacementStatus PLACED
-  dict set registers $base $inst
-  incr added_registers
-}
-
-# CUT POINTS
-proc cut_net {reference} {
-  switch [dict get $reference kind] {
-    register {
-      set net [[[register_inst [dict get $reference register]] findITerm [dict get $reference pin]] getNet]
-    }
-    input {
-      set net NULL
-      foreach pin [dict get $reference pins] {
-        set slash [string last / $pin]
-        set inst [$::block findInst "$::prefix/[string range $pin 0 [expr {$slash - 1}]]"]
-        if {$inst ne "NULL"} {
-          set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            set net [$iterm getNet]
-            break
-          }
-        }
-      }
-    }
-    new {
-      set id [dict get $reference net]
-      set net [$::block findNet "$::prefix/eco_net_$id"]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block "$::prefix/eco_net_$id"]
-      }
-    }
-  }
-  if {$net eq "NULL"} {
-    utl::error FLW 1102 "Patch: no net in the routed top for $reference."
-  }
-  return $net
-}
-
-# NEW CELLS
+# Cells and nets that the patch adds, each named after the register that it
+# serves, with brackets written as underscores.
 set added_cells {}
-dict for {cell_name cell} [dict get $patch cells] {
-  set master [[ord::get_db] findMaster [dict get $cell master]]
-  set inst [odb::dbInst_create $block $master "$prefix/eco$cell_name"]
-  dict for {pin reference} [dict get $cell pins] {
-    [$inst findITerm $pin] connect [cut_net $reference]
-  }
-  lappend added_cells $inst
-}
-
-# DATA PINS
-foreach register [dict get $patch registers] {
-  set data [[register_inst [dict get $register base]] findITerm D]
-  $data disconnect
-  $data connect [cut_net [dict get $register data]]
-}
-
-# FIRST PLACES
-# Each new cell starts at the mean place of the registers that it feeds, so
-# that the decode lies beside the settings and not in the channel between
-# their inputs; legalization then moves it to free sites nearby.
-set dbu [$block getDbUnitsPerMicron]
-foreach inst $added_cells {
-  set cell_name [string range [$inst getName] [string length "$prefix/eco"] end]
-  set sum_x 0
-  set sum_y 0
-  set sinks [dict get $patch cells $cell_name sinks]
-  foreach base $sinks {
-    lassign [[register_inst $base] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  if {[llength $sinks] == 0} {
-    utl::error FLW 1104 "Patch: cell $cell_name feeds no register of the patch."
-  }
-  $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+proc add_cell {master name x y} {
+  set inst [odb::dbInst_create $::block [master $master] "$::prefix/$name"]
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  lappend ::added_cells $inst
+  return $inst
 }
 
-# DEAD LOGIC
-# Cells of the old cones whose outputs nobody reads any longer go, with the
-# antenna diodes on their nets.
-proc is_load {iterm} {
-  expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"}
+proc add_net {name} {
+  odb::dbNet_create $::block "$::prefix/$name"
 }
-set removed 0
-set removed_names {}
-set swept 1
-while {$swept} {
-  set swept 0
-  foreach name [dict keys $old_cone] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set read 0
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set net [$iterm getNet]
-        lappend outputs $net
-        if {[llength [$net getBTerms]] > 0} {
-          set read 1
-        }
-        foreach other [$net getITerms] {
-          if {[is_load $other]} {
-            set read 1
-          }
-        }
-      }
-    }
-    if {$read} {
-      continue
-    }
-    lappend removed_names $name
-    odb::dbInst_destroy $inst
-    foreach net $outputs {
-      foreach other [$net getITerms] {
-        odb::dbInst_destroy [$other getInst]
-      }
-      odb::dbNet_destroy $net
-    }
-    incr removed
-    set swept 1
+
+proc tag {base} {
+  string map {[ _ ] {}} $base
+}
+
+# ~apb_presetn
+# The released cell that rectify.py named must still drive it in the layout,
+# as an inverter.
+set inverted [dict get $patch reset_inverted]
+set inverter [$block findInst "$prefix/[dict get $inverted cell]"]
+if {$inverter eq "NULL" || ![regexp {^sky130_fd_sc_hd__(clk)?inv_} [[$inverter getMaster] getName]]} {
+  utl::error FLW 1107 "Patch: $prefix/[dict get $inverted cell] is no inverter in the routed top."
+}
+set reset_low [[$inverter findITerm [dict get $inverted pin]] getNet]
+
+# NEW REGISTER
+# A scan flop, clocked and scan-enabled as the first changed register, and
+# stitched into the chain just ahead of it.
+set first [register_inst [dict get [lindex [dict get $patch registers] 0] base]]
+lassign [$first getLocation] first_x first_y
+set settings_reset [add_cell sdfxtp_1 [dict get $patch new_register_cell] $first_x $first_y]
+set settings_reset_net [add_net [dict get $patch new_register]]
+[$settings_reset findITerm Q] connect $settings_reset_net
+[$settings_reset findITerm D] connect $reset_low
+[$settings_reset findITerm CLK] connect [[$first findITerm CLK] getNet]
+[$settings_reset findITerm SCE] connect [[$first findITerm SCE] getNet]
+set chain_net [[$first findITerm SCD] getNet]
+[$first findITerm SCD] disconnect
+[$first findITerm SCD] connect $settings_reset_net
+[$settings_reset findITerm SCD] connect $chain_net
+dict set registers [dict get $patch new_register] $settings_reset
+
+# LOAD CONDITION
+# apb_presetn & ~settings_reset: the settings take their released next state.
+set load [add_cell nor2_1 eco_settings_load $first_x $first_y]
+set load_net [add_net eco_settings_load]
+[$load findITerm A] connect $reset_low
+[$load findITerm B] connect $settings_reset_net
+[$load findITerm Y] connect $load_net
+
+# EACH REGISTER
+# A mux keeps Q while apb_presetn is low and settings_reset is not yet set,
+# and an AND with ~settings_reset (reset value 0) or an OR with it (1) clears.
+foreach register [dict get $patch registers] {
+  set base [dict get $register base]
+  set inst [register_inst $base]
+  lassign [$inst getLocation] x y
+  set data [$inst findITerm D]
+  set released [$data getNet]
+  set output [[$inst findITerm Q] getNet]
+  if {$released eq "NULL" || $output eq "NULL"} {
+    utl::error FLW 1108 "Patch: register $base has no data or output net."
   }
+  set hold [add_cell mux2_1 eco_hold_[tag $base] $x $y]
+  set hold_net [add_net eco_hold_[tag $base]]
+  [$hold findITerm A0] connect $output
+  [$hold findITerm A1] connect $released
+  [$hold findITerm S] connect $load_net
+  [$hold findITerm X] connect $hold_net
+  $data disconnect
+  if {[dict get $register reset] == 0} {
+    set clear [add_cell and2b_1 eco_clear_[tag $base] $x $y]
+    [$clear findITerm A_N] connect $settings_reset_net
+    [$clear findITerm B] connect $hold_net
+  } else {
+    set clear [add_cell or2_1 eco_clear_[tag $base] $x $y]
+    [$clear findITerm A] connect $settings_reset_net
+    [$clear findITerm B] connect $hold_net
+  }
+  set next_net [add_net eco_next_[tag $base]]
+  [$clear findITerm X] connect $next_net
+  $data connect $next_net
 }
+
 # ROOM FOR THE ROUTER
-# Kept wires near new cells are fixed obstacles to the changed nets, and the
-# incremental global route leaves the detailed router little room round the
-# register block. With ECO_PATCH_WINDOW_UM set, every signal net with a pin
-# on a cell within that distance of a given cell is routed again as well;
-# clock pins are left out, so the clock nets keep their wires.
+# Kept wires near new cells are fixed obstacles to the changed nets: new cells
+# legalized under kept met1 wires left the router shorts that it could not
+# mend. Once a round has legalized its cells (patch_eco.tcl calls this from
+# route_changes), two kinds of kept net are routed again with the changed
+# ones: every signal net with a pin on a cell within ECO_PATCH_WINDOW_UM of a
+# new cell, and every signal net whose wiring on li1 to met2 comes within
+# ECO_WIRE_WINDOW_UM of one. Clock pins are left out of the first kind, so
+# that a clock net is routed again only where its own wiring crosses a new
+# cell (in eco-8 the last markers were shorts between new nets and kept
+# met1 wires of clock leaf nets over new cells). The H-tree is special wiring
+# through the round and is never routed again.
+proc window_boxes {cells margin} {
+  set boxes {}
+  foreach cell $cells {
+    set box [$cell getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  return $boxes
+}
+
+proc bucket_boxes {boxes bucket} {
+  set buckets {}
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    for {set i [expr {$x_low / $bucket}]} {$i <= $x_high / $bucket} {incr i} {
+      for {set j [expr {$y_low / $bucket}]} {$j <= $y_high / $bucket} {incr j} {
+        dict lappend buckets "$i $j" $box
+      }
+    }
+  }
+  return $buckets
+}
+
+proc in_boxes {buckets bucket x_low y_low x_high y_high} {
+  for {set i [expr {$x_low / $bucket}]} {$i <= $x_high / $bucket} {incr i} {
+    for {set j [expr {$y_low / $bucket}]} {$j <= $y_high / $bucket} {incr j} {
+      if {![dict exists $buckets "$i $j"]} {
+        continue
+      }
+      foreach box [dict get $buckets "$i $j"] {
+        lassign $box bx_low by_low bx_high by_high
+        if {$x_high >= $bx_low && $x_low <= $bx_high && $y_high >= $by_low && $y_low <= $by_high} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc patch_window_nets {cells} {
-  if {![info exists ::env(ECO_PATCH_WINDOW_UM)] || [llength $cells] == 0} {
+  if {[llength $cells] == 0} {
     return
   }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {round($::env(ECO_PATCH_WINDOW_UM) * $dbu)}]
   set bucket [expr {20 * $dbu}]
-  set buckets {}
+  set nets {}
+
+  # Pins near new cells.
+  set pin_buckets [bucket_boxes [window_boxes $cells [expr {round($::env(ECO_PATCH_WINDOW_UM) * $dbu)}]] $bucket]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    dict lappend buckets "[expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]" $inst
-  }
-  set nets {}
-  foreach cell $cells {
-    set box [$cell getBBox]
-    set x_low [expr {[$box xMin] - $margin}]
-    set y_low [expr {[$box yMin] - $margin}]
-    set x_high [expr {[$box xMax] + $margin}]
-    set y_high [expr {[$box yMax] + $margin}]
-    for {set i [expr {$x_low / $bucket - 1}]} {$i <= $x_high / $bucket} {incr i} {
-      for {set j [expr {$y_low / $bucket - 1}]} {$j <= $y_high / $bucket} {incr j} {
-        if {![dict exists $buckets "$i $j"]} {
-          continue
-        }
-        foreach inst [dict get $buckets "$i $j"] {
-          set other [$inst getBBox]
-          if {[$other xMax] < $x_low || [$other xMin] > $x_high || [$other yMax] < $y_low || [$other yMin] > $y_high} {
-            continue
-          }
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]
-                && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-              dict set nets [$net getName] 1
-            }
-          }
-        }
+    if {![in_boxes $pin_buckets $bucket [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]
+          && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        dict set nets [$net getName] 1
       }
     }
   }
+  set pin_nets [dict size $nets]
+
+  # Kept wires over new cells.
+  set wire_buckets [bucket_boxes [window_boxes $cells [expr {round($::env(ECO_WIRE_WINDOW_UM) * $dbu)}]] $bucket]
+  set low_layers {li1 met1 met2 mcon via}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set found 0
+    while {!$found && [$itr getNextPath $path]} {
+      while {[$itr getNextShape $shape]} {
+        set layer [$shape cget -layer]
+        if {$layer eq "NULL" || [$layer getName] ni $low_layers} {
+          continue
+        }
+        set box [[$shape cget -shape] getBox]
+        if {[in_boxes $wire_buckets $bucket [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {$found} {
+      dict set nets [$net getName] 1
+    }
+  }
   lappend ::eco_reroute {*}[dict keys $nets]
-  utl::info FLW 1105 "Patch: [dict size $nets] nets near [llength $cells] new cells are routed again."
+  utl::info FLW 1105 "Patch: $pin_nets nets with pins near [llength $cells] new cells and\
+    [expr {[dict size $nets] - $pin_nets}] more with wires over them are routed again."
 }
-patch_window_nets $added_cells
+
 
 global_connect
 set file [open $::env(ECO_DIR)/patch_cells.txt w]
 foreach inst $added_cells {
   puts $file "added [$inst getName] [[$inst getMaster] getName]"
 }
-foreach name $removed_names {
-  puts $file "removed $name"
-}
 close $file
-utl::info FLW 1103 "Patch: [llength $added_cells] cells and $added_registers registers added, $removed cells of the old cones removed."
+utl::info FLW 1103 "Patch: [llength $added_cells] cells added, one of them the register [dict get $patch new_register]; no cell removed."

@@ -154,7 +154,8 @@ macros, Python 3, and rumur (Debian package) for `make model`.
 | `make eco-source`, `make eco-synth` | release 1.1: the patch of `eco/` applied to a copy of the sources in `build/eco/src`, with its cases and design file, and the top's synthesis on it |
 | `make eco-failing-case` | the patched bench on the released RTL, which must fail `test=presetn_start` at a 20.9 ns `clk` period and pass every other run |
 | `make eco-assertion-negative` | the bench on a copy of the patched RTL that clears the settings early, which the assertion `settings_held` must fail |
-| `make eco-layout` | the functional ECO on release 1.0's final top: the changed registers' cones from the patched netlist, the old cones swept, new cells legalized into free sites, the changed nets and those of the patch's window routed again (variant `patch`) |
+| `make eco-rectify`, `make eco-rectify-negative` | release 1.1's rectification: the proof, on the patched and the released synthesis, that each settings register's new data input is `settings_reset ? R : (apb_presetn ? D : Q)` over its released one (`flow/classifier_eco/rectify.py`), and its negative test on a netlist with two data inputs swapped |
+| `make eco-layout` | the functional ECO on release 1.0's final top: the rectification's 82 cells added beside their registers, every released cell kept, the changed nets and the kept nets round the legalized new cells routed again (variant `patch`) |
 | `make eco-check-NAME`, `make eco-check-floorplan`, `make eco-scan-shift`, `make eco-four-state` | the project's checks (flat-timing, clock-report, tap-arrival, htree-layers, hold-area, views, views-sdc-check) on the ECO'd top, with outputs under `build/eco`, and the four-state check on the patched RTL |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
