@@ -93,6 +93,7 @@ $(ECO_INPUT_SPEFS): $(ECO_INPUT)/%.spef: build/classifier/eco.done scripts/extra
 	$(call extract_corner,$(TOP_ECO)/6_final.odb,$*,$@)
 
 $(ECO_BUILD)/layout.done: build/classifier/eco.done $(ECO_RECTIFY) $(ECO_FILES) flow/classifier_eco/patch_edits.tcl flow/classifier_eco/patch_eco.tcl \
+                          flow/classifier_eco/patch_fix.tcl \
                           flow/classifier/eco_routing.tcl flow/classifier/htree_wires.tcl flow/classifier/routing_layers.tcl \
                           constraints/classifier.sdc $(ECO_INPUT_SPEFS) $(SRAM_FLOW_LIBS)
 	mkdir -p $(TOP_PATCH)
@@ -106,9 +107,18 @@ $(ECO_BUILD)/layout.done: build/classifier/eco.done $(ECO_RECTIFY) $(ECO_FILES) 
 	  ECO_REPAIR_DESIGN_ARGS="-slew_margin 10" ECO_REPAIR_TIMING_ARGS=-skip_buffer_removal \
 	  DONT_USE_CELLS="$(call TOP_SETTING,DONT_USE_CELLS)" \
 	  FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" openroad -no_init -threads $(ECO_THREADS) -exit flow/classifier_eco/patch_eco.tcl > $(TOP_PATCH)/eco.log 2>&1
+	$(ECO_FIX)
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_PATCH)/6_1_fill.sdc
 	$(TOP_FLOW) FLOW_VARIANT=patch do-6_report do-gds
 	touch $@
+
+# The last markers of the round, if any, are mended on the filled layout by a
+# route of the nets that they name (flow/classifier_eco/patch_fix.tcl).
+ECO_FIX = FIX_DB=$(TOP_PATCH)/6_1_fill.odb FIX_LAST_REPORT=$(TOP_PATCH)/eco_route_drc_final.rpt \
+  FIX_REPORT=$(TOP_PATCH)/eco_route_drc_fix.rpt ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl ECO_DRT_ITERATIONS=40 \
+  PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_FLOW_LIBS)" \
+  DONT_USE_CELLS="$(call TOP_SETTING,DONT_USE_CELLS)" \
+  openroad -no_init -threads $(ECO_THREADS) -exit flow/classifier_eco/patch_fix.tcl > $(TOP_PATCH)/fix.log 2>&1
 
 eco-layout: $(ECO_BUILD)/layout.done
 
