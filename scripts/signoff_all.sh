@@ -45,6 +45,14 @@ if passed lane-abstract; then
 fi
 wait
 
+# ECO LAYOUT
+# Release 1.1's ECO needs only the released top's final layout, so it runs
+# beside the top's sign-off and checks, at its own fixed four threads.
+run_step eco-source make eco-source
+if passed classifier-gds && passed eco-source; then
+  run_step eco-layout make eco-layout NUM_CORES="$cores" &
+fi
+
 # TOP SIGN-OFF
 # The top's levels check reads the lane's run.
 if passed classifier-gds; then
@@ -69,12 +77,9 @@ run_step four-state make four-state
 # The functional ECO on the released top: the patched copy, its synthesis,
 # the failing case on the released RTL, the ECO on the routed top, its
 # sign-off and the project's checks on it.
-run_step eco-source make eco-source
 run_step eco-failing-case make eco-failing-case
+wait
 run_step eco-rectify-negative make eco-rectify-negative
-if passed classifier-gds && passed eco-source; then
-  run_step eco-layout make eco-layout NUM_CORES="$cores"
-fi
 if passed eco-layout && passed lane-signoff; then
   run_step eco-signoff signoff run signoff/classifier_eco.toml -j "$cores"
 fi
