@@ -46,7 +46,8 @@ proc master {name} {
 }
 
 # Cells and nets that the patch adds, each named after the register that it
-# serves, with brackets written as underscores.
+# serves, with brackets written as underscores. A net never takes a cell's
+# name: a netlist cannot hold both (Yosys stops on it).
 set added_cells {}
 proc add_cell {master name x y} {
   set inst [odb::dbInst_create $::block [master $master] "$::prefix/$name"]
@@ -57,6 +58,9 @@ proc add_cell {master name x y} {
 }
 
 proc add_net {name} {
+  if {[$::block findInst "$::prefix/$name"] ne "NULL"} {
+    utl::error FLW 1114 "Patch: net $::prefix/$name would take a cell's name."
+  }
   odb::dbNet_create $::block "$::prefix/$name"
 }
 
@@ -94,7 +98,7 @@ dict set registers [dict get $patch new_register] $settings_reset
 # LOAD CONDITION
 # apb_presetn & ~settings_reset: the settings take their released next state.
 set load [add_cell nor2_1 eco_settings_load $first_x $first_y]
-set load_net [add_net eco_settings_load]
+set load_net [add_net eco_load]
 [$load findITerm A] connect $reset_low
 [$load findITerm B] connect $settings_reset_net
 [$load findITerm Y] connect $load_net
@@ -113,7 +117,7 @@ foreach register [dict get $patch registers] {
     utl::error FLW 1108 "Patch: register $base has no data or output net."
   }
   set hold [add_cell mux2_1 eco_hold_[tag $base] $x $y]
-  set hold_net [add_net eco_hold_[tag $base]]
+  set hold_net [add_net eco_held_[tag $base]]
   [$hold findITerm A0] connect $output
   [$hold findITerm A1] connect $released
   [$hold findITerm S] connect $load_net
