@@ -113,8 +113,11 @@ $(ECO_BUILD)/layout.done: build/classifier/eco.done $(ECO_RECTIFY) $(ECO_FILES) 
 	touch $@
 
 # The last markers of the round, if any, are mended on the filled layout by a
-# route of the nets that they name (flow/classifier_eco/patch_fix.tcl).
+# route of the nets that they name, and the patch's nets that the round's
+# global route sent the long way round are routed again on guides round their
+# pins (flow/classifier_eco/patch_fix.tcl).
 ECO_FIX = FIX_DB=$(TOP_PATCH)/6_1_fill.odb FIX_LAST_REPORT=$(TOP_PATCH)/eco_route_drc_final.rpt \
+  FIX_CELLS=$(TOP_PATCH)/patch_cells.txt FIX_GUIDE_MARGIN_UM=5 \
   FIX_REPORT=$(TOP_PATCH)/eco_route_drc_fix.rpt ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl ECO_DRT_ITERATIONS=40 \
   PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_FLOW_LIBS)" \
   DONT_USE_CELLS="$(call TOP_SETTING,DONT_USE_CELLS)" \
