@@ -604,11 +604,61 @@ figure at global routing, then sign-off's.
      - Settings ECO
    * - eco-4
      - top, 6
-     - ``make eco-layout`` at this record's commit: eco-3 with the window taken round each new cell (448 nets, 546 routed in the first pass) and every antenna round routing the nets round its new diodes again; still in its first route at the end of this work
+     - ``make eco-layout`` at ffaa5e5: eco-3 with the window taken round each new cell (448 nets, 546 routed in the first pass) and every antenna round routing the nets round its new diodes again; stopped after more than 50 minutes in iteration 35
      - as eco-1
      - not judged
      - as eco-1
      - not judged
      - 4,853, 1,203 ... 50, 43, 30, 30, 90 ... 69, 102 router markers at iteration 34 of 40
      - not judged
+     - Settings ECO
+   * - eco-5
+     - top, 6
+     - eco-3 with one window box round all new cells (587 nets), six threads; stopped in its antenna round (2,974 nets)
+     - as eco-1
+     - not judged
+     - as eco-1
+     - not judged
+     - 71 router markers after the first route
+     - not judged
+     - Settings ECO
+   * - eco-6a, eco-6b
+     - top, 6
+     - rectification (82 cells, no cell removed), window from pins at the new cells' first places (5 um: 480 nets; touching cells: 335 nets), four threads; both stopped
+     - no setup miss in the round's timing repair
+     - not judged
+     - no hold miss in the round's timing repair
+     - not judged
+     - 36 and 57 router markers at iteration 14
+     - not judged
+     - Settings ECO
+   * - eco-7, eco-7b, eco-8
+     - top, 6
+     - window after legalization, pins within 5 um (2 um in eco-7b) and kept signal wiring within 1 um; eco-8 in passes of 10 iterations; all stopped
+     - as eco-6a
+     - not judged
+     - as eco-6a
+     - not judged
+     - eco-7: 2 markers after 40 iterations, 3 in its antenna round; eco-7b: 12 at iteration 14; eco-8: 11 in each of three passes, on clock leaf wires over new cells
+     - not judged
+     - Settings ECO
+   * - eco-9
+     - top, 6
+     - eco-7 with clock leaf wiring over new cells in the window (69 nets); three rounds and the route of every net
+     - as eco-6a
+     - not judged
+     - as eco-6a
+     - not judged
+     - round 1 clean at iteration 13; 1 after the first antenna round, 2 after the second and after the route of every net (one met2 short)
+     - not judged
+     - Settings ECO
+   * - eco-10
+     - top, 6
+     - ``make eco-layout`` at dd9dedb: eco-9 with a pass of the named nets, then the fix stage run by hand on its filled layout; sign-off of a copy with hand-renamed nets
+     - sign-off 0.069072 (slow)
+     - sign-off 0
+     - sign-off 0.036194 (fast)
+     - not judged
+     - eco-9's short mended by the fix stage; sign-off drc and lvs pass; electrical failed on three detoured register outputs (before the fix stage's detour half)
+     - 277,621 (sign-off's cell area)
      - Settings ECO

@@ -223,7 +223,102 @@ stopped). ``patch_window_nets`` therefore now runs after each legalization
 and also routes again every kept signal net whose li1 to met2 wiring comes
 within 1 um of a new cell.
 
-RUN_TABLE_PLACEHOLDER
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window of kept nets routed again
+     - Router markers by iteration
+     - Result
+   * - eco-6a
+     - pins within 5 um of the new cells at their first places (480 nets,
+       570 routed)
+     - 1,963, 579, 424, 210, 63, 46 ... 36, 30 at iteration 14
+     - stopped
+   * - eco-6b
+     - pins on cells touching the new cells at their first places (335 nets,
+       425 routed)
+     - 1,523, 417 ... 67, 57 at iteration 14; the report after iteration 1
+       (a run stopped there) held 417 markers, 317 of them on met1 in the
+       register block, between new nets and kept wires over the new cells
+     - stopped
+   * - eco-7
+     - after legalization: pins within 5 um (612 nets) and kept signal
+       wiring within 1 um (50 nets); 745 routed
+     - 2,798, 683, 451, 200, 92, 30 ... 5 ... 2 at iteration 40; its antenna
+       round (8 diodes) fell to 3
+     - stopped in its second antenna round
+   * - eco-7b
+     - as eco-7 with a 2 um pin window (513 and 63 nets)
+     - 2,529, 659 ... 13, 12 at iteration 14
+     - stopped
+   * - eco-8
+     - as eco-7, with 10 iterations and up to 4 passes, each pass routing
+       the nets that the last report named
+     - 11 at iteration 10; passes 2 and 3 both ran 136, 26, 19, 11 and
+       ended at the same 11 markers, all but one shorts or spacing between
+       new nets and kept met1 wires of clock leaf nets
+     - stopped
+   * - eco-9
+     - as eco-7, with the clock leaf nets' wiring over new cells counted too
+       (69 nets)
+     - round 1: 2,890, 564, 453, 55, 3, 1 ... 0 at iteration 13; antenna
+       round 2 (8 diodes): 1 marker at iteration 40; round 3 (2 diodes): 2;
+       the route of every net on its guides: 2
+     - one met2 short between ``eco_hold_edge2_9`` and a kept slew buffer's
+       net (``net5594``) through every round; routing those two nets alone on
+       eco-9's layout (a trial session) left no marker
+   * - eco-10
+     - ``make eco-layout`` at dd9dedb: eco-9's round with a last pass of
+       the nets that the last report names
+     - as eco-9 to the end of round 3 (the same figures, iteration by
+       iteration); the named pass: 31, 23, 11, 3 ... 2; the route of every
+       net: 2
+     - the same short; the fix stage (below) mended it on the filled layout
+       (2 markers to 0 in 7 iterations)
+
+eco-9 and eco-10 ran the same round at the same four threads and gave the
+same markers at every iteration, so the round repeats exactly at a fixed
+thread count. ``make eco-layout`` pins it (``ECO_THREADS``).
+
+The fix stage
+~~~~~~~~~~~~~
+
+``flow/classifier_eco/patch_fix.tcl`` runs on the filled layout after the
+round, as a stage of its own. It routes alone, among the kept wires, the
+nets that the round's last report names, and every net with a pin on a
+patch cell whose wire is longer than three times its pins' half-perimeter
+plus 20 um, on guides round its pins grown by 5 um (li1 to met3).
+
+A first sign-off run of eco-10's layout with the stage's first half only
+(the named nets), made with the nets renamed by hand in a copy since that
+layout gave three nets their cells' names (``eco_hold_*``,
+``eco_settings_load``), which stopped the netlist reading, passed 30 checks:
+equiv, frozen (no ``except`` entry was needed, since no start cell moved
+or went; the clock tree, which gains the new register, is not in the keep
+list),
+drc, lvs, antenna, routing, slack (setup 0.069 ns, hold 0.036 ns), power
+(134.01 mW), ir (0.285%), gatesim, mutants, goals (89 cells added, none
+removed or resized, 697 nets routed again) and the rest. It failed
+electrical: three register outputs (``edge1[6]``, ``edge1[7]``,
+``edge2[2]``) had 440 to 600 um of wire for about 65 um of half-perimeter,
+since the round's incremental global route had sent them round the crowded
+block, and broke the slow-corner slew (1.92 ns at most, limit 0.75) and
+capacitance (131.6 fF, limit 102.5) limits. It also failed record, since
+the configuration had no row in ``runs/signoff.csv`` yet. The patch's nets
+now take names of their own (``eco_load``, ``eco_held_*``), and the
+stage's second half reroutes such detours: on eco-10's layout the three
+outputs came back to 76 to 96 um (and two buffered fan-out nets from 1,062
+and 757 um to 275 and 196 um), with no router marker.
+
+eco-10b is that layout: eco-10 with both halves of the fix stage, run by
+hand in the stage's committed form (ecf68dc), the flow's final report and
+GDS, and the nets renamed by hand as above. Its whole ``signoff run
+signoff/classifier_eco.toml --record`` ended **SIGNOFF PASS** with 31 checks
+passing (electrical 19 of 19; setup 0.071084 ns, hold 0.036374 ns, power
+134.013 mW, 2,419,180 um of wire), and wrote the configuration's row of
+``runs/signoff.csv``, against which the release build's run is compared.
+
 
 What was not run
 ----------------

@@ -15,6 +15,22 @@ classifier,setup_slack_ns,0.081902
 classifier,synth_cells,11335
 classifier,timed_endpoints,15516
 classifier,wire_length_um,2.41478e+06
+classifier_eco,bench_decisions_per_us,320.64
+classifier_eco,bench_latency_cycles,12
+classifier_eco,bench_latency_spread_cycles,0
+classifier_eco,cell_area_um2,277621
+classifier_eco,core_area_um2,5.88839e+06
+classifier_eco,die_area_um2,5.99075e+06
+classifier_eco,excepted_endpoints,518
+classifier_eco,exceptions,12
+classifier_eco,hold_slack_ns,0.036374
+classifier_eco,max_delays_ns,73.425
+classifier_eco,period_ns,12.475
+classifier_eco,power_mw,134.013
+classifier_eco,setup_slack_ns,0.071084
+classifier_eco,synth_cells,11350
+classifier_eco,timed_endpoints,15520
+classifier_eco,wire_length_um,2.41918e+06
 lane,bench_decisions_per_us,320.64
 lane,bench_latency_cycles,12
 lane,bench_latency_spread_cycles,0

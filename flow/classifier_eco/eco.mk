@@ -203,3 +203,22 @@ eco-assertion-negative: $(ECO_BUILD)/assertion_negative.json
 	@echo "eco-assertion-negative: the assertion fired on the early clear, as it should"
 
 .PHONY: eco-assertion-negative
+
+# PICTURES OF THE ECO'D TOP
+# The whole top, and the register block where the patch lies (the north-west
+# SRAM's lower edge at the top of the frame).
+ECO_PICTURE_AREA = 430 1240 680 1400
+
+doc/images/classifier_eco_routed.png: FORCE
+	@mkdir -p $(@D)
+	PICTURE_DB=$(TOP_PATCH)/6_final.odb PICTURE_FILE=$@ PICTURE_WIDTH=600 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+
+doc/images/classifier_eco_registers.png: FORCE
+	@mkdir -p $(@D)
+	PICTURE_DB=$(TOP_PATCH)/6_final.odb PICTURE_FILE=$@ PICTURE_WIDTH=900 PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+
+eco-pictures: doc/images/classifier_eco_routed.png doc/images/classifier_eco_registers.png
+
+.PHONY: eco-pictures
