@@ -22,13 +22,17 @@ proc area_of {box} {
   return [expr {double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
 }
 
-# Standard-cell area, taps included, and macro area
+# Standard-cell area, taps included, and macro area. Filler cells (class CORE
+# SPACER), which a final layout has in every free site, are not counted.
 proc cell_areas {block} {
   set dbu [$block getDbUnitsPerMicron]
   set cells 0.0
   set macros 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
@@ -73,7 +77,8 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Loads of a net seen through buffers: {kind object} with kind port, scan or
+# Loads of a net seen through buffers and the delay cells of hold repair, which
+# a routed layout has on some scan paths: {kind object} with kind port, scan or
 # block (a hardened partition's pin)
 proc chain_loads {net} {
   set loads {}
@@ -90,7 +95,8 @@ proc chain_loads {net} {
       lappend loads [list block $iterm]
     } elseif {$pin eq "SCD"} {
       lappend loads [list scan $iterm]
-    } elseif {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]] && $pin eq "A"} {
+    } elseif {[regexp {__(buf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]+|dlymetal6s[0-9]+s)_[0-9]+$} \
+                 [[$inst getMaster] getName]] && $pin eq "A"} {
       set next [[$inst findITerm X] getNet]
       if {$next ne "NULL"} {
         lappend loads {*}[chain_loads $next]
@@ -162,7 +168,41 @@ figure "die (um)" [format "%.2f x %.2f" [microns [$die dx]] [microns [$die dy]]]
 figure "core (um)" [format "%.2f x %.2f" [microns [$core dx]] [microns [$core dy]]]
 
 # UTILIZATION
+# The target is the starting utilization, a property of the placed database.
+# On a later layout, FLOORPLAN_PLACED_DB names the placed database that it
+# starts from, and FLOORPLAN_BASE_DB, for a layout edited after routing, the
+# layout that the edit started from: the cells that the edit added (by
+# instance name) count on top of the placed area. The checked layout's own
+# utilization is reported beside it.
+proc read_block {path} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  return [[$db getChip] getBlock]
+}
+
 lassign [cell_areas $block] cell_area macro_area
+if {[info exists ::env(FLOORPLAN_PLACED_DB)] && $::env(FLOORPLAN_PLACED_DB) ne ""} {
+  figure "standard cells of this layout (um2)" [format %.0f $cell_area]
+  figure "utilization of this layout's own cells (%)" [format %.1f [expr {100.0 * $cell_area / [area_of $core]}]]
+  lassign [cell_areas [read_block $::env(FLOORPLAN_PLACED_DB)]] placed_area
+  set added_area 0.0
+  set added 0
+  if {[info exists ::env(FLOORPLAN_BASE_DB)] && $::env(FLOORPLAN_BASE_DB) ne ""} {
+    set base [read_block $::env(FLOORPLAN_BASE_DB)]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_SPACER" || [$master isBlock] || [$base findInst [$inst getName]] ne "NULL"} {
+        continue
+      }
+      incr added
+      set added_area [expr {$added_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+  }
+  puts "Starting utilization from $::env(FLOORPLAN_PLACED_DB)"
+  figure "placed standard cells (um2)" [format %.0f $placed_area]
+  figure "cells added after routing, area (um2)" [format "%d, %.0f" $added $added_area]
+  set cell_area [expr {$placed_area + $added_area}]
+}
 if {$level eq "lane"} {
   set target 50.0
   set utilization [expr {100.0 * $cell_area / [area_of $core]}]

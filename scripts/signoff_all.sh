@@ -86,6 +86,7 @@ fi
 if passed eco-layout; then
   run_step eco-scan-shift make eco-scan-shift
   run_step eco-floorplan make eco-check-floorplan
+  run_step eco-floorplan-negative make eco-check-floorplan-negative
   run_step eco-flat-timing make eco-check-flat-timing
   run_step eco-clock-report make eco-check-clock-report
   run_step eco-tap-arrival make eco-check-tap-arrival
@@ -102,7 +103,8 @@ run_step eco-four-state make eco-four-state
 failed=0
 for name in lane-gds lane-abstract lane-signoff classifier-gds classifier-signoff scan-shift floorplan \
             flat-timing clock-report tap-arrival htree-layers hold-area views views-sdc-check four-state \
-            eco-source eco-failing-case eco-rectify-negative eco-layout eco-signoff eco-scan-shift eco-floorplan eco-flat-timing \
+            eco-source eco-failing-case eco-rectify-negative eco-layout eco-signoff eco-scan-shift eco-floorplan \
+            eco-floorplan-negative eco-flat-timing \
             eco-clock-report eco-tap-arrival eco-htree-layers eco-hold-area eco-views eco-views-sdc-check \
             eco-four-state; do
   log="$out/$name.log"

@@ -140,16 +140,42 @@ eco-check-%:
 	ln -sfn ../../signoff/classifier_eco $(ECO_BUILD)/signoff_runs/classifier
 	$(MAKE) --no-print-directory $* $(ECO_CHECKS)
 
+# The floorplan check on the ECO'd top's final layout: the starting
+# utilization is release 1.0's placed top with the cells that the ECO added to
+# its final layout; pins, layers, macros and chains are read on the ECO'd
+# layout itself.
+ECO_FLOORPLAN = FLOORPLAN_LEVEL=classifier FLOORPLAN_LANE_DB=$(LANE_RESULTS)/3_place.odb \
+  FLOORPLAN_PLACED_DB=$(TOP_RESULTS)/3_place.odb FLOORPLAN_BASE_DB=$(TOP_ECO)/6_final.odb \
+  FLOORPLAN_MAX_LAYER=$(call TOP_SETTING,MAX_ROUTING_LAYER)
+
 eco-check-floorplan:
-	FLOORPLAN_LEVEL=classifier FLOORPLAN_DB=$(TOP_PATCH)/6_final.odb FLOORPLAN_LANE_DB=$(LANE_RESULTS)/3_place.odb \
-	  FLOORPLAN_MAX_LAYER=$(call TOP_SETTING,MAX_ROUTING_LAYER) \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+	$(ECO_FLOORPLAN) FLOORPLAN_DB=$(TOP_PATCH)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a copy of the ECO'd layout whose scan path is cut
+# after a hold repair's delay cell (flow/classifier_eco/floorplan_negative.tcl).
+ECO_FLOORPLAN_NEGATIVE = $(ECO_BUILD)/floorplan_negative
+
+eco-check-floorplan-negative:
+	@mkdir -p $(ECO_FLOORPLAN_NEGATIVE)
+	NEGATIVE_DB=$(TOP_PATCH)/6_final.odb NEGATIVE_OUT=$(ECO_FLOORPLAN_NEGATIVE)/cut.odb \
+	  $(OPENROAD) flow/classifier_eco/floorplan_negative.tcl > $(ECO_FLOORPLAN_NEGATIVE)/cut.log 2>&1 || \
+	  { cat $(ECO_FLOORPLAN_NEGATIVE)/cut.log; exit 1; }
+	@grep '^CUT ' $(ECO_FLOORPLAN_NEGATIVE)/cut.log
+	@if $(ECO_FLOORPLAN) FLOORPLAN_DB=$(ECO_FLOORPLAN_NEGATIVE)/cut.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	     > $(ECO_FLOORPLAN_NEGATIVE)/check.log 2>&1; then \
+	  echo "eco-check-floorplan-negative: the check passed a layout with a cut scan path"; exit 1; \
+	fi
+	@grep '^FAIL' $(ECO_FLOORPLAN_NEGATIVE)/check.log
+	@grep -q '^FAIL chain [0-9]* ends at open after' $(ECO_FLOORPLAN_NEGATIVE)/check.log || \
+	  { echo "eco-check-floorplan-negative: the check failed, but not on the cut chain"; exit 1; }
+	@echo "eco-check-floorplan-negative: the check failed on the cut chain, as it should"
 
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_LANE_DB=$(LANE_FINAL)/6_final.odb \
 	  SCAN_SHIFT_TOP_DB=$(TOP_PATCH)/6_final.odb SCAN_SHIFT=$(ECO_BUILD)/scan_shift
 
-.PHONY: eco-source eco-synth eco-rectify eco-rectify-negative eco-layout eco-check-floorplan eco-scan-shift
+.PHONY: eco-source eco-synth eco-rectify eco-rectify-negative eco-layout eco-check-floorplan eco-check-floorplan-negative \
+        eco-scan-shift
 
 eco-four-state: $(ECO_BUILD)/src.done
 	FOUR_STATE_DESIGN=$(ECO_BUILD)/design.json FOUR_STATE_DIR=$(ECO_BUILD)/four_state bash scripts/four_state_reset.sh
