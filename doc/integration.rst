@@ -10,10 +10,65 @@ cluster classifier) and its structure in the plan (Plan of the cluster
 classifier). This note gives what the chip needs to place, time, feed and test
 the block.
 
-Every figure names the run that made it. The layouts handed off are the ECO
-layouts of top-31 (top) and lane-18 (lane), which release-1.0 rebuilt from a
-clean checkout of 0939db2 with the same sign-off figures. Both levels end
-SIGNOFF PASS.
+Every figure names the run that made it. Release 1.1 hands off the lane of
+release 1.0 (lane-18's layout) and the ECO'd top: release 1.0's top (top-31
+with its ECO round) with the settings held against ``apb_presetn``, made as a
+functional ECO (runs/settings_eco.rst). Both levels end SIGNOFF PASS in
+release-1.1b's build (and in release-1.1's, which gave the same figures). The sections below give release 1.0's figures where
+they were not measured again; the next section gives what release 1.1
+changes.
+
+Release 1.1
+-----------
+
+``make eco-check-views`` writes the ECO'd top's views into
+``build/eco/views`` by the same scripts as ``make views`` (the lane's views
+are release 1.0's and are copied unchanged), from the ECO's final database
+(``build/classifier/results/sky130hd/classifier/patch/6_final.odb``) and the
+parasitics extracted from it. Ports, pins, pin order, outline and the placement
+of every release 1.0 cell are unchanged (sign-off's frozen check). What
+changes for the chip, from run release-1.1b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (ECO'd top)
+     - Release 1.0
+   * - setup, slow, sign-off
+     - 0.071 ns
+     - 0.082 ns
+   * - hold, fast, sign-off
+     - 0.036 ns
+     - 0.036 ns
+   * - view SDC check (``make eco-check-views-sdc-check``)
+     - 24 of 24 within 5 ps, largest difference 2.1 ps (top, ``func``
+       setup at slow)
+     - 24 of 24 within 5 ps (release-1.0b)
+   * - boundary hold, lane to spine and spine to lane, fast
+     - 0.121 and 0.127 ns (``make eco-check-flat-timing``)
+     - the same
+   * - hold buffers (``make eco-check-hold-area``)
+     - 0.16% of the design, the top's share 0.78%
+     - the same
+   * - clock insertion, slow; skew, slow
+     - 4.561 to 5.184 ns; 0.623 ns
+     - 4.560 to 5.183 ns; 0.623 ns
+   * - power on the workload, typical; IR drop, VDD
+     - 134.01 mW; 0.285% (5.13 mV)
+     - 134.00 mW; 0.285% (5.13 mV)
+   * - scan chain 11 (``pclk``)
+     - 136 registers, ``settings_reset`` just ahead of ``blend_shift[0]``
+     - 135 registers
+   * - ``apb_presetn`` and the settings
+     - ``BLEND_SHIFT`` and ``EDGE0`` to ``EDGE2`` clear one ``pclk`` edge
+       after ``apb_presetn`` is sampled low (interface note, section
+       Resets)
+     - cleared on the edge that samples it low
+
+The top's cell count grows by 99 instances (82 cells of the patch, seven
+repair buffers, ten antenna diodes), and its cell area by 871 um2 to
+277,621 um2.
 
 Views
 -----

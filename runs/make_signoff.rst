@@ -380,3 +380,227 @@ missing, and a lane view SDC with one input delay raised by 0.5 ns).
 
 Not run in this build: ``make model``, and the view SDC check at the typical
 corner (the target compares slow and fast only).
+
+release-1.1: ``make signoff`` at ecf68dc, on a build begun empty at ffaa5e5
+-------------------------------------------------------------------------
+
+Release 1.1 was built in a clean clone of the repository with an empty build
+folder. ``make signoff NUM_CORES=8`` started at ffaa5e5 and built release
+1.0's layouts from the frozen RTL (the lane's GDS in 2,429 s, the top's in
+2,994 s), signed both levels off and ran every own check on them. Its ECO
+steps then ran the copied-cone ECO of that commit, which was stopped. The
+clone was brought forward to each later commit and ``make signoff`` started
+again, which rebuilt nothing of release 1.0 (its stages are redone only when
+their inputs' content changes) but ran its sign-off and checks again. The
+run recorded here is ``make signoff NUM_CORES=10`` at ecf68dc, the last start.
+During it the clone was brought forward once more, to 6c114c3, before the
+ECO's sign-off step; that commit added the configuration's row of
+``runs/signoff.csv``, the pictures target and records, and changed no input
+of a stage. Summary that the script printed (times in seconds)::
+
+   PASS lane-gds in 3 s
+   PASS lane-abstract in 4 s
+   PASS lane-signoff in 509 s
+   PASS classifier-gds in 7 s
+   PASS classifier-signoff in 962 s
+   PASS scan-shift in 165 s
+   PASS floorplan in 9 s
+   PASS flat-timing in 120 s
+   PASS clock-report in 50 s
+   PASS tap-arrival in 31 s
+   PASS htree-layers in 2 s
+   PASS hold-area in 4 s
+   PASS views in 0 s
+   PASS views-sdc-check in 73 s
+   PASS four-state in 1 s
+   PASS eco-source in 0 s
+   PASS eco-failing-case in 15 s
+   PASS eco-rectify-negative in 3 s
+   PASS eco-layout in 2576 s
+   PASS eco-signoff in 887 s
+   PASS eco-scan-shift in 156 s
+   FAIL eco-floorplan, see build/signoff_all/eco-floorplan.log
+   PASS eco-flat-timing in 149 s
+   PASS eco-clock-report in 60 s
+   PASS eco-tap-arrival in 31 s
+   PASS eco-htree-layers in 2 s
+   PASS eco-hold-area in 4 s
+   PASS eco-views in 246 s
+   PASS eco-views-sdc-check in 77 s
+   PASS eco-four-state in 2 s
+   1 steps failed
+
+Release 1.0's levels came out with release 1.0's figures: lane ``SIGNOFF
+PASS lane: 28 passed`` (setup 0.052398 ns, hold 0.040268 ns), top ``SIGNOFF
+PASS classifier`` (setup 0.081902 ns, hold 0.036136 ns), and every own
+check as in release-1.0b.
+
+The ECO's round gave the markers of eco-9 and eco-10 at every iteration
+(round 1 clean at iteration 13, 1 after the first antenna round, 2 after
+the second, the named pass and the route of every net). The fix stage
+routed the two named nets and the five detours alone (119 markers at its
+first iteration, 0 at its fourteenth). The ECO's sign-off::
+
+   SIGNOFF PASS classifier_eco: 31 passed; not applicable: lock, rebuilt, faults
+
+with setup 0.070939 ns (slow), hold 0.036374 ns (fast), power 134.013 mW,
+IR drop 0.285% (5.13 mV), 89 cells added (the patch's 82 and seven
+repair buffers; the ten antenna diodes of the two antenna rounds are not in
+sign-off's figure), none removed or resized, 697 nets routed again, no
+router or deck violation. The lock check is not applicable in a clone that
+has no lock beside it; it passes in the working repository.
+
+The failing ``eco-floorplan`` step: ``scripts/check_floorplan.tcl`` is a
+placement check, and on the ECO'd top's final layout it reads the final
+utilization (78.9%) against the starting target of 46%, and its trace of
+the ``clk`` chains 8 to 10 ends at an open after 333, 666 and 502 registers
+(1,478 scan registers found in no chain). ``make eco-scan-shift`` flushes
+all 12 chains of the same layout. Release 1.0 runs the check on the placed
+database, where it passes (``floorplan`` above). The cause was read in the
+next build (section release-1.1b): the check counted the filler cells of a
+final layout as utilization, and its chain trace followed buffers but not the
+delay cells that hold repair puts on some scan paths.
+
+After ``make signoff``, ``signoff run signoff/lane.toml --release`` ran on
+this build and ended::
+
+   SIGNOFF PASS lane: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+
+``signoff run signoff/classifier_eco.toml --release -j 5`` was still running
+(drc, levels, goals and the record check not yet done) when the machine that
+held the build was replaced; its verdict was never seen, and the build was
+lost with the machine. Release 1.1 was therefore built again (release-1.1b).
+
+release-1.1b: ``make signoff`` on a clean checkout of 9f5f940
+-------------------------------------------------------------
+
+Release 1.1 was built again from a clean clone of 9f5f940 with an empty
+build folder, on a new machine (15 cores), with the lock beside the clone so
+that sign-off's lock check applies. 9f5f940 changed the floorplan check from
+release-1.1: filler cells no longer count as utilization, the chain trace
+follows the delay cells of hold repair, a final layout's starting
+utilization is read from the placed database that it starts from with the
+cells that an edit after routing added, and ``make signoff`` runs the
+check's new negative test on the ECO'd top. No stage's input changed. The
+clone was not brought forward during the run. ``make signoff NUM_CORES=12``
+ran from 05:46 to 08:39 (2 h 53 min); the flows ran at their fixed eight
+threads and the ECO at its four. Summary that the script printed (times in
+seconds)::
+
+   PASS lane-gds in 2644 s
+   PASS lane-abstract in 66 s
+   PASS lane-signoff in 470 s
+   PASS classifier-gds in 3376 s
+   PASS classifier-signoff in 1034 s
+   PASS scan-shift in 166 s
+   PASS floorplan in 12 s
+   PASS flat-timing in 197 s
+   PASS clock-report in 69 s
+   PASS tap-arrival in 32 s
+   PASS htree-layers in 1 s
+   PASS hold-area in 4 s
+   PASS views in 251 s
+   PASS views-sdc-check in 81 s
+   PASS four-state in 2 s
+   PASS eco-source in 9 s
+   PASS eco-failing-case in 25 s
+   PASS eco-rectify-negative in 3 s
+   PASS eco-layout in 2652 s
+   PASS eco-signoff in 947 s
+   PASS eco-scan-shift in 162 s
+   PASS eco-floorplan in 10 s
+   FAIL eco-floorplan-negative, see build/signoff_all/eco-floorplan-negative.log
+   PASS eco-flat-timing in 123 s
+   PASS eco-clock-report in 54 s
+   PASS eco-tap-arrival in 28 s
+   PASS eco-htree-layers in 2 s
+   PASS eco-hold-area in 5 s
+   PASS eco-views in 237 s
+   PASS eco-views-sdc-check in 68 s
+   PASS eco-four-state in 1 s
+   1 steps failed
+
+Sign-off at each level::
+
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS classifier: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS classifier_eco: 32 passed; not applicable: rebuilt, faults
+
+Release 1.0's levels came out with release 1.0's figures again: lane setup
+0.052398 ns and hold 0.040268 ns, top setup 0.081902 ns and hold 0.036136
+ns, 134 mW. The ECO's round and fix stage gave release-1.1's markers at
+every iteration (round 3's two markers left after the named pass and the
+route of every net; the fix stage routed the two named nets and five
+detours alone, 119 markers at its first iteration, 0 at its fourteenth),
+and the ECO'd top's figures are release-1.1's to the last printed digit:
+setup 0.070939 ns (slow), hold 0.036374 ns (fast), power 134.013 mW, IR
+drop 0.285% (5.13 mV), cell area 277,621 um2, wire 2,419,240 um, 89 cells
+added, 0 removed, 0 resized, 697 nets routed again.
+
+The floorplan check on the ECO'd top (``eco-floorplan``) passes:
+
+.. code-block:: text
+
+   Starting utilization from build/classifier/results/sky130hd/classifier/base/3_place.odb
+     placed standard cells (um2)                  229992
+     cells added after routing, area (um2)        99, 871
+     top standard cells (um2)                     230863
+     utilization (%)                              46.9, target 46 +- 3
+     chain 8                                      993 registers on clk, to scan_out[8]
+     chain 9                                      994 registers on clk, to scan_out[9]
+     chain 10                                     992 registers on clk, to scan_out[10]
+     chain 11                                     136 registers on pclk, to scan_out[11]
+     chains, registers in own chains              12, 3115 of 3115
+   FLOORPLAN CHECK PASSED
+
+Release-1.1's check (6c114c3) on this build's lane final layout shows the
+two causes: utilization 100.0% with the filler cells counted, and both lane
+chains open (after 215 and 368 registers) where a hold repair's delay cell
+sits on the scan path. 9f5f940's check passes the same layout (51.8% from
+the placed lane, 2 chains of 2,363 registers).
+
+The failing step is the new negative test, which did not reach the check:
+its first version looked for a delay cell that feeds a scan input directly,
+and the ECO'd top has none (every scan input is fed by a flop or a
+buffer)::
+
+   ERROR no register's scan input is fed by a delay cell
+
+ea3d754 reads each scan path back through buffers and cuts it at the input
+of the first delay cell that it passes. On this build's ECO'd layout it cut
+``hold6695/A`` (``clkdlybuf4s25_2``, on the scan path to
+``u_bridge/model_wdata[3]``), and the check failed as it should::
+
+   FAIL chain 9 ends at open after 666 registers
+   FAIL 328 scan registers are in no chain
+   FLOORPLAN CHECK FAILED: 2 misses
+
+Every own check on the ECO'd top gave release-1.1's figures: scan shift of
+12 chains (``pclk`` chain 136 registers), flat timing (whole design setup
+0.073 ns slow, hold 0.025 ns fast; lane to spine hold 0.121 ns, spine to
+lane 0.127 ns), clock insertion 4.561 to 5.184 ns and skew 0.623 ns at the
+slow corner (0.326 ns typical, 0.198 ns fast), lane pin spread 0.076, 0.041
+and 0.028 ns, H-tree on met4 and met5 only, hold area 0.16% (the top's
+share 0.78%), views, and the view SDC check 24 of 24 within 5 ps (largest
+difference 2.1 ps, top ``func`` setup at slow).
+
+After ``make signoff``, the release runs on the same build, at 9f5f940 with
+the lock beside the clone::
+
+   signoff run signoff/classifier_eco.toml --release -j 8 --out build/signoff/classifier_eco_release
+   SIGNOFF PASS classifier_eco: 32 passed; not applicable: rebuilt, faults
+
+   signoff run signoff/lane.toml --release -j 6 --out build/signoff/lane_release
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+Then the clone was brought forward to ea3d754 (the negative test's change
+only) and, on the same build, ``make eco-check-floorplan-negative`` passed
+(the check failed on the cut copy, as above) and ``make eco-pictures`` drew
+``doc/images/classifier_eco_routed.png`` and
+``doc/images/classifier_eco_registers.png`` byte for byte as release-1.1's
+build had drawn them.
+
+Not run in this build: ``make model``; the own checks' negative tests other
+than the floorplan check's (``make signoff`` does not run them, and on the
+ECO'd top none of them has run); ``signoff run signoff/classifier.toml
+--release`` for release 1.0's top, which release 1.1 does not hand off.

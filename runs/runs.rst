@@ -662,3 +662,23 @@ figure at global routing, then sign-off's.
      - eco-9's short mended by the fix stage; sign-off drc and lvs pass; electrical failed on three detoured register outputs (before the fix stage's detour half)
      - 277,621 (sign-off's cell area)
      - Settings ECO
+   * - release-1.1
+     - both, 6
+     - ``make signoff`` at ecf68dc on a build begun empty at ffaa5e5 in a clean clone: release 1.0's layouts with release 1.0's figures, then the ECO (``make eco-layout``, the fix stage); 29 of 30 steps (``eco-floorplan`` fails: the check counted filler cells and stopped its chain trace at delay cells); ECO'd top SIGNOFF PASS with 31 checks; the ECO's --release run never finished (machine replaced)
+     - sign-off lane 0.052398, top 0.081902, ECO'd top 0.070939 (slow)
+     - sign-off 0
+     - sign-off lane 0.040268, top 0.036136, ECO'd top 0.036374 (fast)
+     - not judged
+     - 0 (router, ECO'd top after the fix stage); deck passes at both levels
+     - ECO'd top 277,621 (sign-off's cell area)
+     - make signoff from a clean checkout; Settings ECO
+   * - release-1.1b
+     - both, 6
+     - ``make signoff`` on a clean checkout of 9f5f940 with an empty build folder (2 h 53 min): release 1.0's layouts with release 1.0's figures, then the ECO with release-1.1's figures; 30 of 31 steps (the floorplan check's new negative test stopped before the check, mended in ea3d754 and passed on the same build); lane, top and ECO'd top SIGNOFF PASS with 29, 31 and 32 checks; ``eco-check-floorplan`` passes
+     - sign-off lane 0.052398, top 0.081902, ECO'd top 0.070939 (slow)
+     - sign-off 0
+     - sign-off lane 0.040268, top 0.036136, ECO'd top 0.036374 (fast)
+     - not judged
+     - 0 (router, ECO'd top after the fix stage); deck passes at both levels
+     - ECO'd top 277,621 (sign-off's cell area)
+     - make signoff from a clean checkout; Settings ECO

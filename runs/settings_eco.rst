@@ -320,25 +320,100 @@ passing (electrical 19 of 19; setup 0.071084 ns, hold 0.036374 ns, power
 ``runs/signoff.csv``, against which the release build's run is compared.
 
 
+Release 1.1
+-----------
+
+Release 1.1's build is run release-1.1b (runs/make_signoff.rst, section
+release-1.1b): ``make signoff`` on a clean checkout of 9f5f940 with an empty
+build folder, which rebuilt release 1.0's layouts and built the ECO on them
+with ``make eco-layout``. Run release-1.1 (same section file, section
+release-1.1) had built the same ECO from a checkout brought forward during
+its run, with the same figures, before its machine was replaced. In both the
+round repeated eco-9's and eco-10's markers at every iteration, and the fix
+stage left no marker. Before and after, the same in both builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.0 top (release-1.0b, release-1.1, release-1.1b)
+     - ECO'd top (release-1.1, release-1.1b)
+   * - setup, slow
+     - 0.081902 ns
+     - 0.070939 ns
+   * - hold, fast
+     - 0.036136 ns
+     - 0.036374 ns
+   * - power on the workload
+     - 134.002 mW
+     - 134.013 mW
+   * - IR drop, VDD
+     - 0.285% (5.13 mV)
+     - 0.285% (5.13 mV)
+   * - cell area
+     - 276,750 um2
+     - 277,621 um2
+   * - wire length
+     - 2,414,783 um
+     - 2,419,240 um
+   * - cells added, removed, resized
+     - 
+     - 89 (goal at most 130), 0 (at most 0), 0
+   * - nets routed again
+     - 
+     - 697 (at most 1,000)
+
+The 89 cells are the patch's 82 and seven buffers of the round's
+``repair_design`` on the two fan-out nets ``eco_load`` and
+``settings_reset``, which also sized ``settings_reset`` to ``sdfxtp_2`` and
+``eco_settings_load`` to ``nor2_4``; the ten ``diode_2`` cells of the two
+antenna rounds are in the layout (99 new instances in all) but not in
+sign-off's figure. The ECO's whole sign-off ended ``SIGNOFF PASS
+classifier_eco: 32 passed`` in release-1.1b's ``make signoff`` (31 in
+release-1.1, where no lock stood beside the clone), and its gatesim ran the
+bench on the ECO netlist from four start states, with ``test=presetn_start``
+at 12.475 ns and at 20.9 ns passing. On the released RTL the same bench
+fails the 20.9 ns run (``make eco-failing-case``, passed in the same build).
+
+Own checks on the ECO'd top, the same in both builds: ``eco-scan-shift`` (12 chains,
+the ``pclk`` chain 136 registers, 236 bits checked), ``eco-check-flat-timing``
+(whole design setup 0.073 ns slow, hold 0.025 ns fast; lane to spine hold
+0.121 ns, spine to lane 0.127 ns), ``eco-check-clock-report`` (insertion
+4.561 to 5.184 ns slow, skew 0.623 ns slow), ``eco-check-tap-arrival`` (lane
+pin spread 0.076 ns slow), ``eco-check-htree-layers``, ``eco-check-hold-area``
+(0.16%, the top's share 0.78%), ``eco-check-views`` and
+``eco-check-views-sdc-check`` (24 of 24 within 5 ps of sign-off at the slow,
+typical and fast corners, largest difference 2.1 ps: top, ``func`` setup at
+slow) pass; ``eco-four-state`` passes on the patched RTL. ``make
+eco-check-floorplan`` passes in release-1.1b: starting utilization 46.9%
+(release 1.0's placed top and the 871 um2 of the 99 instances that the ECO
+added), 12 chains holding all 3,115 scan registers, and pins, layers and
+macros as placed. In release-1.1 it had failed: the check then counted the
+final layout's filler cells and lost the three ``clk`` chains at the delay
+cells of hold repair (runs/make_signoff.rst, sections release-1.1 and
+release-1.1b). Its negative test (``make eco-check-floorplan-negative``)
+fails the check on a copy with one scan path cut at a delay cell, on
+release-1.1b's layout with the test of ea3d754.
+
+Pictures of the ECO'd top, drawn from release-1.1's build and again, byte for
+byte, from release-1.1b's: ``doc/images/classifier_eco_routed.png``
+(the whole top) and ``doc/images/classifier_eco_registers.png`` (the register
+block below the north-west SRAM, 430 to 680 um by 1,240 to 1,400 um), drawn
+by ``make eco-pictures``.
+
 What was not run
 ----------------
 
-Release 1.1 has no routed layout yet, so none of these has run on it: the
-whole ``signoff run signoff/classifier_eco.toml`` (equivalence with the
-patched netlist, frozen, slack, electrical, routing, drc, lvs, power, ir,
-goals and the rest), the project's checks on the ECO'd top (``make
-eco-scan-shift``, ``eco-check-floorplan``, ``eco-check-flat-timing``,
-``eco-check-clock-report``, ``eco-check-tap-arrival``,
-``eco-check-htree-layers``, ``eco-check-hold-area``, ``eco-check-views`` and
-``eco-check-views-sdc-check``), the bench on the ECO netlist (gatesim), the
-views and integration notes of the ECO'd top, and release 1.1's ``make
-signoff`` and ``signoff run --release`` from a clean checkout. The [frozen]
-table's ``except`` list is empty, since the names that the check prints for
-the removed cells and the new register have not been seen. The ``pclk``
-crossing bound of 62.7 ns and its 17.2 ns margin are release 1.0's figures
-and were not measured again on an ECO'd top. Of the four-state check, only
-the RTL run on the patched copy has run (``make eco-four-state``: FOUR-STATE
-PASS).
+- The ``pclk`` crossing bound of 62.7 ns and its 17.2 ns margin are release
+  1.0's figures and were not measured again on the ECO'd top; its
+  ``crossings`` check passes with the rewritten reason.
+- Design review rows E2 and E7 have no bench case.
+- Of the own checks' negative tests, only the floorplan check's ran on the
+  ECO'd top (release-1.1b, with the test of ea3d754); the others (flat
+  timing, clock report, tap arrival, H-tree layers, hold area, scan shift,
+  view SDCs, four-state) ran on release 1.0's layouts only. ``make
+  eco-rectify-negative`` and ``make eco-failing-case`` ran in both release
+  builds, and ``make eco-assertion-negative`` runs in CI.
 
 ``settings_held`` passes in every bench run on the patched RTL. ``make
 eco-assertion-negative`` clears the settings on the edge that samples

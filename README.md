@@ -17,29 +17,57 @@ its ECO round): the four lane abstracts in a 2x2 grid, the two SRAM rows in
 the spine, the H-tree's drawn met5 trunk and crossbar along the spine centre
 line with its met4 legs to the lane clock pins, and the top's own routing in
 the bands between them. The release build drew it again byte for byte. The
-routed lane and the top's placement are in `doc/images` beside it.
+routed lane and the top's placement are in `doc/images` beside it, with the
+ECO'd top of release 1.1 (`classifier_eco_routed.png`, which differs from
+this picture only in the register block, and `classifier_eco_registers.png`,
+that block below the north-west SRAM) from run release-1.1b.
 
 ## Status
 
-**Release 1.1** is in work. It is release 1.0 with the `BLEND_SHIFT` and
-`EDGE0` to `EDGE2` settings held still against `apb_presetn` until the `clk`
-side has copied them (design review, row E1), made as a functional ECO on
-release 1.0's routed top. The released RTL, bench and flow stay as they are,
-and `make` still rebuilds release 1.0 from them. The change is the patch in
-`eco/`, which `make eco-source` applies to a copy under `build/eco`; its
-sign-off configuration is `signoff/classifier_eco.toml`, and its record is
-runs/settings_eco.rst. The lane is not changed and keeps its release 1.0
-sign-off. What stands: the interface note and the
-plan give the new outcome, a fresh review of the change found seven faults in
-their text (design review, rows E2 to E8), the patched RTL and bench pass
-`signoff run signoff/classifier_eco.toml --only
-lock,design,bench,coverage,mutants` (11 of 11 bench runs, mutants 30/30 and
-20/20) and the four-state check, and the released RTL fails the new case
-(`make eco-failing-case`). The ECO on the routed top has not yet given a
-layout: its first rounds (eco-1 to eco-3) did not route clean, and eco-4,
-which routes the nets round the new cells again in every round, was still
-running at the end of this work. Release 1.1 is therefore neither built nor
-signed off, and the README's figures are release 1.0's.
+**Release 1.1** is release 1.0 with the `BLEND_SHIFT` and `EDGE0` to
+`EDGE2` settings held still against `apb_presetn` until the `clk` side has
+copied them (design review, row E1), made as a functional ECO on release
+1.0's routed top. The released RTL, bench and flow stay as they are, and
+`make` still rebuilds release 1.0 from them, up to and including its
+sign-off; release 1.1 is built on top of that. The change is the patch in
+`eco/`, which `make eco-source` applies to a copy under `build/eco`. Its
+sign-off configuration is `signoff/classifier_eco.toml` (the locked top
+limits, the patched copy as the design, a [frozen] table that starts at
+release 1.0's final top, and size goals), and its record is
+runs/settings_eco.rst.
+
+The ECO keeps every released cell of the top in its place. `flow/classifier_eco/rectify.py` proves on the two synthesized netlists
+that each of the 40 settings registers' new data input is its released one
+behind a hold mux and a clear gate (`settings_reset ? R : (apb_presetn ? D :
+Q)`), and the layout edit adds those 82 cells and the new scan register
+`settings_reset` beside their registers, removes none, and routes again only
+the changed nets and the kept nets round the new cells; a last stage mends
+the round's remaining router markers and the patch's detoured nets
+(`flow/classifier_eco/patch_fix.tcl`). The lane is not changed.
+
+Release 1.1 is the sources of commit 9f5f940; the commits after it mend
+the floorplan check's negative test (ea3d754) and change records. Run
+release-1.1b built it from a clean checkout of 9f5f940 with an empty build
+folder: `make signoff` rebuilt release 1.0's layouts from the frozen RTL with
+release 1.0's figures, built the ECO on them and ran every sign-off and own
+check, in 2 h 53 min (runs/make_signoff.rst, section release-1.1b). 30 of
+its 31 steps passed; the one that failed is the floorplan check's new
+negative test, which stopped before the check and, mended in ea3d754, failed
+the check as it should on the same build. On that build:
+
+- the ECO'd top's whole `signoff run signoff/classifier_eco.toml` ends
+  **SIGNOFF PASS** with 32 checks passing: lock, equivalence with the
+  patched synthesis, frozen (no start cell moved or removed; ports, pins,
+  outline kept), drc, lvs, antenna, electrical, gatesim on the ECO netlist
+  (the new case among its runs), and the size goals (89 cells added, none
+  removed or resized, 697 nets routed again). Setup is 0.071 ns (release
+  1.0: 0.082), hold 0.036 ns (0.036), power 134.01 mW (134.00) and IR drop
+  0.285% (0.285%);
+- every own check passes on the ECO'd top, the floorplan check included;
+- `signoff run signoff/classifier_eco.toml --release` ends **SIGNOFF
+  PASS** (32 checks) and `signoff run signoff/lane.toml --release` ends
+  **SIGNOFF PASS** (29 checks). The ECO'd top and the lane are **signed
+  off** as release 1.1.
 
 **Release 1.0** is commit 0939db2. `make signoff` on a clean checkout of it
 with an empty build folder (run release-1.0, 3 h 24 min) rebuilt both levels
@@ -100,25 +128,27 @@ top's timing in the flow rests on the lane's abstract, so both are estimates.
 | Lane setup, slow corner, extracted | not negative | 0.052 ns | release-1.0 lane sign-off |
 | Lane hold, extracted | not negative | 0.040 ns fast | release-1.0 lane sign-off |
 | Lane slew, capacitance, port buffers | Liberty's limits | none over; both `scan_in` ports buffered (buf_16) | release-1.0 lane sign-off |
-| Top setup and hold, extracted | not negative | setup 0.082 ns (slow), hold 0.036 ns (fast), both modes | release-1.0 sign-off |
-| Top slew and capacitance | 0.75 ns and Liberty's limits | none over at any corner; clock pin slew 125.4 ps at typical (limit 150) | release-1.0 sign-off |
-| Top power on the workload | reported | 134 mW (106.3 mW of it in the macros), each lane at the 12.25 mW of its own run | release-1.0 sign-off |
-| H-tree on met4 and met5 | only, drops to the buffer pins aside | met4 and met5 only: no wire piece of the eight H-tree nets below met4 (the check allows 1 um) | `make htree-layers`, release-1.0 |
+| Top setup and hold, extracted | not negative | setup 0.071 ns (slow), hold 0.036 ns (fast), both modes (release 1.0: 0.082 and 0.036) | release-1.1b sign-off of the ECO'd top |
+| Top slew and capacitance | 0.75 ns and Liberty's limits | none over at any corner (electrical 19 of 19) | release-1.1b sign-off of the ECO'd top |
+| Top power on the workload | reported | 134.01 mW (106.27 mW of it in the macros), each lane at the 12.25 mW of its own run | release-1.1b sign-off of the ECO'd top |
+| H-tree on met4 and met5 | only, drops to the buffer pins aside | met4 and met5 only: no wire piece of the eight H-tree nets below met4 (the check allows 1 um) | `make eco-check-htree-layers`, release-1.1b |
 | Lane starting utilization | 50% | 51.8% with a tie cell for each load | lane-14 placement |
-| Top starting utilization, flat measure | 46% | 46.9% | `make check-floorplan`, the placement of top-27, top-29, top-31 and release-1.0 |
-| Channel between west and east lanes | at most 25 um | 24.84 um | `make check-floorplan`, the placement of top-27, top-29, top-31 and release-1.0 |
-| Clock insertion from the pin to any flop | at most 6.0 ns | 4.560 to 5.183 ns at the slow corner (2.529 to 2.855 typical, 1.694 to 1.892 fast), registers of both levels | `make clock-report`, release-1.0 |
-| Skew across both levels | at most 0.7 ns | 0.623 ns slow, 0.326 ns typical, 0.198 ns fast | `make clock-report`, release-1.0 |
-| Spread at the four lane clock pins | at most 0.15 ns | 0.076 ns slow, 0.041 ns typical, 0.028 ns fast, routed | `make clock-report` and `make tap-arrival`, release-1.0 |
-| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.121 ns, spine to lane 0.127 ns (fast, both modes); setup 8.095 and 5.997 ns (slow); whole design: hold 0.025 ns fast, setup 0.085 ns slow | `make flat-timing`, release-1.0 |
-| Hold buffer area | under 8% of cell area | 0.16%, the top's own share 0.78% | `make hold-area`, release-1.0 |
-| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.16 mV); top 0.285% (5.13 mV), fed at the 176 met5 strap ends of each net | release-1.0 sign-off of both levels |
+| Top starting utilization, flat measure | 46% | 46.9%, and 46.9% for the ECO'd top (release 1.0's placed top and the 871 um2 that the ECO added) | `make check-floorplan`, the placement of top-27, top-29, top-31, release-1.0, release-1.1 and release-1.1b; `make eco-check-floorplan`, release-1.1b |
+| Channel between west and east lanes | at most 25 um | 24.84 um | `make check-floorplan`, the placement of top-27, top-29, top-31, release-1.0, release-1.1 and release-1.1b; `make eco-check-floorplan`, release-1.1b |
+| Clock insertion from the pin to any flop | at most 6.0 ns | 4.561 to 5.184 ns at the slow corner (2.529 to 2.855 typical, 1.695 to 1.893 fast), registers of both levels | `make eco-check-clock-report`, release-1.1b |
+| Skew across both levels | at most 0.7 ns | 0.623 ns slow, 0.326 ns typical, 0.198 ns fast | `make eco-check-clock-report`, release-1.1b |
+| Spread at the four lane clock pins | at most 0.15 ns | 0.076 ns slow, 0.041 ns typical, 0.028 ns fast, routed | `make eco-check-clock-report` and `make eco-check-tap-arrival`, release-1.1b |
+| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.121 ns, spine to lane 0.127 ns (fast, both modes); setup 8.095 and 6.003 ns (slow); whole design: hold 0.025 ns fast, setup 0.073 ns slow | `make eco-check-flat-timing`, release-1.1b |
+| Hold buffer area | under 8% of cell area | 0.16%, the top's own share 0.78% | `make eco-check-hold-area`, release-1.1b |
+| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.16 mV); top 0.285% (5.13 mV), fed at the 176 met5 strap ends of each net | release-1.0 lane sign-off, release-1.1b sign-off of the ECO'd top |
 | Lane power on the workload | reported | 12.25 mW (6.18 mW of it clock) | release-1.0 lane sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.3% (the empty default of the APB register decode is missed); the check passes in CI | earlier coverage run on the frozen RTL; `make test` |
 | Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 with the lane testbench (29/30 and 18/20 without it); top 30/30 and 19/20 or 20/20 | `make test` |
 | No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
-| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed | `make scan-shift` on the routed lane and top, release-1.0 |
-| View SDCs read without the `signoff` command | worst slack of each mode as sign-off's, at every corner | 24 of 24 within 5 ps at the slow, typical and fast corners, largest difference 3.3 ps (top, func setup at slow) | `make views-sdc-check`, release-1.0b |
+| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed; the `pclk` chain now 136 registers with `settings_reset` | `make eco-scan-shift` on the routed lane and the ECO'd top, release-1.1b |
+| View SDCs read without the `signoff` command | worst slack of each mode as sign-off's, at every corner | 24 of 24 within 5 ps at the slow, typical and fast corners, largest difference 2.1 ps (top, func setup at slow) | `make eco-check-views-sdc-check`, release-1.1b |
+| ECO size | at most 130 cells added, none removed, at most 1,000 nets routed again (set from the patch before its route) | 89 added, none removed or resized, 697 nets | release-1.1b sign-off of the ECO'd top |
+| The new case against the hazard of design review row E1 | fails on release 1.0's RTL, passes on the patched RTL and on the ECO netlist | released RTL fails `test=presetn_start` at a 20.9 ns `clk` period only; the patched RTL and the ECO netlist (gatesim, four start states) pass both runs | `make eco-failing-case` and the ECO's sign-off, release-1.1b |
 
 ## Using the repository
 
@@ -143,7 +173,7 @@ macros, Python 3, and rumur (Debian package) for `make model`.
 | `make power-sources` | writes the top's supply feed points, the met5 strap ends at the west and east edges, into `signoff/classifier.toml` |
 | `make pictures` | the layout pictures in `doc/images` |
 | `make spef` | OpenRCX parasitics of both final layouts, one file per corner |
-| `make check-floorplan`, `make check-floorplan-negative` | floorplan and scan targets on the placed databases, and the check's failure on a wrong routing layer |
+| `make check-floorplan`, `make check-floorplan-negative` | floorplan and scan targets on the placed databases (`scripts/check_floorplan.tcl`, which also reads a final layout against the placed database that it starts from), and the check's failure on a wrong routing layer |
 | `make flat-timing`, `make flat-timing-negative` | flat timing of both levels with each lane's parasitics on its instance, worst setup and hold on lane-to-spine and spine-to-lane paths, and the check's failure on a delayed lane clock |
 | `make clock-report`, `make clock-report-negative` | clock insertion and skew across both levels and the spread at the lane clock pins, at every corner, and the check's failure on a delayed lane clock |
 | `make tap-arrival`, `make tap-arrival-negative` | the H-tree's arrival at each lane clock pin, one corner per session, and the report's failure on a lengthened leg |
@@ -156,7 +186,9 @@ macros, Python 3, and rumur (Debian package) for `make model`.
 | `make eco-assertion-negative` | the bench on a copy of the patched RTL that clears the settings early, which the assertion `settings_held` must fail |
 | `make eco-rectify`, `make eco-rectify-negative` | release 1.1's rectification: the proof, on the patched and the released synthesis, that each settings register's new data input is `settings_reset ? R : (apb_presetn ? D : Q)` over its released one (`flow/classifier_eco/rectify.py`), and its negative test on a netlist with two data inputs swapped |
 | `make eco-layout` | the functional ECO on release 1.0's final top: the rectification's 82 cells added beside their registers, every released cell kept, the changed nets and the kept nets round the legalized new cells routed again (variant `patch`) |
-| `make eco-check-NAME`, `make eco-check-floorplan`, `make eco-scan-shift`, `make eco-four-state` | the project's checks (flat-timing, clock-report, tap-arrival, htree-layers, hold-area, views, views-sdc-check) on the ECO'd top, with outputs under `build/eco`, and the four-state check on the patched RTL |
+| `make eco-check-NAME`, `make eco-scan-shift`, `make eco-four-state` | the project's checks (flat-timing, clock-report, tap-arrival, htree-layers, hold-area, views, views-sdc-check) on the ECO'd top, with outputs under `build/eco`, and the four-state check on the patched RTL |
+| `make eco-check-floorplan`, `make eco-check-floorplan-negative` | the floorplan check on the ECO'd top's final layout (the starting utilization from release 1.0's placed top and the cells that the ECO added; pins, layers, macros and chains on the ECO'd layout, the chain trace through hold repair's delay cells), and its failure on a copy with one scan path cut after a delay cell |
+| `make eco-pictures` | the pictures of the ECO'd top in `doc/images`: the whole top and the register block where the patch lies |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
 `build/` holds every result and is not committed.
@@ -183,24 +215,39 @@ writes carry those delays as fixed figures and read without the command.
 ## Open items
 
 The pending list (`signoff/pending`) is empty: no check of either level
-fails. Release 1.1 is open on these items:
+fails. Release 1.1 leaves these items open:
 
-- The ECO on the routed top has not given a clean route. The incremental
-  global route overflows round the register block and sends some of the
-  patch's nets through the north-west SRAM; routing the nets round the new
-  cells again brought eco-3 to 5 router markers, but eco-4 did not follow it
-  (runs/settings_eco.rst). No ECO'd layout exists, so its sign-off, the
-  project's checks on it, its views and its integration notes have not run,
-  and the [frozen] table has no `except` list yet.
-- Release 1.1 has not been built from a clean checkout, and `make signoff`,
-  which now ends with the ECO's steps, has not run as one command since they
-  were added.
+- The ECO is a rectification, not a copy of the patched netlist's cones:
+  the copied cones (runs eco-1 to eco-5) changed 23 nets of over 500 um
+  that cross the north-west SRAM and never routed clean. The rectification
+  is proven register by register with exhaustive simulation over each
+  cone's support, and sign-off's equivalence check proves the whole layout
+  against the patched synthesis; the patched netlist's own gates are not in
+  the layout.
+- The ECO round's route depends on its thread count (eco-4 at eight threads
+  did not follow eco-3 at six); `make eco-layout` pins four, and eco-9,
+  eco-10 and both release builds gave the same markers at every iteration.
+- The round's own passes and its route of every net do not mend its last
+  short (eco-9, eco-10, release-1.1, release-1.1b); the fix stage does, on the filled
+  layout. The round's incremental global route still sends some short nets
+  round the register block; the fix stage reroutes the patch's detours
+  (three register outputs over the slew and capacitance limits in eco-10).
 - The failing case shows the hazard at a 20.9 ns `clk` period, which places
   the copy where the slow corner's delays can; at 12.475 ns a simulation
   without delays copies the settings before release 1.0 clears them, and only
   the assertion `settings_held` shows it there.
 - Design review rows E2 (late resolution of the run synchronizer) and E7 (a
   settings write after the copy, then `apb_presetn`) have no bench case.
+- The `pclk` crossing bound of 62.7 ns and its 17.2 ns margin are release
+  1.0's figures; they were not measured again on the ECO'd top, whose
+  `crossings` check passes with the rewritten reason.
+- In release-1.1b, `make eco-check-floorplan-negative` stopped before the
+  check: its first version looked for a delay cell that feeds a scan input
+  directly, and the ECO'd top has none. The version of ea3d754 cuts the scan
+  path at a delay cell further back, and on the same build the check then
+  failed as it should. It has not run in a whole `make signoff`.
+- Of the own checks' negative tests, only the floorplan check's has run on
+  the ECO'd top; the rest ran on release 1.0's layouts.
 
 The items below are known weaknesses of release 1.0.
 
@@ -209,7 +256,7 @@ The items below are known weaknesses of release 1.0.
   delays a lane clock pin did not accept the trailing space that OpenRCX
   writes after the drawn H-tree's lane pin resistor. The editor is fixed
   after the release (ebf59b5), and both tests then failed as they should on
-  the release build. `make signoff` does not run the negative tests.
+  the release build. `make signoff` runs none of release 1.0's negative tests.
 
 - The top's setup margin is 0.082 ns (top-29: 0.234 ns). The worst path lies
   between two `u_density0` registers whose clocks drew 0.55 ns apart at the
