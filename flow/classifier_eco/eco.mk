@@ -180,7 +180,12 @@ eco-scan-shift:
 eco-four-state: $(ECO_BUILD)/src.done
 	FOUR_STATE_DESIGN=$(ECO_BUILD)/design.json FOUR_STATE_DIR=$(ECO_BUILD)/four_state bash scripts/four_state_reset.sh
 
-.PHONY: eco-four-state
+# The four-state check must fail on the patched RTL with rst_n never asserted.
+eco-four-state-negative: $(ECO_BUILD)/src.done
+	FOUR_STATE_DESIGN=$(ECO_BUILD)/design.json FOUR_STATE_DIR=$(ECO_BUILD)/four_state \
+	  $(MAKE) --no-print-directory four-state-negative FOUR_STATE_NEGATIVE_LOG=$(ECO_BUILD)/four_state/negative.log
+
+.PHONY: eco-four-state eco-four-state-negative
 
 # FAILING CASE ON THE RELEASED RTL
 # The patched bench on the released RTL must fail the run that places the copy

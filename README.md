@@ -187,6 +187,7 @@ macros, Python 3, and rumur (Debian package) for `make model`.
 | `make eco-rectify`, `make eco-rectify-negative` | release 1.1's rectification: the proof, on the patched and the released synthesis, that each settings register's new data input is `settings_reset ? R : (apb_presetn ? D : Q)` over its released one (`flow/classifier_eco/rectify.py`), and its negative test on a netlist with two data inputs swapped |
 | `make eco-layout` | the functional ECO on release 1.0's final top: the rectification's 82 cells added beside their registers, every released cell kept, the changed nets and the kept nets round the legalized new cells routed again (variant `patch`) |
 | `make eco-check-NAME`, `make eco-scan-shift`, `make eco-four-state` | the project's checks (flat-timing, clock-report, tap-arrival, htree-layers, hold-area, views, views-sdc-check) on the ECO'd top, with outputs under `build/eco`, and the four-state check on the patched RTL |
+| `make eco-check-NAME-negative`, `make eco-four-state-negative` | the same checks' negative tests on the ECO'd top, and the four-state check's on the patched RTL |
 | `make eco-check-floorplan`, `make eco-check-floorplan-negative` | the floorplan check on the ECO'd top's final layout (the starting utilization from release 1.0's placed top and the cells that the ECO added; pins, layers, macros and chains on the ECO'd layout, the chain trace through hold repair's delay cells), and its failure on a copy with one scan path cut after a delay cell |
 | `make eco-pictures` | the pictures of the ECO'd top in `doc/images`: the whole top and the register block where the patch lies |
 
@@ -246,8 +247,10 @@ fails. Release 1.1 leaves these items open:
   directly, and the ECO'd top has none. The version of ea3d754 cuts the scan
   path at a delay cell further back, and on the same build the check then
   failed as it should. It has not run in a whole `make signoff`.
-- Of the own checks' negative tests, only the floorplan check's has run on
-  the ECO'd top; the rest ran on release 1.0's layouts.
+- The scan shift check's negative test breaks a lane chain and has run on
+  release 1.0's layouts only; the other own checks' negative tests ran on
+  the ECO'd top after release-1.1b's `make signoff`, on its build, and
+  failed as they should (runs/make_signoff.rst, section release-1.1b).
 
 The items below are known weaknesses of release 1.0.
 
