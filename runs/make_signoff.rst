@@ -600,7 +600,26 @@ only) and, on the same build, ``make eco-check-floorplan-negative`` passed
 ``doc/images/classifier_eco_registers.png`` byte for byte as release-1.1's
 build had drawn them.
 
-Not run in this build: ``make model``; the own checks' negative tests other
-than the floorplan check's (``make signoff`` does not run them, and on the
-ECO'd top none of them has run); ``signoff run signoff/classifier.toml
---release`` for release 1.0's top, which release 1.1 does not hand off.
+The own checks' other negative tests then ran on the ECO'd top on the same
+build (``make eco-check-NAME-negative`` at ea3d754, four threads, outputs
+under ``build/eco``), and each failed its check as it should:
+
+.. code-block:: text
+
+   flat-timing-negative: the check failed on hold into u_lane1, as it should
+   clock-report-negative: the check failed on the spread with u_lane1 latest, as it should
+   tap-arrival-negative: the report failed on the lengthened leg, as it should
+   htree-layers-negative: the check failed on the lowered leg, as it should
+   hold-area-negative: the check failed on the limit, as it should
+   views-negative: the view failed on the missing net, as it should
+   views-sdc-check-negative: the check failed on the changed port delay, as it should
+
+``make eco-four-state-negative`` (3aa529c, the patched RTL with ``rst_n``
+never asserted) ended ``four-state-negative: the check failed on an unknown
+control output, as it should`` (``apb_pslverr`` unknown in 1 of 12 ``pclk``
+cycles).
+
+Not run in this build: ``make model``; ``make scan-shift-negative``, which
+breaks a lane chain and ran on release 1.0's layouts only; ``signoff run
+signoff/classifier.toml --release`` for release 1.0's top, which release 1.1
+does not hand off.

@@ -408,12 +408,14 @@ What was not run
   1.0's figures and were not measured again on the ECO'd top; its
   ``crossings`` check passes with the rewritten reason.
 - Design review rows E2 and E7 have no bench case.
-- Of the own checks' negative tests, only the floorplan check's ran on the
-  ECO'd top (release-1.1b, with the test of ea3d754); the others (flat
-  timing, clock report, tap arrival, H-tree layers, hold area, scan shift,
-  view SDCs, four-state) ran on release 1.0's layouts only. ``make
-  eco-rectify-negative`` and ``make eco-failing-case`` ran in both release
-  builds, and ``make eco-assertion-negative`` runs in CI.
+- The own checks' negative tests ran on the ECO'd top after release-1.1b's
+  ``make signoff``, on its build (runs/make_signoff.rst, section
+  release-1.1b), and not inside ``make signoff`` itself, except the
+  floorplan check's, whose first version stopped there before the check.
+  The scan shift check's negative test breaks a lane chain and ran on
+  release 1.0's layouts only. ``make eco-rectify-negative`` and ``make
+  eco-failing-case`` ran in both release builds, and ``make
+  eco-assertion-negative`` runs in CI.
 
 ``settings_held`` passes in every bench run on the patched RTL. ``make
 eco-assertion-negative`` clears the settings on the edge that samples
