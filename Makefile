@@ -449,3 +449,4 @@ signoff:
 -include scripts/views.mk
 -include flow/classifier/clock_targets.mk
 -include flow/classifier_eco/eco.mk
+-include scripts/diagnosis.mk

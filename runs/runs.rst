@@ -682,3 +682,23 @@ figure at global routing, then sign-off's.
      - 0 (router, ECO'd top after the fix stage); deck passes at both levels
      - ECO'd top 277,621 (sign-off's cell area)
      - make signoff from a clean checkout; Settings ECO
+   * - diagnosis-1.2
+     - both, 6
+     - reports on release-1.1b's lane and ECO'd top, no new layout (``make diagnosis``, ``make diagnosis-repeaters``): every one of the lane's 20 worst paths crosses a port; the top's 20 worst are ``u_density0`` to ``u_density3`` loops whose launch and capture hang from different taps; 137 repair repeaters moved 50 to 189 um, all by the pre-route repair's legalization
+     - lane 0.053, top and flat 0.073 (slow, extracted)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - Release 1.2 diagnosis
+   * - lane-cts-trials
+     - lane, 6
+     - clock tree in scratch sessions on release-1.1b's placed lane, five tree builder settings and a balance step, none kept: register arrival 2.871 to 3.358 ns as released, 2.274 to 2.810 ns with the tree on ``clk`` alone (word clock slew up to 0.57 ns), and a wider spread after the balance step
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - Release 1.2 diagnosis
