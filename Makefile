@@ -450,3 +450,4 @@ signoff:
 -include flow/classifier/clock_targets.mk
 -include flow/classifier_eco/eco.mk
 -include scripts/diagnosis.mk
+-include flow/lane_r12/lane_r12.mk

@@ -702,3 +702,13 @@ figure at global routing, then sign-off's.
      - not judged
      - not judged
      - Release 1.2 diagnosis
+   * - lane-r12-1
+     - lane, 6
+     - global route, release 1.2 (setup margin 0.35 ns in the repairs, all else as released); judged in functional mode with placement parasitics, not routed
+     - 0.180 (slow, functional; release-1.1b's database 0.092 the same way)
+     - 0.00
+     - 0.050 (fast, the flow's figure with ``scan_en`` free)
+     - 0
+     - not routed
+     - not judged
+     - Release 1.2 lane

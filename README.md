@@ -27,8 +27,10 @@ that block below the north-west SRAM) from run release-1.1b.
 **Release 1.2** is in progress: it is to take back timing margin at both
 levels by physical work alone, on release 1.1's function. Its first step is
 the diagnosis of release-1.1b's layouts (runs/release_1_2_diagnosis.rst,
-`make diagnosis` and `make diagnosis-repeaters`). No flow has been changed
-for it yet, and releases 1.0 and 1.1 build as before.
+`make diagnosis` and `make diagnosis-repeaters`). Its lane is built in
+`build/lane_r12` from `flow/lane_r12` (`make r12-global-route-lane`, so far
+to the global route only, runs/release_1_2_lane.rst), and releases 1.0 and
+1.1 build as before.
 
 **Release 1.1** is release 1.0 with the `BLEND_SHIFT` and `EDGE0` to
 `EDGE2` settings held still against `apb_presetn` until the `clk` side has
@@ -197,6 +199,7 @@ macros, Python 3, and rumur (Debian package) for `make model`.
 | `make eco-check-floorplan`, `make eco-check-floorplan-negative` | the floorplan check on the ECO'd top's final layout (the starting utilization from release 1.0's placed top and the cells that the ECO added; pins, layers, macros and chains on the ECO'd layout, the chain trace through hold repair's delay cells), and its failure on a copy with one scan path cut after a delay cell |
 | `make diagnosis` | the 20 worst setup paths of the lane, the top and the flat design at the slow corner, split into clock arrival, cell and wire delay, with clock arrival by register group and the clock branches of the worst path (`build/diagnosis`) |
 | `make diagnosis-repeaters` | the top's pre-route repair again on a copy of its tree database, with every legalization's moves over 50 um printed (`flow/lib/repeater_moves.tcl`), and a check that the result is the flow's own |
+| `make r12-global-route-lane` | release 1.2's lane in `build/lane_r12` (`flow/lane_r12`), from synthesis to the global route |
 | `make eco-pictures` | the pictures of the ECO'd top in `doc/images`: the whole top and the register block where the patch lies |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
@@ -223,7 +226,9 @@ writes carry those delays as fixed figures and read without the command.
 
 ## Open items
 
-Release 1.2 has only its diagnosis. Its targets (0.25 ns of setup at both
+Release 1.2 has its diagnosis and a first lane run to the global route
+(lane-r12-1, 0.180 ns of setup in functional mode on placement parasitics).
+Its targets (0.25 ns of setup at both
 levels and flat, 0.45 ns of skew, no repair repeater moved over 50 um) are
 not met by any layout yet: release-1.1b's figures are 0.052 ns, 0.071 ns,
 0.073 ns, 0.623 ns and 189.3 um.
