@@ -712,3 +712,23 @@ figure at global routing, then sign-off's.
      - not routed
      - not judged
      - Release 1.2 lane
+   * - lane-r12-2
+     - lane, 6
+     - global route; lane-r12-1 with a ``clkbuf_4`` in front of the early input registers (``input_valid``, ``broadcast_valid``); not kept
+     - 0.008 (slow, functional, placement parasitics; ``scan_out[0]``, launched by ``input_valid``)
+     - 0.00
+     - not read
+     - not read
+     - not routed
+     - not judged
+     - Release 1.2 lane
+   * - lane-r12-3
+     - lane, 6
+     - global route; as lane-r12-2 without registers that launch to an output port (``broadcast_valid`` only); not kept
+     - 0.150 (slow, functional, placement parasitics; ``scan_out[0]``)
+     - 0.00
+     - not read
+     - 0
+     - not routed
+     - not judged
+     - Release 1.2 lane

@@ -226,8 +226,10 @@ writes carry those delays as fixed figures and read without the command.
 
 ## Open items
 
-Release 1.2 has its diagnosis and a first lane run to the global route
-(lane-r12-1, 0.180 ns of setup in functional mode on placement parasitics).
+Release 1.2 has its diagnosis and three lane runs to the global route, of
+which the flow keeps lane-r12-1 (0.180 ns of setup in functional mode on
+placement parasitics; a clock stage on the input registers in lane-r12-2
+and lane-r12-3 cost `scan_out[0]` more than it gave).
 Its targets (0.25 ns of setup at both
 levels and flat, 0.45 ns of skew, no repair repeater moved over 50 um) are
 not met by any layout yet: release-1.1b's figures are 0.052 ns, 0.071 ns,
