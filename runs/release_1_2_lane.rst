@@ -72,3 +72,142 @@ The input paths and the chain's last register share ``input_valid``, so a
 clock stage cannot help one without costing the other. The next lane run
 has to move chain 0's end off ``input_valid`` (the chain order is the
 flow's own, ``flow/lib/scan_stitch.tcl``) before its clock can move.
+
+lane-r12-4 to lane-r12-6: chain ends and a balanced tree
+--------------------------------------------------------
+
+The arrivals after the tree (lane-r12-1, placement parasitics, slow corner)
+showed where the spread comes from. The tree builder clocks the 195 word
+clock gates as macros, on a tree of their own, and reaches them 1.98 to
+2.43 ns after the pin. Below each gate three ``clkbuf_16`` stages add about
+0.92 ns with a spread of only 0.03 ns. The 84 free leaf groups sit below the
+mean, and the free tree starts with two or three ``clkbuf_16`` delay buffers
+that the tree builder puts in to match the gates' tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point of the tree (lane-r12-1)
+     - Mean (ns)
+     - Std. dev. (ns)
+     - Range (ns)
+   * - Gate clock input
+     - 2.202
+     - 0.070
+     - 1.980 to 2.432
+   * - Gate output
+     - 2.548
+     - 0.075
+     - 2.318 to 2.776
+   * - Leaf buffer output
+     - 3.126
+     - 0.086
+     - 2.871 to 3.359
+
+Three steps were added, all in new files of ``flow/lane_r12``:
+
+* ``chain_ends.tcl`` (after global placement) ends each chain on the register
+  nearest its ``scan_out`` pin that captures no input port and drives at most
+  two loads, and starts each chain on the register nearest its ``scan_in``
+  pin that is on no port path. Chain 0 used to end on ``input_valid``, 408 um
+  from its pin; it now ends 31 um from it.
+* ``clock_balance.tcl`` (after the tree, ahead of the released repair) sizes
+  each gate and the free leaf buffers towards the mean register arrival, puts
+  one clock buffer in front of a gate or an input group that is still more
+  than 0.1 ns early, and makes the groups that launch to an output port or
+  end a chain as early as their sizes allow. Clock pin slew is held under
+  0.24 ns at the slow corner, for the 0.15 ns limit at typical.
+* The port registers were found in both directions through the logic
+  (``port_registers.tcl``): 130 capture an input port and 55 launch to an
+  output port.
+
+lane-r12-4 had the first balance step, which sized only leaf buffers because
+it looked for the gate one level too high: the spread hardly moved, and the
+repair ended at 0.128 ns on ``input_valid``, whose free leaf group arrived
+0.27 ns before the mean. lane-r12-5 sized the gates, added the input groups'
+stages and made output groups early, and read 0.206 ns at the global route,
+the best so far. What was left was ``scan_out[1]`` (0.21 ns), ended by a
+gated register whose gate was not upsized because the sizes tied, and the
+scan input of ``input_word[0]`` (0.21 ns, a 0.557 ns library setup time on
+``SCD`` and the early free tree). lane-r12-6 weighted output groups double and
+moved the chain starts. Its placement came out differently, and the tree
+builder put three delay buffers ahead of the free tree instead of two. The
+free registers then arrived after the mean (``request_bin[4]`` at 3.188 ns)
+and the ``density_request`` outputs read 0.104 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Register arrival, slow (ns)
+     - 2% to 98% (ns)
+     - Repair (ns)
+     - Global route (ns)
+     - Worst endpoint
+   * - lane-r12-1
+     - 2.879 to 3.381
+     - not read
+     - 0.023 to 0.190
+     - 0.180
+     - ``input_valid``
+   * - lane-r12-4
+     - 2.911 to 3.252
+     - 2.941 to 3.189
+     - 0.128 to 0.128
+     - 0.128
+     - ``input_valid``
+   * - lane-r12-5
+     - 2.911 to 3.261
+     - 2.931 to 3.196
+     - 0.086 to 0.211
+     - 0.206
+     - ``scan_out[1]``
+   * - lane-r12-6
+     - 2.972 to 3.352
+     - 3.004 to 3.290
+     - 0.040 to 0.195
+     - 0.104
+     - ``density_request_bin[4]``
+
+Arrivals are the balance step's own figures (OpenSTA's late arrival
+property, placement parasitics), which read about 0.15 ns below the arrival
+in a full path report; they compare runs, not sign-off. The global route
+column is the judgement of the earlier runs: functional mode, slow corner,
+placement parasitics.
+
+lane-r12-7 to lane-r12-9: the free tree and the mixed groups
+-------------------------------------------------------------
+
+Two more causes came out of lane-r12-6:
+
+* The tree builder matches the free tree to the gates' tree with a chain of
+  ``clkbuf_16`` delay buffers ahead of the register tree's root (2 or 3 of
+  them, 0.23 ns each, as the placement falls). The balance now takes
+  buffers out of that chain until the free registers' mean lies nearest
+  0.1 ns ahead of the gated registers' mean. lane-r12-7 took out
+  ``delaybuf_12_clk``, and the outputs came back to 0.30 ns and more.
+* Some free leaf groups hold both input and output registers, and the step
+  left them early for the outputs' sake. ``input_valid`` read 0.100 ns in
+  lane-r12-7 for that reason. Since lane-r12-8 the input registers of such a
+  group get a leaf buffer of their own (``clkbuf_2`` to ``clkbuf_8``) in
+  front of their clock pins.
+
+lane-r12-8 read 0.287 ns at the global route (``scan_out[1]``) with no
+overflow, and its detailed route was started. The register arrivals after
+the pre-route repair then showed that repair had taken some upsized gates
+back to ``sdlclkp_1``, and ``g_tree[5].g_word[1]`` was again 0.1 ns late
+(3.356 ns). The route was stopped. Holding the gates as dont_touch stopped
+the slew repair at a gate's enable pin (RSZ-3006), so the pre-route repair
+now notes the balance's sizes and puts them back after its repairs
+(lane-r12-9).
+
+lane-r12-9 put nothing back: the pre-route repair had not resized a gate.
+The gate of ``g_tree[5].g_word[1]`` had never been upsized. Every master
+swap drops the estimated parasitics of the nets at the cell, so those nets
+then read as bare pins, and the balance judged later sizes on ever earlier
+arrivals. For that gate's registers the arrival read 3.354 ns after a full
+estimate, 3.082 ns by the time the gate loop reached it, and 3.249 ns right
+after one swap to ``sdlclkp_4``, against 3.315 ns after a new estimate. From
+lane-r12-10 on, each size is timed after a new estimate, and only groups
+more than 0.04 ns off the target are sized, since an estimate takes about a
+second and a half.

@@ -732,3 +732,73 @@ figure at global routing, then sign-off's.
      - not routed
      - not judged
      - Release 1.2 lane
+   * - lane-r12-4
+     - lane, 6
+     - global route; chain ends beside their pins and the first clock balance (leaf buffers only); not kept
+     - 0.128 (slow, functional, placement parasitics; ``input_valid``)
+     - 0.00
+     - not read
+     - 0
+     - not routed
+     - not judged
+     - Release 1.2 lane
+   * - lane-r12-5
+     - lane, 6
+     - global route; gates sized, stages for early gates and input groups, output groups early; not kept
+     - 0.206 (``scan_out[1]``)
+     - 0.00
+     - not read
+     - 0
+     - not routed
+     - not judged
+     - Release 1.2 lane
+   * - lane-r12-6
+     - lane, 6
+     - global route; output groups weighted double, chain starts moved; a new placement put three delay buffers ahead of the free tree; not kept
+     - 0.104 (``density_request_bin[4]``)
+     - 0.00
+     - not read
+     - 0
+     - not routed
+     - not judged
+     - Release 1.2 lane
+   * - lane-r12-7
+     - lane, 6
+     - global route; delay buffers taken out of the free tree until it leads the gated mean by about 0.1 ns; not kept
+     - 0.100 (``input_valid``, a mixed input and output group)
+     - 0.00
+     - not read
+     - 0
+     - not routed
+     - not judged
+     - Release 1.2 lane
+   * - lane-r12-8
+     - lane, 6
+     - global route; input registers of mixed groups get a leaf buffer of their own; route started and stopped
+     - 0.287 (``scan_out[1]``)
+     - 0.00
+     - not read
+     - 0
+     - not routed
+     - not judged
+     - Release 1.2 lane
+   * - lane-r12-9
+     - lane, 6
+     - global route; pre-route repair puts the balance's clock cell sizes back (none had changed); not kept
+     - 0.282 (pre-route repair's own figure)
+     - 0.00
+     - not read
+     - 0
+     - not routed
+     - not judged
+     - Release 1.2 lane
+   * - lane-r12-10
+     - lane, 6
+     - global route, then detailed route; each size timed after a new parasitic estimate
+     - 0.280 (``scan_out[1]``)
+     - 0.00
+     - not read
+     - 0
+     - not routed
+     - not judged
+     - Release 1.2 lane

@@ -31,6 +31,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK CELLS
+# The repairs below took the gates that the clock balance upsized back to
+# sdlclkp_1 (lane-r12-8: g_tree[5].g_word[1] then 0.1 ns late). Held as
+# dont_touch, a gate stops the slew repair at its enable (RSZ-3006), so the
+# balance's sizes are noted here and put back after the repairs.
+set clock_sizes {}
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]] || [string match clock_balance* [$inst getName]]} {
+    dict set clock_sizes [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
 # REPAIR
 # Sign-off of lane-14 found 286 pins over the slew limit (1.47 ns at the slow
 # corner) and 46 over capacitance, on nets that no stage after the tree had
@@ -50,6 +62,15 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 utl::info FLW 979 "Setup before repair: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns."
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+set restored 0
+dict for {name master} $clock_sizes {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+utl::info FLW 1152 "$restored clock cells given back the sizes of the clock balance."
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

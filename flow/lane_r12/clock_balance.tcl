@@ -1,0 +1,350 @@
+# CLOCK BALANCE
+# The tree builder clocks the 195 word clock gates as macros, on a tree of
+# their own that reaches them 1.98 to 2.43 ns after the pin at the slow
+# corner, and below each gate three clkbuf_16 stages that add 0.92 ns with
+# little spread. Registers then span 2.87 to 3.38 ns (lane-r12-1), and the 84
+# free groups sit 0.09 ns ahead of the mean. Each gate gets the size, and an
+# early one a clock buffer in front, that brings its registers' mean arrival
+# closest to the mean of all registers; then each buffer below a gate and
+# each free leaf buffer is sized the same way, with a buffer in front of an
+# early free group that captures an input port. Groups that launch to an
+# output port or end a scan chain are made as early as their sizes allow,
+# which their 1.5 ns budget needs. A size is refused where a register clock
+# pin's slew would pass the limit.
+source [file join [file dirname [info script]] port_registers.tcl]
+
+# The flow sources this file inside a procedure, so the names that the
+# procedures below share are declared global.
+global leaf_pins output_groups input_groups balance_target clock_slew_limit capturing
+
+set block [ord::get_db_block]
+set gate_cells {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set leaf_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_slew_limit 0.24 ;# slow corner, for 0.15 ns at typical
+
+proc group_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc group_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+  }
+  return $worst
+}
+
+# Deviation of the groups from the target, where an output group gains twice
+# by being early; a slew over the limit rules the size out.
+proc cost {groups} {
+  global balance_target clock_slew_limit leaf_pins output_groups
+  set total 0.0
+  foreach driver $groups {
+    set pins [dict get $leaf_pins $driver]
+    if {[group_slew $pins] > $clock_slew_limit} {
+      return 1e9
+    }
+    set offset [expr {[group_mean $pins] - $balance_target}]
+    if {[dict exists $output_groups $driver]} {
+      set total [expr {$total + 2 * $offset}]
+    } else {
+      set total [expr {$total + abs($offset)}]
+    }
+  }
+  return $total
+}
+
+# A swap drops the parasitics of the nets at the cell, which then read as
+# bare pins (0.1 ns early at a gate), so each size is timed after a new
+# estimate. That takes about a second, so only groups off the target by
+# more than the tolerance are sized.
+proc best_size {inst cells groups} {
+  set best ""
+  set best_cost ""
+  foreach cell $cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set value [cost $groups]
+    if {$best eq "" || $value < $best_cost - 1e-6} {
+      set best $cell
+      set best_cost $value
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  return $best
+}
+
+proc off_target {groups} {
+  global balance_target leaf_pins output_groups
+  foreach driver $groups {
+    set offset [expr {[group_mean [dict get $leaf_pins $driver]] - $balance_target}]
+    if {$offset > 0.04 || ($offset < -0.04 && ![dict exists $output_groups $driver])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A stage in front of clock inputs of one net, beside the first of their
+# cells, made by hand so that it can be taken out again.
+proc add_stage {iterms cell prefix} {
+  set block [ord::get_db_block]
+  set count 0
+  while {[$block findInst ${prefix}_$count] ne "NULL" || [$block findNet ${prefix}_$count] ne "NULL"} {
+    incr count
+  }
+  set name ${prefix}_$count
+  set inst [[lindex $iterms 0] getInst]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  lassign [$inst getLocation] x y
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  set net [[lindex $iterms 0] getNet]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$stage findITerm A] connect $net
+  [$stage findITerm X] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $stage
+}
+
+proc remove_stage {stage iterms} {
+  set input [[$stage findITerm A] getNet]
+  set output [[$stage findITerm X] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output
+  foreach iterm $iterms {
+    $iterm connect $input
+  }
+}
+
+# Distance of some register clock pins from the target, or a large figure
+# where their slew passes the limit.
+proc pin_cost {pins} {
+  global balance_target clock_slew_limit
+  if {[group_slew $pins] > $clock_slew_limit} {
+    return 1e9
+  }
+  return [expr {abs([group_mean $pins] - $balance_target)}]
+}
+
+proc spread_report {label} {
+  global leaf_pins
+  set all {}
+  dict for {driver pins} $leaf_pins {
+    foreach pin $pins {
+      lappend all [get_property $pin arrival_max_rise]
+    }
+  }
+  set all [lsort -real $all]
+  set count [llength $all]
+  utl::info FLW 1150 [format "Clock balance, %s: %d registers, %.3f to %.3f ns, mean %.3f ns, 2%% to 98%% %.3f to %.3f ns." \
+    $label $count [lindex $all 0] [lindex $all end] [expr {[tcl::mathop::+ {*}$all] / $count}] \
+    [lindex $all [expr {$count * 2 / 100}]] [lindex $all [expr {$count * 98 / 100}]]]
+  return [expr {[tcl::mathop::+ {*}$all] / $count}]
+}
+
+# LEAF GROUPS AND GATES
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set launching [output_registers]
+set capturing [input_registers]
+foreach {index clock} $::env(SCAN_CHAINS) {
+  set chain_end [[[[$block findInst scan_out_buffer_$index] findITerm A] getNet] getFirstOutput]
+  dict set launching [[$chain_end getInst] getName] 1
+}
+set input_groups {}
+set leaf_pins {}
+set output_groups {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set output [[$iterm getNet] getFirstOutput]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set driver [$output getInst]
+  dict lappend leaf_pins [$driver getName] $pin
+  if {[dict exists $launching [[$iterm getInst] getName]]} {
+    dict set output_groups [$driver getName] 1
+  }
+  if {[dict exists $capturing [[$iterm getInst] getName]]} {
+    dict set input_groups [$driver getName] 1
+  }
+}
+set gate_leaves {}
+set buffer_leaves {}
+dict for {driver pins} $leaf_pins {
+  set inst [$block findInst $driver]
+  set between {}
+  for {set level 0} {$level < 4} {incr level} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      break
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+      dict lappend gate_leaves [$inst getName] $driver
+      foreach buffer $between {
+        dict lappend buffer_leaves $buffer $driver
+      }
+      break
+    }
+    lappend between [$inst getName]
+  }
+}
+set balance_target [spread_report "after the tree"]
+
+# FREE TREE
+# The tree builder balances the free registers against the gates' tree with
+# a chain of clkbuf_16 delay buffers ahead of the register tree's root, two
+# or three of them (0.23 ns each) from one placement to the next. The chain
+# is shortened until the free registers' mean lies nearest 0.1 ns ahead of
+# the gated registers' mean, so that output registers launch early; input
+# registers get stages of their own below.
+set gated_leaves [concat {*}[dict values $gate_leaves]]
+set free_pins {}
+set gated_pins {}
+dict for {driver pins} $leaf_pins {
+  if {$driver in $gated_leaves} {
+    lappend gated_pins {*}$pins
+  } else {
+    lappend free_pins {*}$pins
+  }
+}
+set removed 0
+while {1} {
+  set offset [expr {[group_mean $free_pins] - [group_mean $gated_pins] + 0.1}]
+  set delay ""
+  set root [$block findInst clkbuf_regs_0_clk]
+  if {$root ne "NULL"} {
+    set driver [[[$root findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+      set delay [$driver getInst]
+    }
+  }
+  if {$delay eq "" || $offset < 0.12} {
+    break
+  }
+  set input [[$delay findITerm A] getNet]
+  set output [[$delay findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  utl::info FLW 1151 [format "Clock balance: %s taken out, free registers %.3f ns late against the aim." \
+    [$delay getName] $offset]
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+  incr removed
+  estimate_parasitics -placement
+}
+spread_report "$removed delay buffers taken out of the free tree"
+
+# GATES
+# Gates are sized first, which speeds the late ones. A gate whose registers
+# are still more than 0.1 ns early then gets one clock buffer in front, of
+# the size that brings them nearest the target, and keeps it only where that
+# helps.
+set sized 0
+dict for {gate leaves} $gate_leaves {
+  if {[off_target $leaves]} {
+    best_size [$block findInst $gate] $gate_cells $leaves
+    incr sized
+  }
+}
+set balance_target [spread_report "$sized gates sized"]
+
+set stage_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set staged 0
+set kept 0
+dict for {gate leaves} $gate_leaves {
+  set offset [expr {[group_mean [concat {*}[lmap leaf $leaves {dict get $leaf_pins $leaf}]]] - $balance_target}]
+  if {$offset >= -0.1} {
+    continue
+  }
+  incr staged
+  set before [cost $leaves]
+  set clock_input [list [[$block findInst $gate] findITerm CLK]]
+  set stage [add_stage $clock_input [lindex $stage_cells 0] clock_balance]
+  best_size $stage $stage_cells $leaves
+  if {[cost $leaves] < $before - 0.02} {
+    incr kept
+  } else {
+    remove_stage $stage $clock_input
+    estimate_parasitics -placement
+  }
+}
+spread_report "$kept stages in front of $staged early gates"
+
+# FREE LEAF BUFFERS
+dict for {driver pins} $leaf_pins {
+  set inst [$block findInst $driver]
+  if {$driver ni $gated_leaves && [[$inst getMaster] getName] in $leaf_cells && [off_target [list $driver]]} {
+    best_size $inst $leaf_cells [list $driver]
+  }
+}
+estimate_parasitics -placement
+spread_report "free leaf buffers sized"
+
+# An input group that also launches to an output port gets a leaf buffer
+# of its own for the registers that capture an input.
+set staged 0
+set kept 0
+dict for {driver pins} $leaf_pins {
+  if {$driver in $gated_leaves || ![dict exists $input_groups $driver]} {
+    continue
+  }
+  set capture_pins {}
+  foreach pin $pins {
+    if {[dict exists $capturing [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      lappend capture_pins $pin
+    }
+  }
+  if {[group_mean $capture_pins] - $balance_target >= -0.1} {
+    continue
+  }
+  if {[dict exists $output_groups $driver]} {
+    set clock_inputs [lmap pin $capture_pins {sta::sta_to_db_pin $pin}]
+    set cells [lrange $stage_cells 1 end]
+  } else {
+    set clock_inputs [list [[$block findInst $driver] findITerm A]]
+    set cells $stage_cells
+  }
+  incr staged
+  set before [pin_cost $capture_pins]
+  set stage [add_stage $clock_inputs [lindex $cells 0] clock_balance_input]
+  set best ""
+  foreach cell $cells {
+    $stage swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set value [pin_cost $capture_pins]
+    if {$best eq "" || $value < [lindex $best 1]} {
+      set best [list $cell $value]
+    }
+  }
+  $stage swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  if {[lindex $best 1] < $before - 0.02} {
+    incr kept
+  } else {
+    remove_stage $stage $clock_inputs
+  }
+  estimate_parasitics -placement
+}
+spread_report "$kept stages in front of $staged early input groups"
+
+detailed_placement
+estimate_parasitics -placement
+spread_report "legalized"
