@@ -1,0 +1,137 @@
+# LIBRARIES AND DATABASE
+# As in the released repair, the slew repair reads the constraints with the
+# scan enable free and the setup repair holds it at 0.
+foreach file $::env(REPAIR_LIBS) {
+  read_liberty $file
+}
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+set ::clock_tree_built 1
+set ::env(SCAN_EN_FREE) 1
+read_sdc $::env(LEVEL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/lib/tie_padding.tcl
+set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkbuf_*}
+set_dont_use sky130_fd_sc_hd__buf_1
+
+# MOVE MONITOR
+# Every legalization prints its largest move and stops the session on a move
+# over REPEATER_MOVE_LIMIT_UM.
+source flow/lib/repeater_moves.tcl
+
+# PCLK ROOT WIRE
+source flow/classifier/pclk_repeater.tcl
+
+# REPEATER STRIPS
+# The strips were kept free at placement. Their blockages are removed here,
+# so that legalization may place the planned repeaters on them.
+source flow/classifier_r12/repeater_plan.tcl
+set block [ord::get_db_block]
+set strips [repeater_sites::strips]
+set removed 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $strips && ![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+utl::info FLW 1133 "Repeater strips: $removed of [llength $strips] placement blockages removed."
+
+# PLANNED REPEATERS
+# Each net whose wire must cross an SRAM or a lane (both L-shaped paths from
+# its driver to a load lie over a macro) gets a buf_16 beside the macro edge
+# on each side, and more where a free stretch is longer than the spacing.
+# The span between two repeaters over a macro runs on met5, the only layer
+# that the lane abstract leaves free, and on met4 and met5 over an SRAM. The
+# design repair then finds these nets within the slew limit and places no
+# repeater of its own over a macro.
+set nets [$block getNets]
+for {set pass 1} {$pass <= 4 && $nets ne {}} {incr pass} {
+  set before $repeater_plan::count
+  set nets [repeater_plan::pass $nets 0]
+  utl::info FLW 1134 "Repeater plan, pass $pass: [expr {$repeater_plan::count - $before}] repeaters, [llength $repeater_plan::chains] chains in all."
+}
+
+# Nets that the design repair will buffer, and that have a load whose other
+# L-shaped path crosses a macro, get a repeater beside their driver and
+# their chain along the free path. The repair's own buffers followed its
+# Steiner tree over the macro on such nets (scan_out[10], over lane 2).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+utl::info FLW 976 "Before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over."
+set_max_transition 0.4 [current_design]
+for {set round 1} {$round <= 3} {incr round} {
+  set violators {}
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    foreach line [split [sta::redirect_string_end] "\n"] {
+      if {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin_name]} {
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] == 1 && [[sta::sta_to_db_pin $pin] getNet] ne "NULL"} {
+          lappend violators [[sta::sta_to_db_pin $pin] getNet]
+        }
+      }
+    }
+  }
+  set violators [lsort -unique $violators]
+  set before $repeater_plan::count
+  set nets [repeater_plan::pass $violators 1]
+  utl::info FLW 1135 "Repeater plan, round $round: [llength $violators] nets over the limits, [expr {$repeater_plan::count - $before}] repeaters, [llength $repeater_plan::chains] chains in all."
+  if {$nets eq {}} {
+    break
+  }
+  for {set pass 1} {$pass <= 4 && $nets ne {}} {incr pass} {
+    set nets [repeater_plan::pass $nets 0]
+  }
+  estimate_parasitics -placement
+}
+
+set ::repeater_move_stage "pre-route repair: planned repeaters"
+detailed_placement
+
+# REPAIR
+# The repair aims at 0.4 ns, 47% below the specification's 0.75 ns, with a
+# 10% capacitance margin, as released.
+estimate_parasitics -placement
+repair_design -cap_margin 10 -match_cell_footprint -verbose
+set ::repeater_move_stage "pre-route repair: design"
+detailed_placement
+
+# SETUP
+# The planned repeaters are held, since a buffer that the setup repair takes
+# out leaves the span over the macro to the next one that it inserts.
+set planned [get_cells planned_repeater_*]
+set_dont_touch $planned
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+utl::info FLW 979 "Setup before repair: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns."
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+set ::repeater_move_stage "pre-route repair: setup"
+detailed_placement
+check_placement -verbose
+unset_dont_touch $planned
+estimate_parasitics -placement
+utl::info FLW 980 "Setup after repair: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns."
+utl::info FLW 977 "After repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over."
+
+# PLANNED CHAINS
+# Worst slew at the loads of each repeater and at its input
+foreach chain $repeater_plan::chains {
+  lassign $chain net_name names
+  set worst 0
+  set sites {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    lappend sites [format "%s %s %.1f %.1f" $name [[$inst getMaster] getName] \
+                     [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]]
+    set pins [concat [get_pins $name/A] [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]]
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  puts [list PLANNED $net_name [format %.3f $worst] $sites]
+}
+write_db $::env(RESULTS_DIR)/4_cts.odb
