@@ -451,3 +451,4 @@ signoff:
 -include flow/classifier_eco/eco.mk
 -include scripts/diagnosis.mk
 -include flow/lane_r12/lane_r12.mk
+-include flow/classifier_r12/repeaters.mk

@@ -75,7 +75,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
-  set violators [lsort -unique $violators]
+  set violators [repeater_plan::by_name $violators]
   set before $repeater_plan::count
   set nets [repeater_plan::pass $violators 1]
   utl::info FLW 1135 "Repeater plan, round $round: [llength $violators] nets over the limits, [expr {$repeater_plan::count - $before}] repeaters, [llength $repeater_plan::chains] chains in all."

@@ -246,6 +246,16 @@ proc repeater_plan::buffer_group {net driver others group from to horizontal_fir
   return $repeaters
 }
 
+# Nets once each, in the order of their names, so that repeater names do not
+# depend on where the database keeps its objects
+proc repeater_plan::by_name {nets} {
+  set named {}
+  foreach net $nets {
+    dict set named [$net getName] $net
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 proc repeater_plan::driver_and_loads {net} {
   set driver {}
   set loads {}
@@ -370,5 +380,5 @@ proc repeater_plan::pass {nets lead} {
     # the nets inside the chain are final
     lappend touched [[[lindex $repeaters 0] findITerm A] getNet] [[[lindex $repeaters end] findITerm X] getNet]
   }
-  return [lsort -unique $touched]
+  return [by_name $touched]
 }
