@@ -62,20 +62,7 @@ estimate_parasitics -placement
 utl::info FLW 976 "Before repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over."
 set_max_transition 0.4 [current_design]
 for {set round 1} {$round <= 3} {incr round} {
-  set violators {}
-  foreach check {-max_slew -max_capacitance} {
-    sta::redirect_string_begin
-    report_check_types $check -violators
-    foreach line [split [sta::redirect_string_end] "\n"] {
-      if {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin_name]} {
-        set pin [get_pins -quiet $pin_name]
-        if {[llength $pin] == 1 && [[sta::sta_to_db_pin $pin] getNet] ne "NULL"} {
-          lappend violators [[sta::sta_to_db_pin $pin] getNet]
-        }
-      }
-    }
-  }
-  set violators [repeater_plan::by_name $violators]
+  set violators [repeater_plan::violators]
   set before $repeater_plan::count
   set nets [repeater_plan::pass $violators 1]
   utl::info FLW 1135 "Repeater plan, round $round: [llength $violators] nets over the limits, [expr {$repeater_plan::count - $before}] repeaters, [llength $repeater_plan::chains] chains in all."
@@ -90,6 +77,25 @@ for {set round 1} {$round <= 3} {incr round} {
 
 set ::repeater_move_stage "pre-route repair: planned repeaters"
 detailed_placement
+
+# HELD NETS
+# Both repairs buffer along a Steiner tree that ignores the macros. Nets that
+# may run over a macro are held against buffering until the setup repair is
+# done (a setup repair buffer over u_density0 moved 60.4 um otherwise); their
+# drivers can still be sized. Nets over the limits are left to the design
+# repair.
+estimate_parasitics -placement
+set violators [repeater_plan::violators]
+set held {}
+foreach net [repeater_plan::at_risk [$block getNets]] {
+  if {$net ni $violators} {
+    lappend held $net
+  }
+}
+foreach net $held {
+  $net setDoNotTouch 1
+}
+utl::info FLW 1138 "[llength $held] nets that may run over a macro held against buffering."
 
 # REPAIR
 # The repair aims at 0.4 ns, 47% below the specification's 0.75 ns, with a
@@ -112,6 +118,9 @@ set ::repeater_move_stage "pre-route repair: setup"
 detailed_placement
 check_placement -verbose
 unset_dont_touch $planned
+foreach net $held {
+  $net setDoNotTouch 0
+}
 estimate_parasitics -placement
 utl::info FLW 980 "Setup after repair: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns."
 utl::info FLW 977 "After repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over."

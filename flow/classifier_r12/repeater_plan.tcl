@@ -47,21 +47,18 @@ proc repeater_plan::position {term} {
   return [list $x $y]
 }
 
-# Stretches of an L-shaped path that lie over a macro, as {from to macro} in
-# database units along the path. The first leg is horizontal when
-# horizontal_first is set.
-proc repeater_plan::covered {from to horizontal_first macros} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  if {$horizontal_first} {
-    set legs [list [list $x0 $y0 $x1 $y0] [list $x1 $y0 $x1 $y1]]
-  } else {
-    set legs [list [list $x0 $y0 $x0 $y1] [list $x0 $y1 $x1 $y1]]
-  }
+# Stretches of a path (a list of corner points) that lie over a macro, as
+# {from to macro} in database units along the path, and whether a vertical
+# leg crosses a macro. The SRAMs block met1 to met4 and the lanes met1 to
+# met4 over their whole area, so only met5, whose tracks run east to west,
+# can take a wire over a macro.
+proc repeater_plan::covered {path macros} {
   set stretches {}
+  set blocked 0
   set start 0
-  foreach leg $legs {
-    lassign $leg ax ay bx by
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
     set length [expr {abs($bx - $ax) + abs($by - $ay)}]
     foreach macro $macros {
       lassign $macro name mx0 my0 mx1 my1
@@ -83,13 +80,16 @@ proc repeater_plan::covered {from to horizontal_first macros} {
       if {$high <= $low} {
         continue
       }
+      if {$ax == $bx} {
+        set blocked 1
+      }
       set t0 [expr {$start + abs($low - $origin)}]
       set t1 [expr {$start + abs($high - $origin)}]
       lappend stretches [list [expr {min($t0, $t1)}] [expr {max($t0, $t1)}] $name]
     }
     set start [expr {$start + $length}]
   }
-  return [lsort -integer -index 0 $stretches]
+  return [list [lsort -integer -index 0 $stretches] $blocked]
 }
 
 proc repeater_plan::covered_length {stretches} {
@@ -100,30 +100,60 @@ proc repeater_plan::covered_length {stretches} {
   return $sum
 }
 
-proc repeater_plan::point_at {from to horizontal_first t} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  if {$horizontal_first} {
-    set first [expr {abs($x1 - $x0)}]
-    if {$t <= $first} {
-      return [list [expr {$x0 + ($x1 >= $x0 ? $t : -$t)}] $y0]
+proc repeater_plan::path_length {path} {
+  set sum 0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set sum [expr {$sum + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $sum
+}
+
+# Paths from a driver to a load: both L shapes, and east-west, north-south,
+# east-west paths whose north-south leg runs in the channel beside a macro
+# (the die margins, the gaps between the SRAMs and the channel between the
+# lanes). The path chosen crosses no macro from north to south and puts the
+# least wire over macros, then the least in all.
+proc repeater_plan::best_path {from to macros} {
+  variable edge_offset_um
+  set dbu [[ord::get_db_block] getDefUnits]
+  set offset [expr {round($edge_offset_um * $dbu)}]
+  lassign $from fx fy
+  lassign $to tx ty
+  set paths [list [list $from [list $tx $fy] $to] [list $from [list $fx $ty] $to]]
+  foreach macro $macros {
+    foreach x [list [expr {[lindex $macro 1] - $offset}] [expr {[lindex $macro 3] + $offset}]] {
+      lappend paths [list $from [list $x $fy] [list $x $ty] $to]
     }
-    set t [expr {min($t - $first, abs($y1 - $y0))}]
-    return [list $x1 [expr {$y0 + ($y1 >= $y0 ? $t : -$t)}]]
   }
-  set first [expr {abs($y1 - $y0)}]
-  if {$t <= $first} {
-    return [list $x0 [expr {$y0 + ($y1 >= $y0 ? $t : -$t)}]]
+  set best {}
+  foreach path $paths {
+    lassign [covered $path $macros] stretches blocked
+    set cost [expr {$blocked * 1e12 + [covered_length $stretches] * 4 + [path_length $path]}]
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $path $stretches $blocked]
+    }
   }
-  set t [expr {min($t - $first, abs($x1 - $x0))}]
-  return [list [expr {$x0 + ($x1 >= $x0 ? $t : -$t)}] $y1]
+  return [lrange $best 1 end]
+}
+
+proc repeater_plan::point_at {path t} {
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$t <= $length} {
+      return [list [expr {$ax + ($bx > $ax ? $t : ($bx < $ax ? -$t : 0))}] [expr {$ay + ($by > $ay ? $t : ($by < $ay ? -$t : 0))}]]
+    }
+    set t [expr {$t - $length}]
+  }
+  return [lindex $path end]
 }
 
 # Repeater positions along the path, as distances from the driver: one
 # before each macro and one after it, a single one between two macros that
 # lie close together, and more in any free stretch longer than the spacing.
 # Also returns the stretches that one repeater drives over macros.
-proc repeater_plan::chain {length stretches lead} {
+proc repeater_plan::chain {path stretches lead} {
   variable spacing_um
   variable edge_offset_um
   variable merge_um
@@ -131,6 +161,7 @@ proc repeater_plan::chain {length stretches lead} {
   set offset [expr {round($edge_offset_um * $dbu)}]
   set spacing [expr {round($spacing_um * $dbu)}]
   set merge [expr {round($merge_um * $dbu)}]
+  set length [path_length $path]
 
   # touching macros
   set spans {}
@@ -161,6 +192,24 @@ proc repeater_plan::chain {length stretches lead} {
     }
     lappend over [list $start $exit]
     lappend points $exit
+  }
+
+  # corners of a path round a macro, so that the wire keeps to the channel
+  if {[llength $path] == 4} {
+    set first [path_length [lrange $path 0 1]]
+    set second [path_length [lrange $path 0 2]]
+    foreach corner [list $first $second] {
+      set near 0
+      foreach t [concat $points [list 0 $length]] {
+        if {abs($t - $corner) < 4 * $offset} {
+          set near 1
+        }
+      }
+      if {!$near} {
+        lappend points $corner
+      }
+    }
+    set points [lsort -integer $points]
   }
 
   # free stretches
@@ -211,11 +260,11 @@ proc repeater_plan::move_terms {terms net} {
 # Buffers one group of loads of a net along the planned path. A group that
 # holds an output port keeps the original net, whose name is the port's, and
 # the driver with the other loads moves to a new net instead.
-proc repeater_plan::buffer_group {net driver others group from to horizontal_first points} {
+proc repeater_plan::buffer_group {net driver others group path points} {
   set block [ord::get_db_block]
   set repeaters {}
   foreach t $points {
-    lappend repeaters [place_repeater [point_at $from $to $horizontal_first $t]]
+    lappend repeaters [place_repeater [point_at $path $t]]
   }
   set nets {}
   foreach repeater [lrange $repeaters 1 end] {
@@ -323,8 +372,8 @@ proc repeater_plan::pass {nets lead} {
     set near {}
     foreach load $loads {
       set to [position $load]
-      set horizontal [covered $from $to 1 $macros]
-      set vertical [covered $from $to 0 $macros]
+      set horizontal [lindex [covered [list $from [list [lindex $to 0] [lindex $from 1]] $to] $macros] 0]
+      set vertical [lindex [covered [list $from [list [lindex $from 0] [lindex $to 1]] $to] $macros] 0]
       if {($horizontal ne {} && $vertical ne {}) || ($lead && ($horizontal ne {} || $vertical ne {}))} {
         lappend far [list $load $to]
       } else {
@@ -352,12 +401,11 @@ proc repeater_plan::pass {nets lead} {
       }
     }
     set target [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    set horizontal [covered $from $target 1 $macros]
-    set vertical [covered $from $target 0 $macros]
-    set horizontal_first [expr {[covered_length $horizontal] <= [covered_length $vertical]}]
-    set stretches [expr {$horizontal_first ? $horizontal : $vertical}]
-    set length [expr {abs([lindex $target 0] - [lindex $from 0]) + abs([lindex $target 1] - [lindex $from 1])}]
-    lassign [chain $length $stretches $lead] points over
+    lassign [best_path $from $target $macros] path stretches blocked
+    if {$blocked} {
+      utl::warn FLW 1137 "[$net getName]: no path to its loads beyond a macro keeps north-south wire off the macros."
+    }
+    lassign [chain $path $stretches $lead] points over
 
     # a repeater that drives the net already stands at the entry
     if {[string match *dbITerm* $driver] && [string match planned_repeater_* [[$driver getInst] getName]]
@@ -375,10 +423,54 @@ proc repeater_plan::pass {nets lead} {
       }
     }
     set name [$net getName]
-    set repeaters [buffer_group $net $driver $rest $group $from $target $horizontal_first $points]
+    set repeaters [buffer_group $net $driver $rest $group $path $points]
     lappend chains [list $name [lmap repeater $repeaters {$repeater getName}]]
     # the nets inside the chain are final
     lappend touched [[[lindex $repeaters 0] findITerm A] getNet] [[[lindex $repeaters end] findITerm X] getNet]
   }
   return [by_name $touched]
+}
+
+# Nets with a load that either L-shaped path from the driver reaches over a
+# macro
+proc repeater_plan::at_risk {nets} {
+  set macros [repeater_sites::macros]
+  set found {}
+  foreach net $nets {
+    if {![plannable $net]} {
+      continue
+    }
+    lassign [driver_and_loads $net] driver loads
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set from [position $driver]
+    foreach load $loads {
+      set to [position $load]
+      if {[lindex [covered [list $from [list [lindex $to 0] [lindex $from 1]] $to] $macros] 0] ne {}
+          || [lindex [covered [list $from [list [lindex $from 0] [lindex $to 1]] $to] $macros] 0] ne {}} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Nets with a pin over the slew or capacitance limit
+proc repeater_plan::violators {} {
+  set nets {}
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    foreach line [split [sta::redirect_string_end] "\n"] {
+      if {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin_name]} {
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] == 1 && [[sta::sta_to_db_pin $pin] getNet] ne "NULL"} {
+          lappend nets [[sta::sta_to_db_pin $pin] getNet]
+        }
+      }
+    }
+  }
+  return [by_name $nets]
 }
