@@ -229,23 +229,80 @@ proc repeater_plan::chain {path stretches lead} {
   return [list [lrange $filled 0 end-1] $over]
 }
 
-# A repeater in the database, centred on the given point and kept inside the
-# core.
+# A repeater in the database, on the free slot nearest to the given point.
+# A slot is one buf_16 wide and one row high, outside the macros and cells
+# and inside the core. Buses take the same path, and 20 repeaters planned on one corner
+# were legalized up to 38 um apart before the slots were kept.
 proc repeater_plan::place_repeater {point} {
   variable cell
   variable count
+  variable used
+  variable offsets
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set master [[ord::get_db] findMaster $cell]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  if {![info exists offsets]} {
+    set offsets {}
+    for {set column -8} {$column <= 8} {incr column} {
+      for {set row -24} {$row <= 24} {incr row} {
+        lappend offsets [list [expr {abs($column) * $width + abs($row) * $height}] $column $row]
+      }
+    }
+    set offsets [lsort -integer -index 0 $offsets]
+
+    # slots that placed cells take
+    set used {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set row [expr {[$box yMin] / $height}]
+      for {set column [expr {[$box xMin] / $width}]} {$column * $width < [$box xMax]} {incr column} {
+        dict set used $column,$row 1
+      }
+    }
+  }
+  lassign $point x y
+  set column0 [expr {int(floor(double($x) / $width))}]
+  set row0 [expr {int(floor(double($y) / $height))}]
+  set macros [repeater_sites::macros]
+  set site {}
+  foreach offset $offsets {
+    lassign $offset distance column row
+    set column [expr {$column0 + $column}]
+    set row [expr {$row0 + $row}]
+    if {[dict exists $used $column,$row]} {
+      continue
+    }
+    set x0 [expr {$column * $width}]
+    set y0 [expr {$row * $height}]
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x0 + $width > [$core xMax] || $y0 + $height > [$core yMax]} {
+      continue
+    }
+    set clear 1
+    foreach macro $macros {
+      lassign $macro name mx0 my0 mx1 my1
+      if {$x0 + $width > $mx0 && $x0 < $mx1 && $y0 + $height > $my0 && $y0 < $my1} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set site [list $x0 $y0]
+      dict set used $column,$row 1
+      break
+    }
+  }
+  if {$site eq {}} {
+    set site [list [expr {$x - $width / 2}] [expr {$y - $height / 2}]]
+  }
   set name planned_repeater_$count
   incr count
   set inst [odb::dbInst_create $block $master $name]
-  lassign $point x y
-  set x [expr {$x - [$master getWidth] / 2}]
-  set y [expr {$y - [$master getHeight] / 2}]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $inst setLocation $x $y
+  $inst setLocation {*}$site
   $inst setPlacementStatus PLACED
   return $inst
 }
