@@ -108,27 +108,18 @@ proc repeater_plan::path_length {path} {
   return $sum
 }
 
-# Paths from a driver to a load: both L shapes, and east-west, north-south,
-# east-west paths whose north-south leg runs in the channel beside a macro
-# (the die margins, the gaps between the SRAMs and the channel between the
-# lanes). The path chosen crosses no macro from north to south and puts the
-# least wire over macros, then the least in all.
+# The L-shaped path from a driver to a load with the least wire over macros.
+# Paths round the SRAMs through the channels beside them were tried and
+# crowded the centre channel (overflow 60 at the global route,
+# repeaters-r12-7): the router finds its own way round a macro, and the
+# global route stage's repair splits what it routes longer.
 proc repeater_plan::best_path {from to macros} {
-  variable edge_offset_um
-  set dbu [[ord::get_db_block] getDefUnits]
-  set offset [expr {round($edge_offset_um * $dbu)}]
   lassign $from fx fy
   lassign $to tx ty
-  set paths [list [list $from [list $tx $fy] $to] [list $from [list $fx $ty] $to]]
-  foreach macro $macros {
-    foreach x [list [expr {[lindex $macro 1] - $offset}] [expr {[lindex $macro 3] + $offset}]] {
-      lappend paths [list $from [list $x $fy] [list $x $ty] $to]
-    }
-  }
   set best {}
-  foreach path $paths {
+  foreach path [list [list $from [list $tx $fy] $to] [list $from [list $fx $ty] $to]] {
     lassign [covered $path $macros] stretches blocked
-    set cost [expr {$blocked * 1e12 + [covered_length $stretches] * 4 + [path_length $path]}]
+    set cost [covered_length $stretches]
     if {$best eq {} || $cost < [lindex $best 0]} {
       set best [list $cost $path $stretches $blocked]
     }
@@ -192,24 +183,6 @@ proc repeater_plan::chain {path stretches lead} {
     }
     lappend over [list $start $exit]
     lappend points $exit
-  }
-
-  # corners of a path round a macro, so that the wire keeps to the channel
-  if {[llength $path] == 4} {
-    set first [path_length [lrange $path 0 1]]
-    set second [path_length [lrange $path 0 2]]
-    foreach corner [list $first $second] {
-      set near 0
-      foreach t [concat $points [list 0 $length]] {
-        if {abs($t - $corner) < 4 * $offset} {
-          set near 1
-        }
-      }
-      if {!$near} {
-        lappend points $corner
-      }
-    }
-    set points [lsort -integer $points]
   }
 
   # free stretches
@@ -459,9 +432,6 @@ proc repeater_plan::pass {nets lead} {
     }
     set target [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
     lassign [best_path $from $target $macros] path stretches blocked
-    if {$blocked} {
-      utl::warn FLW 1137 "[$net getName]: no path to its loads beyond a macro keeps north-south wire off the macros."
-    }
     lassign [chain $path $stretches $lead] points over
 
     # a repeater that drives the net already stands at the entry

@@ -37,7 +37,9 @@ r12-repeaters-negative:
 	@echo "r12-repeaters-negative: the forced move stopped the repair as it should"
 
 # The released global route stage on the repaired database, at NUM_CORES
-# threads, with the monitor round the legalizations of its own repairs.
+# threads, with the monitor round the legalizations of its own repairs. Its
+# database is then timed in functional mode at the slow corner on placement
+# parasitics.
 R12_REPEATERS_ROUTE = $(R12_REPEATERS)/route
 R12_REPEATERS_ROUTE_RESULTS = $(R12_REPEATERS_ROUTE)/results/sky130hd/classifier/base
 r12-repeaters-global-route:
@@ -51,3 +53,6 @@ r12-repeaters-global-route:
 	  POST_GLOBAL_ROUTE_TCL=flow/classifier_r12/post_global_route.tcl do-5_1_grt
 	@grep -A12 'Final congestion report' $(R12_REPEATERS_ROUTE)/logs/sky130hd/classifier/base/5_1_grt.log | grep -E '^Total|Overflow'
 	@grep -E '^LARGEST|FLW-(094[6-8]|098[12])' $(R12_REPEATERS_ROUTE)/logs/sky130hd/classifier/base/5_1_grt.log
+	JUDGE_LIBS="$(TOP_REPAIR_LIBS)" JUDGE_DB=$(R12_REPEATERS_ROUTE_RESULTS)/5_1_grt.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) scripts/repeater_judge.tcl > $(R12_REPEATERS_ROUTE)/judge.log 2>&1
+	@grep '^JUDGE' $(R12_REPEATERS_ROUTE)/judge.log

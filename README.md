@@ -29,8 +29,12 @@ levels by physical work alone, on release 1.1's function. Its first step is
 the diagnosis of release-1.1b's layouts (runs/release_1_2_diagnosis.rst,
 `make diagnosis` and `make diagnosis-repeaters`). Its lane is built in
 `build/lane_r12` from `flow/lane_r12` (`make r12-global-route-lane`, so far
-to the global route only, runs/release_1_2_lane.rst), and releases 1.0 and
-1.1 build as before.
+to the global route only, runs/release_1_2_lane.rst). The top's pre-route
+repair of release 1.2 (`flow/classifier_r12`) places its own repeaters
+beside the SRAMs and lanes on every net that crosses them, and is judged on
+a copy of release-1.1b's tree database (`make r12-repeaters`,
+`make r12-repeaters-negative`, `make r12-repeaters-global-route`,
+runs/release_1_2_repeaters.rst). Releases 1.0 and 1.1 build as before.
 
 **Release 1.1** is release 1.0 with the `BLEND_SHIFT` and `EDGE0` to
 `EDGE2` settings held still against `apb_presetn` until the `clk` side has
