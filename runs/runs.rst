@@ -802,3 +802,43 @@ figure at global routing, then sign-off's.
      - not routed
      - not judged
      - Release 1.2 lane
+   * - repeaters-r12-4
+     - top, 6
+     - global route on a copy of release-1.1b's tree database; release 1.2 pre-route repair with planned repeaters beside the SRAMs and lanes (769), no legalization move over 50 um (released 189.3 um); not kept
+     - 0.115 (slow, functional, placement parasitics; released 0.395 the same way)
+     - 0.00
+     - not read
+     - 0
+     - not routed
+     - not judged
+     - Release 1.2 top repeaters
+   * - repeaters-r12-7, -8
+     - top, 6
+     - global route; paths round the SRAMs through the channels, nets that may run over a macro held against buffering, repeaters on free slots (-8); not kept
+     - -2.367, -2.116 (slow, functional, placement parasitics)
+     - -18.85, -16.97
+     - not read
+     - 60, 58
+     - not routed
+     - not judged
+     - Release 1.2 top repeaters
+   * - repeaters-r12-9
+     - top, 6
+     - global route; L-shaped paths, free slots, held nets (``make r12-repeaters``, ``make r12-repeaters-global-route``): 897 planned repeaters, largest moves 22.0, 29.4 and 5.5 um, none over 50 um in any legalization of either stage
+     - 0.314 (slow, functional, placement parasitics)
+     - 0.00
+     - 0.053 (fast, the stage's own figure)
+     - 5
+     - not routed
+     - not judged
+     - Release 1.2 top repeaters
+   * - repeaters-r12-10
+     - top, 6
+     - global route; as repeaters-r12-9 without the repeater at the far edge when the loads lie within 100 um beyond it; not kept
+     - 0.054 (slow, functional, placement parasitics)
+     - 0.00
+     - 0.050 (fast, the stage's own figure)
+     - 8
+     - not routed
+     - not judged
+     - Release 1.2 top repeaters

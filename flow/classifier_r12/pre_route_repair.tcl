@@ -41,11 +41,12 @@ utl::info FLW 1133 "Repeater strips: $removed of [llength $strips] placement blo
 # PLANNED REPEATERS
 # Each net whose wire must cross an SRAM or a lane (both L-shaped paths from
 # its driver to a load lie over a macro) gets a buf_16 beside the macro edge
-# on each side, and more where a free stretch is longer than the spacing.
-# The span between two repeaters over a macro runs on met5, the only layer
-# that the lane abstract leaves free, and on met4 and met5 over an SRAM. The
-# design repair then finds these nets within the slew limit and places no
-# repeater of its own over a macro.
+# before the macro and another after it, and more where a free stretch is
+# longer than the spacing. The
+# SRAM and lane abstracts leave only met5 free, so a span from east to west
+# runs over the macro on met5 and the router takes a span from north to
+# south round it. The design repair then finds these nets within the slew
+# limit and places no repeater of its own over a macro.
 set nets [$block getNets]
 for {set pass 1} {$pass <= 4 && $nets ne {}} {incr pass} {
   set before $repeater_plan::count

@@ -48,13 +48,9 @@ proc repeater_plan::position {term} {
 }
 
 # Stretches of a path (a list of corner points) that lie over a macro, as
-# {from to macro} in database units along the path, and whether a vertical
-# leg crosses a macro. The SRAMs block met1 to met4 and the lanes met1 to
-# met4 over their whole area, so only met5, whose tracks run east to west,
-# can take a wire over a macro.
+# {from to macro} in database units along the path
 proc repeater_plan::covered {path macros} {
   set stretches {}
-  set blocked 0
   set start 0
   foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
     lassign $a ax ay
@@ -80,16 +76,13 @@ proc repeater_plan::covered {path macros} {
       if {$high <= $low} {
         continue
       }
-      if {$ax == $bx} {
-        set blocked 1
-      }
       set t0 [expr {$start + abs($low - $origin)}]
       set t1 [expr {$start + abs($high - $origin)}]
       lappend stretches [list [expr {min($t0, $t1)}] [expr {max($t0, $t1)}] $name]
     }
     set start [expr {$start + $length}]
   }
-  return [list [lsort -integer -index 0 $stretches] $blocked]
+  return [lsort -integer -index 0 $stretches]
 }
 
 proc repeater_plan::covered_length {stretches} {
@@ -118,10 +111,10 @@ proc repeater_plan::best_path {from to macros} {
   lassign $to tx ty
   set best {}
   foreach path [list [list $from [list $tx $fy] $to] [list $from [list $fx $ty] $to]] {
-    lassign [covered $path $macros] stretches blocked
+    set stretches [covered $path $macros]
     set cost [covered_length $stretches]
     if {$best eq {} || $cost < [lindex $best 0]} {
-      set best [list $cost $path $stretches $blocked]
+      set best [list $cost $path $stretches]
     }
   }
   return [lrange $best 1 end]
@@ -402,8 +395,8 @@ proc repeater_plan::pass {nets lead} {
     set near {}
     foreach load $loads {
       set to [position $load]
-      set horizontal [lindex [covered [list $from [list [lindex $to 0] [lindex $from 1]] $to] $macros] 0]
-      set vertical [lindex [covered [list $from [list [lindex $from 0] [lindex $to 1]] $to] $macros] 0]
+      set horizontal [covered [list $from [list [lindex $to 0] [lindex $from 1]] $to] $macros]
+      set vertical [covered [list $from [list [lindex $from 0] [lindex $to 1]] $to] $macros]
       if {($horizontal ne {} && $vertical ne {}) || ($lead && ($horizontal ne {} || $vertical ne {}))} {
         lappend far [list $load $to]
       } else {
@@ -431,7 +424,7 @@ proc repeater_plan::pass {nets lead} {
       }
     }
     set target [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    lassign [best_path $from $target $macros] path stretches blocked
+    lassign [best_path $from $target $macros] path stretches
     lassign [chain $path $stretches $lead] points over
 
     # a repeater that drives the net already stands at the entry
@@ -474,8 +467,8 @@ proc repeater_plan::at_risk {nets} {
     set from [position $driver]
     foreach load $loads {
       set to [position $load]
-      if {[lindex [covered [list $from [list [lindex $to 0] [lindex $from 1]] $to] $macros] 0] ne {}
-          || [lindex [covered [list $from [list [lindex $from 0] [lindex $to 1]] $to] $macros] 0] ne {}} {
+      if {[covered [list $from [list [lindex $to 0] [lindex $from 1]] $to] $macros] ne {}
+          || [covered [list $from [list [lindex $from 0] [lindex $to 1]] $to] $macros] ne {}} {
         lappend found $net
         break
       }
