@@ -1,0 +1,71 @@
+# TOP, RELEASE 1.2
+# Release 1.1's top (the patched RTL) with the release 1.2 clock subtrees, in
+# build/classifier_r12. The lane views come from R12_LANE_VIEWS and
+# R12_LANE_ARRIVAL (flow/classifier_r12/config.mk).
+R12_TOP_FLOW = $(FLOW) NUM_CORES=$(FLOW_THREADS) DESIGN_CONFIG=flow/classifier_r12/config.mk WORK_HOME=build/classifier_r12
+R12_TOP_RESULTS = build/classifier_r12/results/sky130hd/classifier/base
+R12_TOP_SETTING = $(shell $(R12_TOP_FLOW) print-$(1) | sed -n 's/^$(1): //p')
+R12_TOP_NETLIST ?= $(ECO_SYNTH)
+R12_TOP_PRE_ROUTE_REPAIR ?= flow/classifier/pre_route_repair.tcl
+R12_LANE_VIEWS ?= build/lane_r12/abstract
+R12_LANE_ARRIVAL ?= build/lane_r12/clock_arrival.txt
+
+build/classifier_r12/floorplan.sum: build/classifier_r12/floorplan.settings flow/classifier/pins.tcl \
+                                    flow/classifier/macros.tcl flow/classifier/pdn.tcl flow/lib/pins.tcl \
+                                    flow/lib/scan_insert.tcl
+build/classifier_r12/place.sum: build/classifier_r12/place.settings flow/lib/scan_stitch.tcl flow/lib/tie_padding.tcl
+build/classifier_r12/cts.sum: build/classifier_r12/cts.settings constraints/classifier.sdc $(R12_LANE_ARRIVAL) \
+                              flow/classifier/htree.tcl flow/classifier_r12/tap_plan.tcl \
+                              flow/classifier/clock_subtrees.tcl flow/classifier_r12/clock_subtrees.tcl \
+                              flow/lib/tie_padding.tcl flow/lib/post_cts.tcl flow/lib/hold_cells.tcl \
+                              flow/lib/stage_summary.tcl flow/lib/functional_summary.tcl
+build/classifier_r12/route.sum: build/classifier_r12/route.settings $(R12_TOP_PRE_ROUTE_REPAIR) \
+                                flow/classifier/pre_global_route.tcl flow/classifier/routing_layers.tcl \
+                                flow/classifier/die_margins.tcl flow/classifier/pclk_repeater.tcl \
+                                flow/classifier/clock_twins.tcl constraints/classifier.sdc \
+                                flow/classifier/htree_route.tcl flow/classifier/htree_wires.tcl \
+                                flow/classifier/post_global_route.tcl flow/classifier/lane_abstract.tcl \
+                                flow/lib/hold_cells.tcl flow/lib/tie_padding.tcl flow/lib/stage_summary.tcl \
+                                flow/lib/functional_summary.tcl
+
+# SYNTHESIS
+# The patched synthesis of release 1.1 (make eco-synth) is taken as it is.
+build/classifier_r12/synth.done: $(R12_TOP_NETLIST) constraints/classifier.sdc $(SRAM_FLOW_LIBS) $(SRAM_FLOW_LEFS)
+	$(R12_TOP_FLOW) clean_synth
+	mkdir -p $(R12_TOP_RESULTS)
+	cp $(R12_TOP_NETLIST) $(R12_TOP_RESULTS)/1_2_yosys.v
+	cp constraints/classifier.sdc $(R12_TOP_RESULTS)/1_2_yosys.sdc
+	touch $@
+
+build/classifier_r12/floorplan.done: build/classifier_r12/synth.done build/classifier_r12/floorplan.sum
+	$(R12_TOP_FLOW) do-1_synth
+	$(R12_TOP_FLOW) do-floorplan
+	touch $@
+
+build/classifier_r12/place.done: build/classifier_r12/floorplan.done build/classifier_r12/place.sum
+	$(R12_TOP_FLOW) do-place
+	touch $@
+
+build/classifier_r12/cts.done: build/classifier_r12/place.done build/classifier_r12/cts.sum
+	$(R12_TOP_FLOW) clean_cts
+	$(R12_TOP_FLOW) do-cts
+	touch $@
+
+# GLOBAL ROUTE
+R12_TOP_REPAIR_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_FLOW_LIBS) $(R12_LANE_VIEWS)/lane_slow.lib
+
+build/classifier_r12/global_route.done: build/classifier_r12/cts.done build/classifier_r12/route.sum
+	$(R12_TOP_FLOW) clean_route
+	RESULTS_DIR=$(R12_TOP_RESULTS) REPAIR_LIBS="$(R12_TOP_REPAIR_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LEVEL_SDC=constraints/classifier.sdc DONT_USE_CELLS="$(call R12_TOP_SETTING,DONT_USE_CELLS)" \
+	  SETUP_SLACK_MARGIN=$(call R12_TOP_SETTING,SETUP_SLACK_MARGIN) \
+	  $(FLOW_OPENROAD) $(R12_TOP_PRE_ROUTE_REPAIR) > build/classifier_r12/pre_route_repair.log 2>&1
+	$(R12_TOP_FLOW) do-5_1_grt
+	cp $(R12_TOP_RESULTS)/5_1_grt.sdc $(R12_TOP_RESULTS)/5_1_grt_flow.sdc
+	touch $@
+
+r12-place-classifier: build/classifier_r12/place.done
+r12-cts-classifier: build/classifier_r12/cts.done
+r12-global-route-classifier: build/classifier_r12/global_route.done
+
+.PHONY: r12-place-classifier r12-cts-classifier r12-global-route-classifier

@@ -1,0 +1,232 @@
+# The flow sources this file inside a procedure, so the names that the
+# procedures below share are declared global.
+global delay_cell
+set block [ord::get_db_block]
+
+# Each stage of the delay chains is a small clock buffer, the same kind of
+# cell as the lane's own tree, so that a chain tracks the lane across corners.
+set delay_cell sky130_fd_sc_hd__clkbuf_2
+set register_cell sky130_fd_sc_hd__clkbuf_4
+# A unit root's chain takes delay buffers of about 0.5 ns at the slow corner
+# where it is long, to keep it short.
+set long_cell sky130_fd_sc_hd__clkdlybuf4s25_1
+
+# A leaf group is delayed only when it is more than this much ahead of the
+# target, so that the registers of one unit keep the branches that the tree
+# builder balanced for them wherever it can.
+set leaf_tolerance 0.10
+
+# LANE TARGET
+set arrival_file $::env(LANE_CLOCK_ARRIVAL)
+if {![file exists $arrival_file]} {
+  utl::error FLW 803 "The lane clock arrival file $arrival_file does not exist."
+}
+set lane_internal {}
+set channel [open $arrival_file]
+foreach line [split [read $channel] "\n"] {
+  if {[lindex $line 0] eq "LANE_CLOCK"} {
+    dict set lane_internal [lindex $line 1] [lindex $line 2]
+  }
+}
+close $channel
+if {![dict exists $lane_internal slow]} {
+  utl::error FLW 804 "$arrival_file has no slow corner figure."
+}
+
+# Clocks are propagated before the parasitics are estimated, because the
+# estimate leaves out the nets of an ideal clock.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc arrival_range {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# A clock buffer whose output drives nothing is a dummy load of the tree.
+proc is_dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc clock_sinks {net_name} {
+  set sinks {}
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![regexp {__clk(buf|inv)} [[$inst getMaster] getName]]} {
+      lappend sinks $pin
+    } elseif {![is_dummy_load $inst]} {
+      lappend sinks {*}[clock_sinks [[[$inst getFirstOutput] getNet] getName]]
+    }
+  }
+  return $sinks
+}
+
+# Inserts one delay stage in front of the given load pins of one net, at the
+# first of them, and returns the input pin of the new stage.
+proc add_delay_stage {pins cell name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  if {[[$inst getMaster] isBlock]} {
+    set pin_box [$iterm getBBox]
+    set x [expr {[$pin_box xMin] <= [$box xMin] ? [$box xMin] - 10 * $dbu : min([$pin_box xMin], [$box xMax] + 5 * $dbu)}]
+    set y [expr {[$pin_box yMax] >= [$box yMax] ? [$box yMax] + 5 * $dbu : ([$pin_box yMin] <= [$box yMin] ? [$box yMin] - 8 * $dbu : [$pin_box yMin])}]
+  }
+
+  # Each stage is held against repair, which also stops the next insertion
+  # in front of it, so the hold is lifted around it.
+  set net [get_nets -of_objects [lindex $pins 0]]
+  set held [$inst isDoNotTouch]
+  unset_dont_touch [get_cells -of_objects [lindex $pins 0]]
+  set net_option [expr {[llength $pins] > 1 ? [list -net [get_full_name $net]] : {}}]
+  set stage [insert_buffer -buffer_cell $cell {*}$net_option -load_pins $pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name]
+  set stage [sta::sta_to_db_inst $stage]
+  $stage rename $name
+  [[$stage findITerm X] getNet] rename $name
+  $stage setSourceType NETLIST
+
+  # Each stage is placed on a free site at once, so that the chain is timed
+  # with the wires that it will have.
+  set master [$stage getMaster]
+  place_clock_cell $stage [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]
+  set_dont_touch [get_cells $name]
+  if {$held} {
+    $inst setDoNotTouch 1
+  }
+  return [get_pins $name/A]
+}
+
+# Adds stages in front of the given load pins until the mean arrival of the
+# sinks is within half a stage of the target, and returns the number of
+# stages. The first stage may be a stronger cell, where it drives registers.
+# Where a long cell is given, it is used while more than one and a half of
+# its stages are still missing.
+proc delay_to_target {pins sinks target name {first_cell {}} {long_cell {}}} {
+  global delay_cell
+  set mean [mean_arrival $sinks]
+  set step 0.0
+  set long_step 0.4
+  set stages 0
+  while {$target - $mean > $step / 2} {
+    incr stages
+    set cell $delay_cell
+    if {$stages == 1 && $first_cell ne {}} {
+      set cell $first_cell
+    } elseif {$long_cell ne {} && $target - $mean > 1.5 * $long_step} {
+      set cell $long_cell
+    }
+    set pins [add_delay_stage $pins $cell ${name}_$stages]
+    set previous $mean
+    set mean [mean_arrival $sinks]
+    if {$cell eq $long_cell} {
+      set long_step [expr {$mean - $previous}]
+    } else {
+      set step [expr {$mean - $previous}]
+    }
+    if {$stages >= 40 || $mean <= $previous} {
+      utl::error FLW 805 "The delay chain $name does not converge."
+    }
+  }
+  return $stages
+}
+
+set lane_pins [get_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}]
+set lane_mean [mean_arrival $lane_pins]
+set target [expr {$lane_mean + [dict get $lane_internal slow]}]
+utl::info FLW 806 [format "Lane pins at %.3f ns and lane registers at %.3f ns on average (slow)" $lane_mean $target]
+
+# UNIT DELAY
+# Each unit root (flow/classifier_r12/tap_plan.tcl) is delayed at its input
+# until its latest register is within the tolerance after the target. The
+# stages stand at the tap, ahead of the unit's own tree, so that every
+# register of the unit shares them.
+set macro_pins {}
+set root_stages 0
+set leaf_stages 0
+foreach root [lsort [lmap inst [$block getInsts] {
+    expr {[regexp {^clock_\w+$} [$inst getName]] ? [$inst getName] : [continue]}}]] {
+  set groups {}
+  set registers {}
+  foreach pin [clock_sinks $root] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins $pin
+    } else {
+      dict lappend groups [[[[$iterm getNet] getFirstOutput] getInst] getName] $pin
+      lappend registers $pin
+    }
+  }
+  set latest [lindex $registers 0]
+  foreach pin $registers {
+    if {[get_property $pin arrival_max_rise] > [get_property $latest arrival_max_rise]} {
+      set latest $pin
+    }
+  }
+  set start [arrival_range $registers]
+  set stages [delay_to_target [get_pins $root/A] [list $latest] [expr {$target + $leaf_tolerance}] \
+    ${root}_delay {} $long_cell]
+  incr root_stages $stages
+
+  # LEAF GROUPS
+  # A tree buffer that drives registers only is delayed at its input. One
+  # that also drives further buffers keeps them, and its registers get a
+  # stage of their own.
+  set delayed 0
+  dict for {driver pins} $groups {
+    if {[mean_arrival $pins] >= $target - $leaf_tolerance} {
+      continue
+    }
+    incr delayed
+    set driver_inst [$block findInst $driver]
+    set leaf 1
+    foreach iterm [[[$driver_inst getFirstOutput] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [regexp {__clk(buf|inv)} [[$load getMaster] getName]] && ![is_dummy_load $load]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      set input [get_pins -of_objects [get_cells $driver] -filter "direction == input"]
+      incr leaf_stages [delay_to_target $input $pins $target leaf_delay_$driver]
+    } else {
+      incr leaf_stages [delay_to_target $pins $pins $target leaf_delay_$driver $register_cell]
+    }
+  }
+  utl::info FLW 807 [format "Unit %s: %d registers from %s, %d root stages, %d of %d leaf groups delayed, now %s" \
+    [string range $root 6 end] [llength $registers] $start $stages $delayed [dict size $groups] [arrival_range $registers]]
+}
+utl::info FLW 808 "Delay stages: $root_stages ahead of unit roots, $leaf_stages ahead of leaf groups"
+
+# SRAM CLOCK PINS
+# The tree builder gives the SRAM clock pins a shorter tree than the
+# registers, so each pin is delayed on its own to the same target.
+foreach pin $macro_pins {
+  set start [mean_arrival [list $pin]]
+  set name sram_delay_[string map {/ _} [[[sta::sta_to_db_pin $pin] getInst] getName]]_[[[sta::sta_to_db_pin $pin] getMTerm] getName]
+  set stages [delay_to_target [list $pin] [list $pin] $target $name]
+  utl::info FLW 809 [format "SRAM pin %s: from %.3f ns to %.3f ns with %d stages" \
+    [get_full_name $pin] $start [mean_arrival [list $pin]] $stages]
+}
+
+detailed_placement
+check_placement -verbose
+
+source flow/lib/post_cts.tcl
+source flow/lib/functional_summary.tcl

@@ -1,0 +1,26 @@
+include flow/classifier/config.mk
+
+# SOURCES
+# Release 1.1's design: the patched RTL copy that the ECO's synthesis read.
+R12_TOP_SOURCE ?= build/eco/src
+export VERILOG_FILES = $(addprefix $(R12_TOP_SOURCE)/,$(TOP_SOURCES) $(filter-out $(TOP_SOURCES),$(LANE_SOURCES)))
+
+# LANE VIEWS
+# The lane of release 1.2 keeps release 1.1's ports and pins, so the top reads
+# its abstract, register arrival and GDS from wherever that lane was built.
+R12_LANE_VIEWS ?= build/lane_r12/abstract
+R12_LANE_ARRIVAL ?= build/lane_r12/clock_arrival.txt
+R12_LANE_GDS ?= build/lane_r12/results/sky130hd/lane/base/6_final.gds
+LANE_VIEWS = $(R12_LANE_VIEWS)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(name).gds) $(R12_LANE_GDS)
+
+# CLOCK TREE
+export PRE_CTS_TCL = flow/classifier_r12/tap_plan.tcl
+export POST_CTS_TCL = flow/classifier_r12/clock_subtrees.tcl
+export LANE_CLOCK_ARRIVAL = $(R12_LANE_ARRIVAL)
+# Every repair keeps 0.35 ns of setup: the 0.25 ns of release 1.2 and
+# 0.1 ns for routing and extraction.
+export SETUP_SLACK_MARGIN = 0.35
+# The tree builder balances each unit below its own root buffer (the tap plan).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -clk_nets {clock_density0 clock_density1 clock_density2 clock_density3 clock_station0 clock_station1 clock_station2 clock_station3 clock_model clock_control clock_counters pclk_root}
