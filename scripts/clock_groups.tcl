@@ -29,6 +29,16 @@ set ::clock_tree_built 1
 read_sdc $::env(GROUPS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+
+# From the global route on, the H-tree's nets are special wiring, which the
+# placement estimate skips, so their arrivals would read 1 ns early. The
+# session takes the mark off to estimate them like every other net, and
+# writes nothing back.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+    $net clearSpecial
+  }
+}
 estimate_parasitics -placement
 
 # LANE REGISTERS

@@ -69,3 +69,18 @@ r12-cts-classifier: build/classifier_r12/cts.done
 r12-global-route-classifier: build/classifier_r12/global_route.done
 
 .PHONY: r12-place-classifier r12-cts-classifier r12-global-route-classifier
+
+# CLOCK GROUPS
+# Arrival by register group, skew across both levels and the worst setup
+# paths of one stage's database (R12_GROUPS_STAGE: 4_cts or 5_1_grt), at the
+# slow corner in functional mode on placement parasitics.
+R12_GROUPS_STAGE ?= 5_1_grt
+R12_GROUPS_DB ?= $(R12_TOP_RESULTS)/$(R12_GROUPS_STAGE).odb
+
+r12-clock-groups-classifier:
+	GROUPS_DB=$(R12_GROUPS_DB) GROUPS_SDC=constraints/classifier.sdc GROUPS_LANE_ARRIVAL=$(R12_LANE_ARRIVAL) \
+	  GROUPS_LIBS="$(R12_TOP_REPAIR_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) GROUPS_PATHS=20 \
+	  $(OPENROAD) scripts/clock_groups.tcl | tee build/classifier_r12/clock_groups_$(notdir $(basename $(R12_GROUPS_DB))).log
+	@tail -n 1 build/classifier_r12/clock_groups_$(notdir $(basename $(R12_GROUPS_DB))).log | grep -qx 'CLOCK-GROUPS PASS'
+
+.PHONY: r12-clock-groups-classifier

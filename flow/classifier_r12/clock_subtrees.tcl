@@ -61,13 +61,17 @@ proc is_dummy_load {inst} {
   return 1
 }
 
+# Collects the register and SRAM clock pins that a net reaches through clock
+# buffers. The tree builder's dummy loads (inverters and buffers that drive
+# nothing) are no sinks.
 proc clock_sinks {net_name} {
   set sinks {}
   foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {![regexp {__clk(buf|inv)} [[$inst getMaster] getName]]} {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
       lappend sinks $pin
-    } elseif {![is_dummy_load $inst]} {
+    } elseif {[regexp {__clk(buf|inv)} [$master getName]] && ![is_dummy_load $inst]} {
       lappend sinks {*}[clock_sinks [[[$inst getFirstOutput] getNet] getName]]
     }
   }
@@ -115,23 +119,17 @@ proc add_delay_stage {pins cell name} {
 
 # Adds stages in front of the given load pins until the mean arrival of the
 # sinks is within half a stage of the target, and returns the number of
-# stages. The first stage may be a stronger cell, where it drives registers.
-# Where a long cell is given, it is used while more than one and a half of
-# its stages are still missing.
-proc delay_to_target {pins sinks target name {first_cell {}} {long_cell {}}} {
+# stages. Where a long cell is given, it is used while more than one and a
+# half of its stages are still missing.
+proc delay_to_target {pins sinks target name {long_cell {}}} {
   global delay_cell
   set mean [mean_arrival $sinks]
   set step 0.0
-  set long_step 0.4
+  set long_step 0.45
   set stages 0
   while {$target - $mean > $step / 2} {
     incr stages
-    set cell $delay_cell
-    if {$stages == 1 && $first_cell ne {}} {
-      set cell $first_cell
-    } elseif {$long_cell ne {} && $target - $mean > 1.5 * $long_step} {
-      set cell $long_cell
-    }
+    set cell [expr {$long_cell ne {} && $target - $mean > 1.5 * $long_step ? $long_cell : $delay_cell}]
     set pins [add_delay_stage $pins $cell ${name}_$stages]
     set previous $mean
     set mean [mean_arrival $sinks]
@@ -145,6 +143,43 @@ proc delay_to_target {pins sinks target name {first_cell {}} {long_cell {}}} {
     }
   }
   return $stages
+}
+
+# Adds stages in front of the given load pins while the next stage keeps the
+# sink at or before the limit, and returns the number of stages. The first
+# stage may be a stronger cell, where it drives registers. Each step is
+# predicted from the last stage of the same cell.
+proc delay_to_limit {pins sink limit name {first_cell {}}} {
+  global delay_cell
+  set steps [dict create $delay_cell 0.17]
+  set arrival [mean_arrival [list $sink]]
+  set stages 0
+  set cell [expr {$first_cell ne {} ? $first_cell : $delay_cell}]
+  if {![dict exists $steps $cell]} {
+    dict set steps $cell 0.17
+  }
+  while {$arrival + [dict get $steps $cell] <= $limit} {
+    incr stages
+    set pins [add_delay_stage $pins $cell ${name}_$stages]
+    set previous $arrival
+    set arrival [mean_arrival [list $sink]]
+    dict set steps $cell [expr {$arrival - $previous}]
+    if {$stages >= 40 || $arrival <= $previous} {
+      utl::error FLW 805 "The delay chain $name does not converge."
+    }
+    set cell $delay_cell
+  }
+  return $stages
+}
+
+proc latest_of {pins} {
+  set latest [lindex $pins 0]
+  foreach pin $pins {
+    if {[get_property $pin arrival_max_rise] > [get_property $latest arrival_max_rise]} {
+      set latest $pin
+    }
+  }
+  return $latest
 }
 
 set lane_pins [get_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}]
@@ -173,27 +208,22 @@ foreach root [lsort [lmap inst [$block getInsts] {
       lappend registers $pin
     }
   }
-  set latest [lindex $registers 0]
-  foreach pin $registers {
-    if {[get_property $pin arrival_max_rise] > [get_property $latest arrival_max_rise]} {
-      set latest $pin
-    }
-  }
   set start [arrival_range $registers]
-  set stages [delay_to_target [get_pins $root/A] [list $latest] [expr {$target + $leaf_tolerance}] \
-    ${root}_delay {} $long_cell]
-  incr root_stages $stages
+  set root_chain [delay_to_target [get_pins $root/A] [list [latest_of $registers]] [expr {$target + $leaf_tolerance}] \
+    ${root}_delay $long_cell]
+  incr root_stages $root_chain
 
   # LEAF GROUPS
   # A tree buffer that drives registers only is delayed at its input. One
   # that also drives further buffers keeps them, and its registers get a
-  # stage of their own.
+  # stage of their own. The stage next to a tree buffer is a clkbuf_4 as
+  # well: the clock twins before the global route put a second buffer on
+  # its net, which took a clkbuf_2 stage to 1.2 ns in top-r12-1.
   set delayed 0
   dict for {driver pins} $groups {
     if {[mean_arrival $pins] >= $target - $leaf_tolerance} {
       continue
     }
-    incr delayed
     set driver_inst [$block findInst $driver]
     set leaf 1
     foreach iterm [[[$driver_inst getFirstOutput] getNet] getITerms] {
@@ -204,13 +234,17 @@ foreach root [lsort [lmap inst [$block getInsts] {
     }
     if {$leaf} {
       set input [get_pins -of_objects [get_cells $driver] -filter "direction == input"]
-      incr leaf_stages [delay_to_target $input $pins $target leaf_delay_$driver]
+      set stages [delay_to_limit $input [latest_of $pins] [expr {$target + $leaf_tolerance}] leaf_delay_$driver \
+        $register_cell]
     } else {
-      incr leaf_stages [delay_to_target $pins $pins $target leaf_delay_$driver $register_cell]
+      set stages [delay_to_limit $pins [latest_of $pins] [expr {$target + $leaf_tolerance}] leaf_delay_$driver \
+        $register_cell]
     }
+    incr leaf_stages $stages
+    incr delayed [expr {$stages > 0}]
   }
   utl::info FLW 807 [format "Unit %s: %d registers from %s, %d root stages, %d of %d leaf groups delayed, now %s" \
-    [string range $root 6 end] [llength $registers] $start $stages $delayed [dict size $groups] [arrival_range $registers]]
+    [string range $root 6 end] [llength $registers] $start $root_chain $delayed [dict size $groups] [arrival_range $registers]]
 }
 utl::info FLW 808 "Delay stages: $root_stages ahead of unit roots, $leaf_stages ahead of leaf groups"
 

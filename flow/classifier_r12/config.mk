@@ -23,4 +23,7 @@ export LANE_CLOCK_ARRIVAL = $(R12_LANE_ARRIVAL)
 export SETUP_SLACK_MARGIN = 0.35
 # The tree builder balances each unit below its own root buffer (the tap plan).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -clk_nets {clock_density0 clock_density1 clock_density2 clock_density3 clock_station0 clock_station1 clock_station2 clock_station3 clock_model clock_control clock_counters pclk_root}
+  -clk_nets {clock_density0 clock_density1 clock_density2 clock_density3 \
+             clock_input_station0 clock_input_station1 clock_input_station2 clock_input_station3 \
+             clock_output_station0 clock_output_station1 clock_output_station2 clock_output_station3 \
+             clock_model clock_control clock_counters pclk_root}

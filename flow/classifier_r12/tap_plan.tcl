@@ -5,8 +5,9 @@ source flow/classifier/htree.tcl
 # density units over two to four taps, and their read-modify-write loops then
 # launched and captured on subtrees that part at the crossbar. Here each unit
 # hangs from one tap through a root buffer of its own, and the tree builder
-# balances each unit on its own. The stations of a lane hang from that lane's
-# leg. A density unit spreads from its SRAM to the centre channel, so its tree
+# balances each unit on its own. The input and the output station of a lane
+# hang from that lane's leg as two units, since the output station stands at
+# the east end for the east lanes. A density unit spreads from its SRAM to the centre channel, so its tree
 # is about 2.5 ns deep; it hangs from the crossbar end on its lane's side,
 # which is 0.5 ns ahead of the leg ends, to stay within the lanes' register
 # arrival. The model store hangs from the east crossbar end, and the bridge,
@@ -26,8 +27,11 @@ if {[dict size $lane_legs] != 4} {
 }
 
 proc unit_of {name} {
-  if {[regexp {^u_(density[0-3]|station[0-3]|counters)/} $name -> unit]} {
+  if {[regexp {^u_(density[0-3]|counters)/} $name -> unit]} {
     return $unit
+  }
+  if {[regexp {^u_station([0-3])/(cluster|decision)_} $name -> lane part]} {
+    return [expr {$part eq "cluster" ? "input" : "output"}]_station$lane
   }
   if {[string match u_model/* $name]} {
     return model
@@ -36,7 +40,7 @@ proc unit_of {name} {
 }
 
 proc tap_of {unit lane_legs} {
-  if {[regexp {^station([0-3])$} $unit -> lane]} {
+  if {[regexp {^(input|output)_station([0-3])$} $unit -> - lane]} {
     return [dict get $lane_legs $lane]
   }
   if {[regexp {^density([0-3])$} $unit -> lane]} {
