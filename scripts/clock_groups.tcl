@@ -19,13 +19,11 @@ foreach file [concat $::env(GROUPS_DB) $::env(GROUPS_LIBS) $::env(GROUPS_SDC) $:
 set path_count [expr {[info exists ::env(GROUPS_PATHS)] ? $::env(GROUPS_PATHS) : 20}]
 
 # DESIGN
-# Functional mode at the slow corner on placement parasitics, with the port
-# budgets counted from the built tree.
+# Functional mode at the slow corner on placement parasitics.
 foreach file $::env(GROUPS_LIBS) {
   read_liberty $file
 }
 read_db $::env(GROUPS_DB)
-set ::clock_tree_built 1
 read_sdc $::env(GROUPS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -40,6 +38,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 estimate_parasitics -placement
+
+# The port budgets count from the register nearest the mean arrival, which
+# is chosen once the tree has its parasitics.
+set ::clock_tree_built 1
+read_sdc $::env(GROUPS_SDC)
 
 # LANE REGISTERS
 # The lane's registers are seen through its abstract: their arrival is the

@@ -6,15 +6,21 @@ set block [ord::get_db_block]
 # Each stage of the delay chains is a small clock buffer, the same kind of
 # cell as the lane's own tree, so that a chain tracks the lane across corners.
 set delay_cell sky130_fd_sc_hd__clkbuf_2
-set register_cell sky130_fd_sc_hd__clkbuf_4
-# A unit root's chain takes delay buffers of about 0.5 ns at the slow corner
-# where it is long, to keep it short.
+set register_cell sky130_fd_sc_hd__clkbuf_8
+# A chain in front of a unit root or an SRAM clock pin takes delay buffers of
+# about 0.5 ns at the slow corner where it is long, to keep it short.
 set long_cell sky130_fd_sc_hd__clkdlybuf4s25_1
 
 # A leaf group is delayed only when it is more than this much ahead of the
 # target, so that the registers of one unit keep the branches that the tree
 # builder balanced for them wherever it can.
 set leaf_tolerance 0.10
+
+# A leaf group that launches a path with less setup than this keeps its
+# arrival, because a stage of 0.2 to 0.4 ns ahead of it comes off that path
+# (u_density3/select_result3 to cut_word, 0.525 ns in top-r12-2). The
+# repairs after the tree aim at 0.35 ns.
+set launch_limit 0.80
 
 # LANE TARGET
 set arrival_file $::env(LANE_CLOCK_ARRIVAL)
@@ -147,8 +153,9 @@ proc delay_to_target {pins sinks target name {long_cell {}}} {
 
 # Adds stages in front of the given load pins while the next stage keeps the
 # sink at or before the limit, and returns the number of stages. The first
-# stage may be a stronger cell, where it drives registers. Each step is
-# predicted from the last stage of the same cell.
+# stage may be a stronger cell, where it drives registers; it is taken to add
+# 0.35 ns, about what a clkbuf_4 adds in front of 10 to 20 registers at the
+# slow corner. Each further step is predicted from the last stage.
 proc delay_to_limit {pins sink limit name {first_cell {}}} {
   global delay_cell
   set steps [dict create $delay_cell 0.17]
@@ -156,7 +163,7 @@ proc delay_to_limit {pins sink limit name {first_cell {}}} {
   set stages 0
   set cell [expr {$first_cell ne {} ? $first_cell : $delay_cell}]
   if {![dict exists $steps $cell]} {
-    dict set steps $cell 0.17
+    dict set steps $cell 0.25
   }
   while {$arrival + [dict get $steps $cell] <= $limit} {
     incr stages
@@ -170,6 +177,21 @@ proc delay_to_limit {pins sink limit name {first_cell {}}} {
     set cell $delay_cell
   }
   return $stages
+}
+
+# The worst setup of the paths that the registers of the given clock pins
+# launch.
+proc launch_slack {pins} {
+  set worst {}
+  foreach pin $pins {
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {$worst eq {} || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
 }
 
 proc latest_of {pins} {
@@ -214,37 +236,29 @@ foreach root [lsort [lmap inst [$block getInsts] {
   incr root_stages $root_chain
 
   # LEAF GROUPS
-  # A tree buffer that drives registers only is delayed at its input. One
-  # that also drives further buffers keeps them, and its registers get a
-  # stage of their own. The stage next to a tree buffer is a clkbuf_4 as
-  # well: the clock twins before the global route put a second buffer on
-  # its net, which took a clkbuf_2 stage to 1.2 ns in top-r12-1.
+  # Each early group of registers gets stages of its own, between its tree
+  # buffer and the registers. The clock twins before the global route put a
+  # second buffer beside a tree buffer with slow register pins, on the tree
+  # buffer's input net, so a stage ahead of a tree buffer would drive both:
+  # in top-r12-1 and top-r12-2 such stages took 1.0 to 1.2 ns.
   set delayed 0
+  set kept 0
   dict for {driver pins} $groups {
     if {[mean_arrival $pins] >= $target - $leaf_tolerance} {
       continue
     }
-    set driver_inst [$block findInst $driver]
-    set leaf 1
-    foreach iterm [[[$driver_inst getFirstOutput] getNet] getITerms] {
-      set load [$iterm getInst]
-      if {[$iterm getIoType] eq "INPUT" && [regexp {__clk(buf|inv)} [[$load getMaster] getName]] && ![is_dummy_load $load]} {
-        set leaf 0
-      }
+    if {[launch_slack $pins] < $launch_limit} {
+      incr kept
+      continue
     }
-    if {$leaf} {
-      set input [get_pins -of_objects [get_cells $driver] -filter "direction == input"]
-      set stages [delay_to_limit $input [latest_of $pins] [expr {$target + $leaf_tolerance}] leaf_delay_$driver \
-        $register_cell]
-    } else {
-      set stages [delay_to_limit $pins [latest_of $pins] [expr {$target + $leaf_tolerance}] leaf_delay_$driver \
-        $register_cell]
-    }
+    set stages [delay_to_limit $pins [latest_of $pins] [expr {$target + $leaf_tolerance}] leaf_delay_$driver \
+      $register_cell]
     incr leaf_stages $stages
     incr delayed [expr {$stages > 0}]
   }
-  utl::info FLW 807 [format "Unit %s: %d registers from %s, %d root stages, %d of %d leaf groups delayed, now %s" \
-    [string range $root 6 end] [llength $registers] $start $root_chain $delayed [dict size $groups] [arrival_range $registers]]
+  utl::info FLW 807 [format "Unit %s: %d registers from %s, %d root stages, %d of %d leaf groups delayed and %d kept for setup, now %s" \
+    [string range $root 6 end] [llength $registers] $start $root_chain $delayed [dict size $groups] $kept \
+    [arrival_range $registers]]
 }
 utl::info FLW 808 "Delay stages: $root_stages ahead of unit roots, $leaf_stages ahead of leaf groups"
 
@@ -254,7 +268,7 @@ utl::info FLW 808 "Delay stages: $root_stages ahead of unit roots, $leaf_stages 
 foreach pin $macro_pins {
   set start [mean_arrival [list $pin]]
   set name sram_delay_[string map {/ _} [[[sta::sta_to_db_pin $pin] getInst] getName]]_[[[sta::sta_to_db_pin $pin] getMTerm] getName]
-  set stages [delay_to_target [list $pin] [list $pin] $target $name]
+  set stages [delay_to_target [list $pin] [list $pin] $target $name $long_cell]
   utl::info FLW 809 [format "SRAM pin %s: from %.3f ns to %.3f ns with %d stages" \
     [get_full_name $pin] $start [mean_arrival [list $pin]] $stages]
 }
