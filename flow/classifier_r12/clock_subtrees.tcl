@@ -44,6 +44,17 @@ if {![dict exists $lane_internal slow]} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK BUFFER TWINS
+# The hook after the global route gives a clock buffer a twin where a
+# register clock pin is over 0.20 ns there, which moved the station and
+# model store registers by up to 1.3 ns after their balance (45 twins in
+# top-r12-3). The same edit is made here first, before the balance, at a
+# lower limit on placement parasitics, which read below the global route's.
+set ::clock_twin_slew_ns 0.15
+set ::clock_twin_prefix subtree_twin
+source flow/classifier/clock_twins.tcl
+estimate_parasitics -placement
+
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -93,7 +104,17 @@ proc add_delay_stage {pins cell name} {
   set box [$inst getBBox]
   set x [$box xMin]
   set y [$box yMin]
-  if {[[$inst getMaster] isBlock]} {
+  if {[llength $pins] > 1} {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set x [expr {$x + [$box xMin]}]
+      set y [expr {$y + [$box yMin]}]
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+  } elseif {[[$inst getMaster] isBlock]} {
     set pin_box [$iterm getBBox]
     set x [expr {[$pin_box xMin] <= [$box xMin] ? [$box xMin] - 10 * $dbu : min([$pin_box xMin], [$box xMax] + 5 * $dbu)}]
     set y [expr {[$pin_box yMax] >= [$box yMax] ? [$box yMax] + 5 * $dbu : ([$pin_box yMin] <= [$box yMin] ? [$box yMin] - 8 * $dbu : [$pin_box yMin])}]
@@ -152,7 +173,7 @@ proc delay_to_target {pins sinks target name {long_cell {}}} {
 }
 
 # Adds stages in front of the given load pins while the next stage keeps the
-# sink at or before the limit, and returns the number of stages. The first
+# sink at or before the limit, and returns the number of stages kept. The first
 # stage may be a stronger cell, where it drives registers; it is taken to add
 # 0.35 ns, about what a clkbuf_4 adds in front of 10 to 20 registers at the
 # slow corner. Each further step is predicted from the last stage.
@@ -166,11 +187,22 @@ proc delay_to_limit {pins sink limit name {first_cell {}}} {
     dict set steps $cell 0.25
   }
   while {$arrival + [dict get $steps $cell] <= $limit} {
-    incr stages
-    set pins [add_delay_stage $pins $cell ${name}_$stages]
+    set loads $pins
+    set pins [add_delay_stage $pins $cell ${name}_[expr {$stages + 1}]]
     set previous $arrival
     set arrival [mean_arrival [list $sink]]
     dict set steps $cell [expr {$arrival - $previous}]
+
+    # A stage that takes the sink past the limit is taken out again.
+    if {$arrival > $limit} {
+      set stage [get_cells ${name}_[expr {$stages + 1}]]
+      unset_dont_touch $stage
+      remove_buffers $stage
+      set pins $loads
+      set arrival [mean_arrival [list $sink]]
+      break
+    }
+    incr stages
     if {$stages >= 40 || $arrival <= $previous} {
       utl::error FLW 805 "The delay chain $name does not converge."
     }
