@@ -44,17 +44,6 @@ if {![dict exists $lane_internal slow]} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# CLOCK BUFFER TWINS
-# The hook after the global route gives a clock buffer a twin where a
-# register clock pin is over 0.20 ns there, which moved the station and
-# model store registers by up to 1.3 ns after their balance (45 twins in
-# top-r12-3). The same edit is made here first, before the balance, at a
-# lower limit on placement parasitics, which read below the global route's.
-set ::clock_twin_slew_ns 0.15
-set ::clock_twin_prefix subtree_twin
-source flow/classifier/clock_twins.tcl
-estimate_parasitics -placement
-
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
