@@ -842,3 +842,53 @@ figure at global routing, then sign-off's.
      - not routed
      - not judged
      - Release 1.2 top repeaters
+   * - top-r12-1
+     - top, 6
+     - global route, release 1.2 tap plan (a unit per tap, stations whole, leaf stages ahead of tree buffers); release-1.1b's lane views
+     - 0.271 (slow, functional, placement parasitics; ``u_density0`` ``select_memory`` to ``stage7_half``)
+     - not read
+     - -0.218 (slow, placement parasitics)
+     - 0
+     - not routed
+     - not judged
+     - Release 1.2 top: the tap plan
+   * - top-r12-2
+     - top, 6
+     - global route; stations split into input and output units, ``clkbuf_4`` leaf stages
+     - 0.515 (as top-r12-1; ``u_density3`` ``select_result3`` to ``cut_word[0]``)
+     - not read
+     - -0.217 (as top-r12-1)
+     - 0
+     - not routed
+     - not judged
+     - Release 1.2 top: the tap plan
+   * - top-r12-3
+     - top, 6
+     - global route; leaf stages between tree buffer and registers
+     - 0.309 (as top-r12-1; ``u_density3`` ``select_result2`` to ``cut_word[0]``)
+     - not read
+     - 0.119 (as top-r12-1)
+     - 0
+     - not routed
+     - not judged
+     - Release 1.2 top: the tap plan
+   * - top-r12-4
+     - top, 6
+     - global route; top-r12-3 with clock twins in the hook before the balance; not kept
+     - -1.976 (as top-r12-1; ``u_density0`` ``select_memory`` to ``stage7_half`` after the route's hold repair)
+     - not read
+     - 0.178 (as top-r12-1)
+     - 0
+     - not routed
+     - not judged
+     - Release 1.2 top: the tap plan
+   * - top-r12-5
+     - top, 6
+     - global route; top-r12-3 with centred leaf stages taken out past the limit
+     - 0.167 (as top-r12-1; ``u_density0`` ``select_memory`` to ``stage7_half``, 0.584 ns in top-r12-3 with the same clocks)
+     - not read
+     - 0.204 (as top-r12-1)
+     - 0
+     - not routed
+     - not judged
+     - Release 1.2 top: the tap plan

@@ -3,12 +3,13 @@
 global delay_cell
 set block [ord::get_db_block]
 
-# Each stage of the delay chains is a small clock buffer, the same kind of
-# cell as the lane's own tree, so that a chain tracks the lane across corners.
+# DELAY CELLS
+# The short stages are small clock buffers, the kind of cell of the lane's own
+# tree. A chain in front of a unit root or an SRAM clock pin takes delay
+# buffers of about 0.5 ns at the slow corner where it is long, to keep it
+# short; how they follow the lane at the fast corner has not been measured.
 set delay_cell sky130_fd_sc_hd__clkbuf_2
 set register_cell sky130_fd_sc_hd__clkbuf_8
-# A chain in front of a unit root or an SRAM clock pin takes delay buffers of
-# about 0.5 ns at the slow corner where it is long, to keep it short.
 set long_cell sky130_fd_sc_hd__clkdlybuf4s25_1
 
 # A leaf group is delayed only when it is more than this much ahead of the
@@ -258,10 +259,10 @@ foreach root [lsort [lmap inst [$block getInsts] {
 
   # LEAF GROUPS
   # Each early group of registers gets stages of its own, between its tree
-  # buffer and the registers. The clock twins before the global route put a
-  # second buffer beside a tree buffer with slow register pins, on the tree
-  # buffer's input net, so a stage ahead of a tree buffer would drive both:
-  # in top-r12-1 and top-r12-2 such stages took 1.0 to 1.2 ns.
+  # buffer and the registers. The hook after the global route puts a second
+  # buffer beside a tree buffer with slow register pins, on the tree buffer's
+  # input net, so a stage ahead of a tree buffer would drive both: in
+  # top-r12-1 and top-r12-2 such stages took 1.0 to 1.2 ns.
   set delayed 0
   set kept 0
   dict for {driver pins} $groups {

@@ -1,17 +1,20 @@
 source flow/classifier/htree.tcl
 
 # TAP PLAN
-# The released tree sends every clock pin to its nearest tap, which split the
-# density units over two to four taps, and their read-modify-write loops then
-# launched and captured on subtrees that part at the crossbar. Here each unit
+# The released tree sends every clock pin to its nearest tap, which split each
+# density unit over two to four taps, so that its read-modify-write loops
+# launched and captured on subtrees parting at the crossbar. Here every unit
 # hangs from one tap through a root buffer of its own, and the tree builder
-# balances each unit on its own. The input and the output station of a lane
-# hang from that lane's leg as two units, since the output station stands at
-# the east end for the east lanes. A density unit spreads from its SRAM to the centre channel, so its tree
-# is about 2.5 ns deep; it hangs from the crossbar end on its lane's side,
-# which is 0.5 ns ahead of the leg ends, to stay within the lanes' register
-# arrival. The model store hangs from the east crossbar end, and the bridge,
-# the reset stages and the counters from the west one.
+# balances each unit apart:
+#   density units  crossbar end on their lane's side
+#   model store    east crossbar end
+#   bridge, reset stages, counters  west crossbar end
+#   stations       their lane's leg end, input and output registers apart
+# A density unit spreads from its SRAM to the centre channel and its own tree
+# is 1.7 to 2.5 ns deep, which from a leg end (0.5 ns later than a crossbar
+# end) ran past the lanes' register arrival. A station's output registers
+# stand at the east edge for the east lanes, and one tree over a whole
+# station spread 0.64 ns.
 set block [ord::get_db_block]
 
 set lane_legs {}
@@ -67,7 +70,6 @@ foreach tap $taps {
 # Each root stands beside its tap buffer. The tree builder starts every
 # unit's tree there, and the delay stages that bring the unit to the lanes'
 # register arrival go in front of it.
-set clock_master [[ord::get_db] findMaster $clock_cell]
 foreach unit [lsort [dict keys $unit_pins]] {
   set tap [tap_of $unit $lane_legs]
   set tap_net [$block findNet htree_tap_$tap]
