@@ -211,3 +211,97 @@ after one swap to ``sdlclkp_4``, against 3.315 ns after a new estimate. From
 lane-r12-10 on, each size is timed after a new estimate, and only groups
 more than 0.04 ns off the target are sized, since an estimate takes about a
 second and a half.
+
+lane-r12-10: routed and signed off against release 1.2's goals
+----------------------------------------------------------------
+
+lane-r12-10 read 0.280 ns at the global route (``scan_out[1]``, no
+overflow) and was routed, finished and put through the ECO round
+(``make r12-abstract-lane``, which also writes its parasitics, views and
+register arrival). The round repairs setup to a 0.3 ns margin and found
+three endpoints under it on its own extraction (0.236 ns: ``scan_out[1]``,
+``input_valid`` behind ``input146``, ``scan_out[0]``), which it could not
+buffer (RSZ-0075). It renamed the ten nets that the balance had named after
+their stages (``flow/lane_r12/eco_edits.tcl``), since the SPEF reader took
+their internal nodes for pins of those cells (STA-1652).
+
+``signoff run signoff/lane_r12.toml`` (run lane-r12-10, sources of the commit
+that adds this section) ended::
+
+   FAIL  clocks       8 of 10 items passed, 301 s
+           fail slew/func/tt_025C_1v80: 174.12 ps (at most 150), g_tree[6].u_tree/goes_right[13]$_DFF_P_/CLK; 57 of 4726 pins over
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail setup_slack_func_ss_100C_1v60_ns: 0.23737 (at least 0.25)
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL lane_r12 (not signed off): 27 passed; failed: clocks, goals, record
+
+Every other check passed (slack, electrical, drc, lvs, antenna, frozen, ir,
+bench, equiv, gatesim, mutants among them). The record check fails because
+no run was recorded with ``--record``; a failing run is not recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - release-1.1b
+     - lane-r12-10
+     - Release 1.2 target
+   * - Setup, functional, slow (ns)
+     - 0.052
+     - 0.237
+     - at least 0.25
+   * - Setup, shift, slow (ns)
+     - 28.052
+     - 28.313
+     - at least 0.25
+   * - Hold, fast (ns)
+     - 0.040
+     - 0.017
+     - not negative
+   * - Power on the workload (mW)
+     - 12.25
+     - 11.65
+     - at most 12.5
+   * - Clock power (mW)
+     - 6.18
+     - 5.57
+     -
+   * - Clock latency (ns)
+     - 2.943
+     - 2.930
+     -
+   * - Clock skew (ns)
+     - 0.419
+     - 0.548
+     -
+   * - Port skew (ns)
+     - 0.162
+     - 0.236
+     - within 0.3 of the mean
+   * - Clock pin slew, typical (ps)
+     - 105
+     - 174 (57 pins over 150)
+     - at most 150
+   * - Cell area (um2)
+     - 327,888
+     - 327,268
+     -
+
+The register arrival on the slow extraction (``build/lane_r12/clock_arrival.txt``)
+is 2.241 to 2.817 ns with a mean of 2.490 ns, against release-1.1b's 2.294
+to 2.733 ns and 2.499 ns. Between the 5% and 95% points the spread fell to
+0.24 ns, but both ends moved out:
+
+* Early: the free groups made early for the output ports (down to 2.83 ns
+  in the flow's own measure), which is what lifted the outputs.
+* Late: ``g_tree[5].g_word[1]`` (3.40 ns) and ``u_lane_parameters``'
+  ``threshold_clock`` (3.36 ns), whose gates are late at their clock input;
+  a ``sdlclkp_4`` does not take that back.
+* Slew: the balance picked ``clkbuf_2`` to ``clkbuf_8`` for free leaf groups
+  against a 0.24 ns limit on placement parasitics at the slow corner, which
+  let 57 register clock pins pass 150 ps at typical after routing.
+
+The next lane run has to keep free leaf buffers at ``clkbuf_8`` and more
+with a slew limit read on routed-like parasitics, bound how early an output
+group may go, and move the late gates to an earlier branch of the gates'
+tree. lane-r12-10 is not a release: its clock pin slew fails a locked limit.

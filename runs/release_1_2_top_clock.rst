@@ -271,3 +271,36 @@ What is left
 * Only the slow corner was read. How the ``clkdlybuf4s25_1`` stages follow
   the lane at the typical and fast corners, hold on extracted parasitics,
   the detailed route and sign-off have not run.
+
+top-r12-6: the tap plan with the planned repeaters and the new lane
+--------------------------------------------------------------------
+
+top-r12-6 is the first run of the whole release 1.2 top flow in the main
+build: the tap plan, the pre-route repair with planned repeaters
+(``flow/classifier_r12/pre_route_repair.tcl``, now the default of
+``R12_TOP_PRE_ROUTE_REPAIR``), the move monitor on every legalization with
+a 50 um limit, and the views and register arrival of lane-r12-10. The
+pre-route repair stayed inside the limit and the global route stage did
+not::
+
+   LARGEST MOVE {pre-route repair: planned repeaters} 26.4 clkbuf_leaf_3_clock_density1_regs
+   LARGEST MOVE {pre-route repair: design} 33.3 u_registers/max_cap6430
+   [INFO FLW-0979] Setup before repair: 0.225 ns.
+   LARGEST MOVE {pre-route repair: setup} 0.9 u_density0/_1568_
+   [INFO FLW-0980] Setup after repair: 0.298 ns.
+   LARGEST MOVE {global route repairs} 143.9 flow_clock_twin_3
+   [ERROR FLW-1130] Legalization moved flow_clock_twin_3 by 143.9 um, over the limit of 50 um.
+
+The global route ended with 11 gcells of overflow (3 horizontal, 1
+vertical), and the released hook after it then made its clock twins
+(``flow/classifier/clock_twins.tcl``), one of which legalization moved
+143.9 um, so the monitor stopped the stage as it must. The same twins are
+what spread the station, bridge and model store trees in top-r12-1 to
+top-r12-5. The repeater planning's own figures on this database (685 and
+128 planned repeaters in two passes, 1,217 nets held against buffering over
+a macro, one net with 1,095 um over macros between two sites) are in
+``build/classifier_r12/pre_route_repair.log``. The release 1.2 top needs its
+own hook after the global route, which gives a clock twin a site within
+50 um of its buffer and balances the tree again after the twins, and a
+placement that leaves the channels some room (overflow). top-r12-6 was not
+timed beyond the repair's own figures.

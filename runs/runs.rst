@@ -794,13 +794,13 @@ figure at global routing, then sign-off's.
      - Release 1.2 lane
    * - lane-r12-10
      - lane, 6
-     - global route, then detailed route; each size timed after a new parasitic estimate
-     - 0.280 (``scan_out[1]``)
+     - ECO round and sign-off (SIGNOFF FAIL: clock pin slew 174 ps at typical, setup goal 0.25 ns); each size timed after a new parasitic estimate; global route 0.280 ns (``scan_out[1]``)
+     - 0.237 (sign-off, slow, functional)
      - 0.00
-     - not read
+     - 0.017 (sign-off, fast)
      - 0
-     - not routed
-     - not judged
+     - 0
+     - 327,268 (58.3%)
      - Release 1.2 lane
    * - repeaters-r12-4
      - top, 6
@@ -889,6 +889,16 @@ figure at global routing, then sign-off's.
      - not read
      - 0.204 (as top-r12-1)
      - 0
+     - not routed
+     - not judged
+     - Release 1.2 top: the tap plan
+   * - top-r12-6
+     - top, 6
+     - global route stopped by the move monitor (FLW-1130: a clock twin of the released hook after the global route moved 143.9 um); tap plan, planned repeaters and lane-r12-10's views; pre-route repair moves 26.4, 33.3 and 0.9 um, setup 0.298 ns after it
+     - 0.298 (pre-route repair's own figure)
+     - not read
+     - not read
+     - 11
      - not routed
      - not judged
      - Release 1.2 top: the tap plan

@@ -6,7 +6,7 @@ R12_TOP_FLOW = $(FLOW) NUM_CORES=$(FLOW_THREADS) DESIGN_CONFIG=flow/classifier_r
 R12_TOP_RESULTS = build/classifier_r12/results/sky130hd/classifier/base
 R12_TOP_SETTING = $(shell $(R12_TOP_FLOW) print-$(1) | sed -n 's/^$(1): //p')
 R12_TOP_NETLIST ?= $(ECO_SYNTH)
-R12_TOP_PRE_ROUTE_REPAIR ?= flow/classifier/pre_route_repair.tcl
+R12_TOP_PRE_ROUTE_REPAIR ?= flow/classifier_r12/pre_route_repair.tcl
 R12_LANE_VIEWS ?= build/lane_r12/abstract
 R12_LANE_ARRIVAL ?= build/lane_r12/clock_arrival.txt
 
@@ -20,6 +20,8 @@ build/classifier_r12/cts.sum: build/classifier_r12/cts.settings constraints/clas
                               flow/lib/tie_padding.tcl flow/lib/post_cts.tcl flow/lib/hold_cells.tcl \
                               flow/lib/stage_summary.tcl flow/lib/functional_summary.tcl
 build/classifier_r12/route.sum: build/classifier_r12/route.settings $(R12_TOP_PRE_ROUTE_REPAIR) \
+                                flow/classifier_r12/repeater_plan.tcl flow/classifier_r12/repeater_sites.tcl \
+                                flow/classifier_r12/post_global_route.tcl flow/lib/repeater_moves.tcl \
                                 flow/classifier/pre_global_route.tcl flow/classifier/routing_layers.tcl \
                                 flow/classifier/die_margins.tcl flow/classifier/pclk_repeater.tcl \
                                 flow/classifier/clock_twins.tcl constraints/classifier.sdc \
@@ -52,15 +54,18 @@ build/classifier_r12/cts.done: build/classifier_r12/place.done build/classifier_
 	touch $@
 
 # GLOBAL ROUTE
+# Every legalization of the pre-route repair and of the global route's own
+# repairs prints its largest move and stops on one over 50 um.
+R12_REPEATER_MONITOR = REPEATER_MOVE_REPORT_UM=50 REPEATER_MOVE_LIMIT_UM=50
 R12_TOP_REPAIR_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_FLOW_LIBS) $(R12_LANE_VIEWS)/lane_slow.lib
 
 build/classifier_r12/global_route.done: build/classifier_r12/cts.done build/classifier_r12/route.sum
 	$(R12_TOP_FLOW) clean_route
 	RESULTS_DIR=$(R12_TOP_RESULTS) REPAIR_LIBS="$(R12_TOP_REPAIR_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LEVEL_SDC=constraints/classifier.sdc DONT_USE_CELLS="$(call R12_TOP_SETTING,DONT_USE_CELLS)" \
-	  SETUP_SLACK_MARGIN=$(call R12_TOP_SETTING,SETUP_SLACK_MARGIN) \
+	  SETUP_SLACK_MARGIN=$(call R12_TOP_SETTING,SETUP_SLACK_MARGIN) $(R12_REPEATER_MONITOR) \
 	  $(FLOW_OPENROAD) $(R12_TOP_PRE_ROUTE_REPAIR) > build/classifier_r12/pre_route_repair.log 2>&1
-	$(R12_TOP_FLOW) do-5_1_grt
+	$(R12_REPEATER_MONITOR) $(R12_TOP_FLOW) do-5_1_grt
 	cp $(R12_TOP_RESULTS)/5_1_grt.sdc $(R12_TOP_RESULTS)/5_1_grt_flow.sdc
 	touch $@
 

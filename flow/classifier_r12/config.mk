@@ -10,7 +10,7 @@ export VERILOG_FILES = $(addprefix $(R12_TOP_SOURCE)/,$(TOP_SOURCES) $(filter-ou
 # its abstract, register arrival and GDS from wherever that lane was built.
 R12_LANE_VIEWS ?= build/lane_r12/abstract
 R12_LANE_ARRIVAL ?= build/lane_r12/clock_arrival.txt
-R12_LANE_GDS ?= build/lane_r12/results/sky130hd/lane/base/6_final.gds
+R12_LANE_GDS ?= build/lane_r12/results/sky130hd/lane/eco/6_final.gds
 LANE_VIEWS = $(R12_LANE_VIEWS)
 export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(name).gds) $(R12_LANE_GDS)
 
@@ -27,3 +27,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
              clock_input_station0 clock_input_station1 clock_input_station2 clock_input_station3 \
              clock_output_station0 clock_output_station1 clock_output_station2 clock_output_station3 \
              clock_model clock_control clock_counters pclk_root}
+
+# ROUTING
+# The released hook after the global route, with the move monitor round its
+# legalizations.
+export POST_GLOBAL_ROUTE_TCL = flow/classifier_r12/post_global_route.tcl

@@ -65,14 +65,14 @@ $(LANE_R12_ECO_INPUT)/slow.spef $(LANE_R12_ECO_INPUT)/fast.spef: $(LANE_R12_ECO_
                                                                     scripts/extract_spef.tcl
 	$(call extract_corner,$(LANE_R12_RESULTS)/6_final.odb,$*,$@)
 
-build/lane_r12/eco.done: build/lane_r12/finish.done $(ECO_FILES) flow/lane/eco_edits.tcl flow/lane/eco_routing.tcl \
+build/lane_r12/eco.done: build/lane_r12/finish.done $(ECO_FILES) flow/lane/eco_edits.tcl flow/lane_r12/eco_edits.tcl flow/lane/eco_routing.tcl \
                          flow/lib/tie_split.tcl flow/lib/scan_in_buffers.tcl flow/lib/pre_global_route.tcl constraints/lane.sdc \
                          $(LANE_R12_ECO_INPUT)/slow.spef $(LANE_R12_ECO_INPUT)/fast.spef
 	mkdir -p $(LANE_R12_ECO)
 	ECO_DB=$(LANE_R12_RESULTS)/6_final.odb ECO_SDC=constraints/lane.sdc ECO_DIR=$(LANE_R12_ECO) $(ECO_COMMON) \
 	  ECO_SPEF_SLOW=$(LANE_R12_ECO_INPUT)/slow.spef ECO_SPEF_FAST=$(LANE_R12_ECO_INPUT)/fast.spef \
 	  SLOW_LIB_FILES=$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib FAST_LIB_FILES=$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
-	  ECO_EDITS=flow/lane/eco_edits.tcl ECO_ROUTING_TCL=flow/lane/eco_routing.tcl \
+	  ECO_EDITS=flow/lane_r12/eco_edits.tcl ECO_ROUTING_TCL=flow/lane/eco_routing.tcl \
 	  ECO_REPAIR_DESIGN_ARGS=-match_cell_footprint ECO_REPAIR_TIMING_ARGS=-match_cell_footprint \
 	  SETUP_SLACK_MARGIN=0.3 HOLD_SLACK_MARGIN=0 \
 	  MIN_ROUTING_LAYER=$(call LANE_R12_SETTING,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call LANE_R12_SETTING,MAX_ROUTING_LAYER) \
@@ -125,3 +125,9 @@ r12-eco-lane: build/lane_r12/eco.done
 r12-abstract-lane: build/lane_r12/abstract.done build/lane_r12/clock_arrival.txt
 
 .PHONY: r12-route-lane r12-eco-lane r12-abstract-lane
+
+# LAYOUT PICTURE
+doc/images/lane_r12_routed.png: FORCE
+	@mkdir -p $(@D)
+	PICTURE_DB=$(LANE_R12_ECO)/6_final.odb PICTURE_FILE=$@ PICTURE_WIDTH=600 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl

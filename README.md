@@ -25,16 +25,32 @@ that block below the north-west SRAM) from run release-1.1b.
 ## Status
 
 **Release 1.2** is in progress: it is to take back timing margin at both
-levels by physical work alone, on release 1.1's function. Its first step is
-the diagnosis of release-1.1b's layouts (runs/release_1_2_diagnosis.rst,
-`make diagnosis` and `make diagnosis-repeaters`). Its lane is built in
-`build/lane_r12` from `flow/lane_r12` (`make r12-global-route-lane`, so far
-to the global route only, runs/release_1_2_lane.rst). The top's pre-route
-repair of release 1.2 (`flow/classifier_r12`) places its own repeaters
-beside the SRAMs and lanes on every net that crosses them, and is judged on
-a copy of release-1.1b's tree database (`make r12-repeaters`,
-`make r12-repeaters-negative`, `make r12-repeaters-global-route`,
-runs/release_1_2_repeaters.rst). Releases 1.0 and 1.1 build as before.
+levels by physical work alone, on release 1.1's function. It is not signed
+off, and release 1.1 stays the released design. Its first step is the
+diagnosis of release-1.1b's layouts (runs/release_1_2_diagnosis.rst,
+`make diagnosis` and `make diagnosis-repeaters`).
+
+The lane of release 1.2 is built in `build/lane_r12` from `flow/lane_r12`
+(runs/release_1_2_lane.rst): scan chains that start and end beside their
+pins, a clock balance after the tree, and repairs that keep 0.35 ns of
+setup. `make r12-abstract-lane` takes it through routing, its ECO round,
+extraction, views and register arrival, and `signoff/lane_r12.toml` judges
+it against the lane's locked limits, release 1.2's goals and release 1.1's
+boundary. Its run lane-r12-10 ended SIGNOFF FAIL with setup at 0.237 ns
+(release-1.1b 0.052, goal 0.25) and 57 register clock pins over the 150 ps
+slew limit at typical, at 11.65 mW. The picture is
+`doc/images/lane_r12_routed.png`.
+
+The top of release 1.2 (`flow/classifier_r12`, `make
+r12-global-route-classifier`) takes release 1.1's patched design, hangs each
+unit from one H-tree tap (runs/release_1_2_top_clock.rst), and places its
+own repeaters beside the SRAMs and lanes on every net that crosses them
+(runs/release_1_2_repeaters.rst, judged alone with `make r12-repeaters`,
+`make r12-repeaters-negative` and `make r12-repeaters-global-route` on a copy
+of release-1.1b's tree database). Every legalization prints its largest
+move and stops on one over 50 um. Its first full run, top-r12-6, was stopped
+so at the global route by a clock twin of the released hook, and the top of
+release 1.2 has not been routed. Releases 1.0 and 1.1 build as before.
 
 **Release 1.1** is release 1.0 with the `BLEND_SHIFT` and `EDGE0` to
 `EDGE2` settings held still against `apb_presetn` until the `clk` side has
@@ -204,6 +220,10 @@ macros, Python 3, and rumur (Debian package) for `make model`.
 | `make diagnosis` | the 20 worst setup paths of the lane, the top and the flat design at the slow corner, split into clock arrival, cell and wire delay, with clock arrival by register group and the clock branches of the worst path (`build/diagnosis`) |
 | `make diagnosis-repeaters` | the top's pre-route repair again on a copy of its tree database, with every legalization's moves over 50 um printed (`flow/lib/repeater_moves.tcl`), and a check that the result is the flow's own |
 | `make r12-global-route-lane` | release 1.2's lane in `build/lane_r12` (`flow/lane_r12`), from synthesis to the global route |
+| `make r12-abstract-lane` | release 1.2's lane routed, its ECO round, slow, typical and fast parasitics, views and register arrival |
+| `signoff run signoff/lane_r12.toml` | sign-off of release 1.2's lane, needs release 1.1's lane layout for its [frozen] table |
+| `make r12-global-route-classifier` | release 1.2's top in `build/classifier_r12` to the global route, from release 1.1's patched synthesis (`make eco-synth` first) and release 1.2's lane views |
+| `make r12-clock-groups-classifier` | arrival by register group of that top, skew across both levels and its worst setup paths |
 | `make eco-pictures` | the pictures of the ECO'd top in `doc/images`: the whole top and the register block where the patch lies |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
@@ -230,14 +250,29 @@ writes carry those delays as fixed figures and read without the command.
 
 ## Open items
 
-Release 1.2 has its diagnosis and three lane runs to the global route, of
-which the flow keeps lane-r12-1 (0.180 ns of setup in functional mode on
-placement parasitics; a clock stage on the input registers in lane-r12-2
-and lane-r12-3 cost `scan_out[0]` more than it gave).
-Its targets (0.25 ns of setup at both
-levels and flat, 0.45 ns of skew, no repair repeater moved over 50 um) are
-not met by any layout yet: release-1.1b's figures are 0.052 ns, 0.071 ns,
-0.073 ns, 0.623 ns and 189.3 um.
+Release 1.2 meets none of its targets on a signed-off layout yet. Its best
+figures and what limits them:
+
+- Lane setup: 0.237 ns at sign-off (lane-r12-10; release-1.1b 0.052, goal
+  0.25). The ECO round could not buffer the three ports left under its
+  0.3 ns margin (`scan_out[1]`, `input_valid`, `scan_out[0]`).
+- Lane clock pin slew: 174 ps at typical on 57 pins (limit 150), from the
+  small free leaf buffers that the balance chose (lane-r12-10), so
+  lane-r12-10 cannot be released.
+- Lane register spread: 0.576 ns at the slow corner after routing
+  (release-1.1b 0.439), with early output groups and two gates late at
+  their clock input, against the 0.45 ns of skew across both levels.
+- Top: no layout routed. The tap plan brought the top flops to 4.59 to
+  4.94 ns at the tree with 0.447 ns of skew across both levels on release
+  1.1's lane (top-r12-2 to top-r12-5), and the route hook's clock twins then
+  spread them to 0.73 ns and more. The planned repeaters keep every
+  legalization of the pre-route repair under 50 um (largest 33.3 um in
+  top-r12-6, against 189.3 um released), and the twins of the hook after
+  the global route moved 143.9 um, which the monitor stopped.
+- Top and flat setup, skew across both levels, the own checks on the new
+  layouts, the settings crossing's bound and the release build have not run
+  on release 1.2. Release-1.1b's figures still stand: 0.071 ns, 0.073 ns,
+  0.623 ns and the 62.7 ns bound.
 
 The pending list (`signoff/pending`) is empty: no check of either level
 fails. Release 1.1 leaves these items open:
