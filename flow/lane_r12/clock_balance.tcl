@@ -11,16 +11,28 @@
 # output port or end a scan chain are made as early as their sizes allow,
 # which their 1.5 ns budget needs. A size is refused where a register clock
 # pin's slew would pass the limit.
+#
+# lane-r12-10 left 57 register clock pins over the 150 ps limit at the
+# typical corner after routing (up to 174 ps), all behind free leaf buffers
+# that the balance had made clkbuf_4 or clkbuf_8 to slow early groups: those
+# read 0.216 to 0.238 ns at the slow corner on placement parasitics here, and
+# the clkbuf_16 leaves at most 0.132 ns. Free leaves now take clkbuf_8 or
+# clkbuf_16 under a limit of 0.16 ns, and an early free group gets a buffer
+# in front of its leaf instead. Output groups gain by being early only down
+# to 0.15 ns ahead of the target, and a gate that stays late after sizing
+# takes its clock from an earlier net of the gates' tree (in lane-r12-10 the
+# gates of g_tree[5].g_word[1] and threshold_clock stayed 0.3 ns late).
 source [file join [file dirname [info script]] port_registers.tcl]
 
 # The flow sources this file inside a procedure, so the names that the
 # procedures below share are declared global.
-global leaf_pins output_groups input_groups balance_target clock_slew_limit capturing
+global leaf_pins output_groups input_groups balance_target clock_slew_limit capturing output_lead
 
 set block [ord::get_db_block]
 set gate_cells {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
-set leaf_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_slew_limit 0.24 ;# slow corner, for 0.15 ns at typical
+set leaf_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_slew_limit 0.16 ;# slow corner on placement parasitics, for 0.15 ns at typical routed
+set output_lead 0.15
 
 proc group_mean {pins} {
   set total 0.0
@@ -50,7 +62,12 @@ proc cost {groups} {
     }
     set offset [expr {[group_mean $pins] - $balance_target}]
     if {[dict exists $output_groups $driver]} {
-      set total [expr {$total + 2 * $offset}]
+      # Twice the offset down to the lead, and dearer again beyond it.
+      if {$offset >= -$::output_lead} {
+        set total [expr {$total + 2 * $offset}]
+      } else {
+        set total [expr {$total - 3 * $::output_lead - $offset}]
+      }
     } else {
       set total [expr {$total + abs($offset)}]
     }
@@ -69,7 +86,8 @@ proc best_size {inst cells groups} {
     $inst swapMaster [[ord::get_db] findMaster $cell]
     estimate_parasitics -placement
     set value [cost $groups]
-    if {$best eq "" || $value < $best_cost - 1e-6} {
+    # Where every size passes the slew limit, the last (largest) is taken.
+    if {$best eq "" || $value < $best_cost - 1e-6 || ($value >= 1e9 && $best_cost >= 1e9)} {
       set best $cell
       set best_cost $value
     }
@@ -83,7 +101,8 @@ proc off_target {groups} {
   global balance_target leaf_pins output_groups
   foreach driver $groups {
     set offset [expr {[group_mean [dict get $leaf_pins $driver]] - $balance_target}]
-    if {$offset > 0.04 || ($offset < -0.04 && ![dict exists $output_groups $driver])} {
+    set early [expr {[dict exists $output_groups $driver] ? -$::output_lead - 0.04 : -0.04}]
+    if {$offset > 0.04 || $offset < $early} {
       return 1
     }
   }
@@ -267,6 +286,52 @@ dict for {gate leaves} $gate_leaves {
 }
 set balance_target [spread_report "$sized gates sized"]
 
+# A gate whose registers are still more than 0.1 ns late at its largest
+# size takes its clock from the net one or two levels up the gates' tree,
+# where that brings them nearer the target by 0.02 ns or more.
+set moved 0
+dict for {gate leaves} $gate_leaves {
+  set pins [concat {*}[lmap leaf $leaves {dict get $leaf_pins $leaf}]]
+  if {[group_mean $pins] - $balance_target <= 0.1} {
+    continue
+  }
+  set clock_input [[$block findInst $gate] findITerm CLK]
+  set original [$clock_input getNet]
+  set candidates {}
+  set net $original
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend candidates $net
+  }
+  set best [list $original [cost $leaves]]
+  set before [lindex $best 1]
+  foreach net $candidates {
+    $clock_input disconnect
+    $clock_input connect $net
+    estimate_parasitics -placement
+    set value [cost $leaves]
+    if {$value < [lindex $best 1] - 0.02} {
+      set best [list $net $value]
+    }
+  }
+  $clock_input disconnect
+  $clock_input connect [lindex $best 0]
+  estimate_parasitics -placement
+  if {[lindex $best 0] ne $original} {
+    incr moved
+    utl::info FLW 1154 [format "Clock balance: gate %s moved from %s to %s (cost %.3f to %.3f)." \
+      $gate [$original getName] [[lindex $best 0] getName] $before [lindex $best 1]]
+  }
+}
+spread_report "$moved late gates moved up the gates' tree"
+
 set stage_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set staged 0
 set kept 0
@@ -292,7 +357,8 @@ spread_report "$kept stages in front of $staged early gates"
 # FREE LEAF BUFFERS
 dict for {driver pins} $leaf_pins {
   set inst [$block findInst $driver]
-  if {$driver ni $gated_leaves && [[$inst getMaster] getName] in $leaf_cells && [off_target [list $driver]]} {
+  if {$driver ni $gated_leaves && [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] &&
+      ([off_target [list $driver]] || [group_slew $pins] > $clock_slew_limit)} {
     best_size $inst $leaf_cells [list $driver]
   }
 }
@@ -344,6 +410,33 @@ dict for {driver pins} $leaf_pins {
   estimate_parasitics -placement
 }
 spread_report "$kept stages in front of $staged early input groups"
+
+# Any other free group more than 0.1 ns early (an output group more than
+# 0.05 ns past its lead) gets a clock buffer in front of its leaf buffer,
+# now that the leaf itself stays large for the slew.
+set staged 0
+set kept 0
+dict for {driver pins} $leaf_pins {
+  if {$driver in $gated_leaves || [dict exists $input_groups $driver]} {
+    continue
+  }
+  set limit [expr {[dict exists $output_groups $driver] ? -$output_lead - 0.05 : -0.1}]
+  if {[group_mean $pins] - $balance_target >= $limit} {
+    continue
+  }
+  incr staged
+  set before [cost [list $driver]]
+  set clock_inputs [list [[$block findInst $driver] findITerm A]]
+  set stage [add_stage $clock_inputs [lindex $stage_cells 0] clock_balance_free]
+  best_size $stage $stage_cells [list $driver]
+  if {[cost [list $driver]] < $before - 0.02} {
+    incr kept
+  } else {
+    remove_stage $stage $clock_inputs
+    estimate_parasitics -placement
+  }
+}
+spread_report "$kept stages in front of $staged early free groups"
 
 detailed_placement
 estimate_parasitics -placement
