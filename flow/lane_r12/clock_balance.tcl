@@ -26,13 +26,20 @@ source [file join [file dirname [info script]] port_registers.tcl]
 
 # The flow sources this file inside a procedure, so the names that the
 # procedures below share are declared global.
-global leaf_pins output_groups input_groups balance_target clock_slew_limit capturing output_lead
+global leaf_pins output_groups input_groups balance_target clock_slew_limit capturing output_lead free_lag gated_set
 
 set block [ord::get_db_block]
 set gate_cells {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set leaf_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_slew_limit 0.16 ;# slow corner on placement parasitics, for 0.15 ns at typical routed
 set output_lead 0.15
+# After routing, lane-r12-11's gated registers arrived 0.20 to 0.26 ns later
+# than its free registers at the slow corner (3.34 to 3.36 ns against 3.08 to
+# 3.15 ns by kind of leaf), where the placement estimate after the balance
+# had them together (2.987 to 3.198 ns, 2% to 98%). Free groups are aimed
+# that much later than the gated ones.
+set free_lag 0.22
+set gated_set {}
 
 proc group_mean {pins} {
   set total 0.0
@@ -50,6 +57,12 @@ proc group_slew {pins} {
   return $worst
 }
 
+# The arrival that a leaf group is aimed at: the target, and for a free
+# group the lag of the gated tree after routing on top.
+proc aim {driver} {
+  return [expr {$::balance_target + ([dict exists $::gated_set $driver] ? 0 : $::free_lag)}]
+}
+
 # Deviation of the groups from the target, where an output group gains twice
 # by being early; a slew over the limit rules the size out.
 proc cost {groups} {
@@ -60,7 +73,7 @@ proc cost {groups} {
     if {[group_slew $pins] > $clock_slew_limit} {
       return 1e9
     }
-    set offset [expr {[group_mean $pins] - $balance_target}]
+    set offset [expr {[group_mean $pins] - [aim $driver]}]
     if {[dict exists $output_groups $driver]} {
       # Twice the offset down to the lead, and dearer again beyond it.
       if {$offset >= -$::output_lead} {
@@ -100,7 +113,7 @@ proc best_size {inst cells groups} {
 proc off_target {groups} {
   global balance_target leaf_pins output_groups
   foreach driver $groups {
-    set offset [expr {[group_mean [dict get $leaf_pins $driver]] - $balance_target}]
+    set offset [expr {[group_mean [dict get $leaf_pins $driver]] - [aim $driver]}]
     set early [expr {[dict exists $output_groups $driver] ? -$::output_lead - 0.04 : -0.04}]
     if {$offset > 0.04 || $offset < $early} {
       return 1
@@ -155,7 +168,7 @@ proc pin_cost {pins} {
   if {[group_slew $pins] > $clock_slew_limit} {
     return 1e9
   }
-  return [expr {abs([group_mean $pins] - $balance_target)}]
+  return [expr {abs([group_mean $pins] - $balance_target - $::free_lag)}]
 }
 
 proc spread_report {label} {
@@ -228,10 +241,13 @@ set balance_target [spread_report "after the tree"]
 # The tree builder balances the free registers against the gates' tree with
 # a chain of clkbuf_16 delay buffers ahead of the register tree's root, two
 # or three of them (0.23 ns each) from one placement to the next. The chain
-# is shortened until the free registers' mean lies nearest 0.1 ns ahead of
-# the gated registers' mean, so that output registers launch early; input
-# registers get stages of their own below.
+# is shortened until the free registers' mean lies nearest the gated
+# registers' mean plus the routed lag; output and input groups are set apart
+# below.
 set gated_leaves [concat {*}[dict values $gate_leaves]]
+foreach leaf $gated_leaves {
+  dict set gated_set $leaf 1
+}
 set free_pins {}
 set gated_pins {}
 dict for {driver pins} $leaf_pins {
@@ -243,7 +259,7 @@ dict for {driver pins} $leaf_pins {
 }
 set removed 0
 while {1} {
-  set offset [expr {[group_mean $free_pins] - [group_mean $gated_pins] + 0.1}]
+  set offset [expr {[group_mean $free_pins] - [group_mean $gated_pins] - $free_lag}]
   set delay ""
   set root [$block findInst clkbuf_regs_0_clk]
   if {$root ne "NULL"} {
@@ -379,7 +395,7 @@ dict for {driver pins} $leaf_pins {
       lappend capture_pins $pin
     }
   }
-  if {[group_mean $capture_pins] - $balance_target >= -0.1} {
+  if {[group_mean $capture_pins] - $balance_target - $free_lag >= -0.1} {
     continue
   }
   if {[dict exists $output_groups $driver]} {
@@ -421,7 +437,7 @@ dict for {driver pins} $leaf_pins {
     continue
   }
   set limit [expr {[dict exists $output_groups $driver] ? -$output_lead - 0.05 : -0.1}]
-  if {[group_mean $pins] - $balance_target >= $limit} {
+  if {[group_mean $pins] - $balance_target - $free_lag >= $limit} {
     continue
   }
   incr staged
