@@ -21,10 +21,10 @@ build/classifier_r12/cts.sum: build/classifier_r12/cts.settings constraints/clas
                               flow/lib/stage_summary.tcl flow/lib/functional_summary.tcl
 build/classifier_r12/route.sum: build/classifier_r12/route.settings $(R12_TOP_PRE_ROUTE_REPAIR) \
                                 flow/classifier_r12/repeater_plan.tcl flow/classifier_r12/repeater_sites.tcl \
-                                flow/classifier_r12/post_global_route.tcl flow/lib/repeater_moves.tcl \
+                                flow/classifier_r12/post_global_route.tcl flow/classifier_r12/pre_global_route.tcl flow/lib/repeater_moves.tcl \
                                 flow/classifier/pre_global_route.tcl flow/classifier/routing_layers.tcl \
                                 flow/classifier/die_margins.tcl flow/classifier/pclk_repeater.tcl \
-                                flow/classifier/clock_twins.tcl constraints/classifier.sdc \
+                                flow/classifier/clock_twins.tcl flow/classifier_r12/clock_twins.tcl constraints/classifier.sdc \
                                 flow/classifier/htree_route.tcl flow/classifier/htree_wires.tcl \
                                 flow/classifier/post_global_route.tcl flow/classifier/lane_abstract.tcl \
                                 flow/lib/hold_cells.tcl flow/lib/tie_padding.tcl flow/lib/stage_summary.tcl \
@@ -68,6 +68,61 @@ build/classifier_r12/global_route.done: build/classifier_r12/cts.done build/clas
 	$(R12_REPEATER_MONITOR) $(R12_TOP_FLOW) do-5_1_grt
 	cp $(R12_TOP_RESULTS)/5_1_grt.sdc $(R12_TOP_RESULTS)/5_1_grt_flow.sdc
 	touch $@
+
+# DETAILED ROUTE AND FINISH
+# As for the released top: the detailed route's last hook renames cells for
+# the SPEF reader and writes 5_1_grt.sdc again, so each route starts from the
+# global route's copy.
+build/classifier_r12/route.done: build/classifier_r12/global_route.done
+	cp $(R12_TOP_RESULTS)/5_1_grt_flow.sdc $(R12_TOP_RESULTS)/5_1_grt.sdc
+	$(R12_TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+build/classifier_r12/finish.done: build/classifier_r12/route.done flow/classifier/pre_final_report.tcl \
+                                  flow/classifier/held_supplies.tcl flow/classifier/lane_abstract.tcl
+	$(R12_TOP_FLOW) do-finish
+	$(R12_TOP_FLOW) do-gds
+	touch $@
+
+# ECO ROUND
+# The released top round (flow/classifier/eco_edits.tcl, eco_routing.tcl) on
+# the release 1.2 layout with its own extraction and the lane views of
+# release 1.2. Setup is repaired to the release's 0.25 ns and a little more,
+# hold to zero; slew with the released 10% margin.
+R12_TOP_ECO = build/classifier_r12/results/sky130hd/classifier/eco
+R12_TOP_ECO_INPUT = build/classifier_r12/eco_input
+R12_TOP_ECO_SPEFS = $(R12_TOP_ECO_INPUT)/slow.spef $(R12_TOP_ECO_INPUT)/fast.spef
+$(R12_TOP_ECO_SPEFS): $(R12_TOP_ECO_INPUT)/%.spef: build/classifier_r12/finish.done scripts/extract_spef.tcl
+	$(call extract_corner,$(R12_TOP_RESULTS)/6_final.odb,$*,$@)
+
+build/classifier_r12/eco.done: build/classifier_r12/finish.done $(ECO_FILES) flow/classifier/eco_edits.tcl \
+                               flow/classifier/pclk_repeater.tcl flow/classifier/clock_twins.tcl \
+                               flow/classifier/eco_routing.tcl flow/classifier/htree_wires.tcl \
+                               flow/classifier/routing_layers.tcl constraints/classifier.sdc \
+                               flow/classifier/pre_final_report.tcl flow/classifier/held_supplies.tcl \
+                               flow/classifier/lane_abstract.tcl flow/lib/eco_antennas.tcl \
+                               $(R12_TOP_ECO_SPEFS) $(SRAM_FLOW_LIBS)
+	mkdir -p $(R12_TOP_ECO)
+	rm -f $(R12_TOP_ECO)/eco_route_drc_*.rpt
+	ECO_DB=$(R12_TOP_RESULTS)/6_final.odb ECO_SDC=constraints/classifier.sdc ECO_DIR=$(R12_TOP_ECO) $(ECO_COMMON) \
+	  SETUP_SLACK_MARGIN=0.3 HOLD_SLACK_MARGIN=0 \
+	  ECO_SPEF_SLOW=$(word 1,$(R12_TOP_ECO_SPEFS)) ECO_SPEF_FAST=$(word 2,$(R12_TOP_ECO_SPEFS)) \
+	  SLOW_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_FLOW_LIBS) $(R12_LANE_VIEWS)/lane_slow.lib" \
+	  FAST_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FLOW_LIBS) $(R12_LANE_VIEWS)/lane_fast.lib" \
+	  ECO_EDITS=flow/classifier/eco_edits.tcl ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl \
+	  ECO_ROUTE_DRC=build/classifier_r12/reports/sky130hd/classifier/base/5_route_drc.rpt \
+	  ECO_REPAIR_DESIGN_ARGS="-slew_margin 10" ECO_REPAIR_TIMING_ARGS=-skip_buffer_removal \
+	  DONT_USE_CELLS="$(call R12_TOP_SETTING,DONT_USE_CELLS)" \
+	  FILL_CELLS="$(call R12_TOP_SETTING,FILL_CELLS)" $(FLOW_OPENROAD) flow/lib/eco.tcl > $(R12_TOP_ECO)/eco.log 2>&1
+	cp $(R12_TOP_RESULTS)/6_1_fill.sdc $(R12_TOP_ECO)/6_1_fill.sdc
+	$(R12_TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+r12-route-classifier: build/classifier_r12/route.done
+r12-finish-classifier: build/classifier_r12/finish.done
+r12-eco-classifier: build/classifier_r12/eco.done
+
+.PHONY: r12-route-classifier r12-finish-classifier r12-eco-classifier
 
 r12-place-classifier: build/classifier_r12/place.done
 r12-cts-classifier: build/classifier_r12/cts.done

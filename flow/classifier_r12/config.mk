@@ -29,6 +29,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
              clock_model clock_control clock_counters pclk_root}
 
 # ROUTING
-# The released hook after the global route, with the move monitor round its
-# legalizations.
+# The released hooks round the global route, with the clock nets below the
+# H-tree on met3 to met5 before it, and after it the release 1.2 clock twins
+# and the move monitor round every legalization.
+export PRE_GLOBAL_ROUTE_TCL = flow/classifier_r12/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/classifier_r12/post_global_route.tcl
+
+# ANTENNAS AFTER THE DETAILED ROUTE
+# In top-r12-8 the flow's antenna repair after the detailed route (75
+# violations) ended in a crash (signal 11 in RepairAntennas::setDiodeLoc),
+# which lost the route. The route is written without that repair, and the
+# ECO round's antenna rounds (flow/lib/eco.tcl) mend what it leaves.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
