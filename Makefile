@@ -453,3 +453,4 @@ signoff:
 -include flow/lane_r12/lane_r12.mk
 -include flow/classifier_r12/repeaters.mk
 -include flow/classifier_r12/classifier_r12.mk
+-include flow/classifier_r12/checks.mk

@@ -224,6 +224,10 @@ macros, Python 3, and rumur (Debian package) for `make model`.
 | `signoff run signoff/lane_r12.toml` | sign-off of release 1.2's lane, needs release 1.1's lane layout for its [frozen] table |
 | `make r12-global-route-classifier` | release 1.2's top in `build/classifier_r12` to the global route, from release 1.1's patched synthesis (`make eco-synth` first) and release 1.2's lane views |
 | `make r12-clock-groups-classifier` | arrival by register group of that top, skew across both levels and its worst setup paths |
+| `make r12-route-classifier`, `make r12-finish-classifier`, `make r12-eco-classifier` | release 1.2's top by stage after the global route: detailed route, fill and GDS, and its ECO round on its own extraction with release 1.2's lane views (variant `eco`) |
+| `signoff run signoff/classifier_r12.toml` | sign-off of release 1.2's top against the top's locked limits, release 1.2's goals and release 1.1's boundary (needs release 1.1's patched top for its [frozen] table and the lane_r12 run) |
+| `make r12-check-NAME`, `make r12-check-NAME-negative` | the project's checks and their negative tests on the release 1.2 layouts, outputs under `build/release_1_2`, the clock report at 0.45 ns (`flow/classifier_r12/checks.mk`); `make r12-check-floorplan` reads both levels' final layouts |
+| `make r12-settings-crossing`, `make r12-settings-crossing-negative` | when the `clk` side copies the settings after the edge that sets the run bit, against when they can first change (`scripts/settings_crossing.tcl`), on a routed top at the slow corner, and the measure's failure with a 20 ns `pclk`; `CROSSING_TOP_DB`, `CROSSING_TOP_SPEF` and `CROSSING_LANE_LIB` name another layout |
 | `make eco-pictures` | the pictures of the ECO'd top in `doc/images`: the whole top and the register block where the patch lies |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
