@@ -305,3 +305,98 @@ The next lane run has to keep free leaf buffers at ``clkbuf_8`` and more
 with a slew limit read on routed-like parasitics, bound how early an output
 group may go, and move the late gates to an earlier branch of the gates'
 tree. lane-r12-10 is not a release: its clock pin slew fails a locked limit.
+
+lane-r12-11: large free leaves, bounded output lead, late gates moved up
+--------------------------------------------------------------------------
+
+Changes to ``flow/lane_r12/clock_balance.tcl`` (commit "Lane clock balance:
+free leaf buffers stay clkbuf_8 or clkbuf_16 ..."):
+
+* Free leaf buffers take ``clkbuf_8`` or ``clkbuf_16`` only, under a slew
+  bound of 0.16 ns at the slow corner on placement parasitics. On
+  lane-r12-10's tree database its ``clkbuf_4`` leaves read 0.216 to
+  0.238 ns there and became the 57 pins over 150 ps at typical after
+  routing; its ``clkbuf_16`` leaves read at most 0.132 ns.
+* A free group that is still early gets a clock buffer in front of its leaf
+  buffer (42 of 45 early groups kept one).
+* An output group gains by being early only down to 0.15 ns ahead of the
+  target, and costs more beyond it.
+* A gate still more than 0.1 ns late at its largest size takes the net one
+  or two levels up the gates' tree. Four moved, among them
+  ``g_tree[5].g_word[1]`` (cost 0.374 to 0.089 ns) and ``threshold_clock``.
+
+The balance's own log on placement parasitics at the slow corner::
+
+   Clock balance, after the tree: 4726 registers, 2.839 to 3.351 ns, mean 3.140 ns, 2% to 98% 2.972 to 3.289 ns.
+   Clock balance, 108 gates sized: 4726 registers, 2.839 to 3.312 ns, mean 3.094 ns, 2% to 98% 2.926 to 3.200 ns.
+   Clock balance, 4 late gates moved up the gates' tree: 4726 registers, 2.839 to 3.212 ns, mean 3.092 ns, 2% to 98% 2.926 to 3.185 ns.
+   Clock balance, legalized: 4726 registers, 2.842 to 3.231 ns, mean 3.110 ns, 2% to 98% 2.987 to 3.198 ns.
+
+Setup was 0.304 ns after the pre-route repair, and the global route had no
+overflow. ``signoff run signoff/lane_r12.toml`` on its ECO round (run
+lane-r12-11) ended::
+
+   FAIL  clocks       9 of 10 items passed, 185 s
+           fail port_skew/func/ss_100C_1v60/clk: 0.41192 ns (at most 0.3), u_decision/decision_record[31]$_SDFF_PN0_/CLK at 2.736, mean 3.148; 33 of 190 port registers over
+   SIGNOFF FAIL lane_r12 (not signed off): 27 passed; failed: clocks, goals, record
+
+The goal that failed is functional setup at the slow corner: 0.119 ns, from
+``rst_n`` to ``u_lane_input/input_valid``. The ECO round could not buffer
+``input146`` (RSZ-0075). Clock pin slew now passes: 108.9 ps at typical,
+with no pin over 150 ps. The record check fails because a failing run is not
+recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - lane-r12-10
+     - lane-r12-11
+   * - Setup, functional, slow (ns)
+     - 0.237
+     - 0.119
+   * - Hold, fast (ns)
+     - 0.017
+     - 0.002
+   * - Power on the workload (mW)
+     - 11.65
+     - 12.05
+   * - Clock power (mW)
+     - 5.57
+     - 5.98
+   * - Clock latency (ns)
+     - 2.930
+     - 3.148
+   * - Clock skew (ns)
+     - 0.548
+     - 0.598
+   * - Port skew, slow (ns)
+     - 0.236
+     - 0.412 (limit 0.3)
+   * - Clock pin slew, typical (ps)
+     - 174
+     - 109
+   * - Cell area (um2)
+     - 327,268
+     - 327,605
+
+The routed arrivals at the slow corner (a probe of the ECO
+round's database on ``build/lane_r12/spef/slow.spef``, by kind of leaf group)
+show why. The placement estimate put gated and free registers together;
+after routing, the gated registers come 0.20 to 0.26 ns later::
+
+   TYPE clkbuf_16, free                      36 groups mean 3.077 min 2.872 max 3.220
+   TYPE clkbuf_8, free                       49 groups mean 3.145 min 3.022 max 3.271
+   TYPE clkbuf_16 below sdlclkp_4            68 groups mean 3.355 min 3.212 max 3.443
+   TYPE clkbuf_16 below sdlclkp_1           292 groups mean 3.335 min 3.231 max 3.493
+   TYPE clkbuf_16 below sdlclkp_2            30 groups mean 3.362 min 3.317 max 3.472
+
+The free groups, the port registers among them, are therefore early against
+the lane's mean. The output registers fail the port skew limit, and the input
+registers capture ``rst_n`` too early, which costs setup. The register
+arrival file gives 2.217 to 2.840 ns (mean 2.646 ns), a spread of 0.623 ns.
+lane-r12-11 is not a release: its port skew fails a locked limit.
+
+lane-r12-12 aims the free groups 0.22 ns after the gated ones, which is the
+lag measured here (commit "Lane clock balance: free groups are aimed 0.22 ns
+after the gated ones ...").

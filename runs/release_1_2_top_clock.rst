@@ -304,3 +304,122 @@ own hook after the global route, which gives a clock twin a site within
 50 um of its buffer and balances the tree again after the twins, and a
 placement that leaves the channels some room (overflow). top-r12-6 was not
 timed beyond the repair's own figures.
+
+top-r12-7 and top-r12-8: clock twins on rows, clock nets on met3 to met5
+---------------------------------------------------------------------------
+
+The hook after the global route now starts with
+``flow/classifier_r12/clock_twins.tcl``: a slow register clock pin's buffer
+is resized or gets a twin, as in the released step, but the twin stands on
+the site of the load cell nearest the centre of the loads that it takes
+over, and the mend runs in up to three passes against 0.18 ns at the slow
+corner, each legalized and globally routed again. The released step that
+follows then finds little left. Arrival by unit is printed before and
+after (FLW-1161, FLW-1162).
+
+top-r12-7 (lane-r12-10's views, the tree and pre-route repair of top-r12-6)
+stopped again, this time in the hold repair. Its twins moved at most
+23.3 um, but the hold repair's legalization moved ``u_density0/load_slew6299``
+by 57.3 um (FLW-1130), in a crowd of delay cells round ``u_density0``. On the
+global route's parasitics ``u_density0``'s registers arrived at 4.72 to
+6.94 ns, against 4.76 to 4.92 ns on the placement estimate after the tree
+(``make r12-clock-groups-classifier`` on the tree and on the repaired
+database gave the same 4.757 to 4.921 ns). A trace of the latest clock
+paths on the global route (scratch run of the stage with a debug hook)
+showed where the time went::
+
+   clock_density0 (clkbuf_16)          out 2.396 ns   net clock_density0              881 um box
+   clkbuf_0_clock_density0_regs        out 3.429 ns   net clknet_0_clock_density0_regs 661 um box
+   clkbuf_2_3__f_clock_density0_regs   out 4.349 ns   net clknet_2_3__leaf_...         875 um box
+   clkbuf_leaf_35_clock_density0_regs  out 5.925 ns   (registers of window_rdata, cut_word)
+
+Stages that drive 600 to 900 um of clock net gained 0.9 to 1.6 ns each. The
+placement estimate takes clock wires as met3 (the platform's
+``set_wire_rc -clock``), and the released hook before the global route let
+clock nets use met1 and met2, whose resistance per micron is 5.7 times
+met3's (the platform's layer RC). The hold repair then mended hold against
+those late captures.
+
+``flow/classifier_r12/pre_global_route.tcl`` now routes clock nets on met3 to
+met5. In a scratch global route of the same database (top-r12-8, first
+trial) ``u_density0``'s registers came to 4.40 to 5.42 ns, and the
+stations to 3.59 to 4.96 ns. Overflow rose from 11 to 87 gcells (67 on
+met3). The trial then stopped on three overlaps (DPL-0033): the twin step
+had resized three tree stages that stand FIRM, which legalization does not
+move. A resized stage is now set PLACED first. The second trial passed
+every legalization, with largest moves of 23.3 um (twins), 21.6 um (route
+repair) and 33.6 um (hold repair).
+
+Long clock nets remain. On the tree database, 40 clock nets below the unit
+roots span 750 to 2,056 um (``clknet_3_6__leaf_clock_input_station3``
+2,056 um over 8 pins, ``clknet_2_3_0_clock_density1_regs`` 1,598 um). The
+stations, the model store and the density units lie apart from their taps.
+Adding ``-distance_between_buffers 250`` to the tree builder's arguments
+changed none of them (scratch tree run). No change here shortens those
+nets.
+
+top-r12-8: routed on lane-r12-11's views
+----------------------------------------
+
+top-r12-8 is the whole release 1.2 top flow in the main build (``make
+r12-eco-classifier``): the tap plan and clock subtrees on lane-r12-11's
+register arrival (lane pins at 2.278 ns and lane registers at 4.925 ns on
+average at the slow corner), the pre-route repair with planned repeaters, clock nets on met3 to met5, the
+clock twins on rows and the released hook after the global route. Its
+figures::
+
+   tree:     every unit's registers within 4.705 to 5.098 ns on the placement estimate
+   pre-route repair: setup 0.195 ns before, 0.386 ns after; largest moves 26.4, 33.3 and 2.7 um
+   global route: overflow 87 gcells (4 horizontal, 3 vertical)
+   hook, global route parasitics: top registers 3.734 to 5.756 ns before the twins, 3.896 to 5.554 ns after
+             (153 twins and 6 sizes in three passes, 30 clock buffers still over 0.18 ns)
+   hook: setup -1.389 ns before its repair, 0.103 ns after; largest moves 23.3, 21.6, 48.1 and 23.9 um
+
+The detailed route ended with one violation and 75 antenna violations. The
+flow's antenna repair after it then crashed (signal 11 in
+``RepairAntennas::setDiodeLoc``) and lost the route, so the route was run
+again with that repair off (``SKIP_ANTENNA_REPAIR_POST_DRT``, now in
+``flow/classifier_r12/config.mk``), leaving antennas to the ECO round. The
+ECO round stopped while placing its diodes: no free site for a diode near
+``u_lane3/density_cut[1]`` (FLW-0909). top-r12-8 has no ECO'd layout and
+was not signed off.
+
+Timing of the routed layout before the ECO, at the slow corner on its own
+extraction (``build/classifier_r12/eco_input/slow.spef``), functional mode,
+read in a scratch STA session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst setup (ns)
+     - Endpoint
+   * - clk
+     - -1.33
+     - ``u_density0/stage7_half`` from ``u_density0/select_memory``
+   * - pclk
+     - -0.46
+     - ``apb_prdata[12]``
+   * - Total negative slack
+     - -5.55
+     -
+
+The worst path launches at 5.533 ns and captures at 5.008 ns (0.525 ns
+apart inside one unit, as in release-1.1b's worst path), and its data path
+takes 12.86 ns: from ``select_memory`` out through six planned repeaters
+(``buf_16``) and their wires and back, then a chain of seven ``buf_2``
+wire repeaters inside ``u_density0``. Release-1.1b's top read 0.071 ns at
+sign-off. The release 1.2 top flow as it stands is worse than the released
+one on the top's own worst path, and is not a candidate for release.
+
+What this leaves, for the next top run:
+
+* The density loop: its launch and capture registers sit on different
+  branches of the unit's tree, far apart, and the planned repeaters put the
+  data path across macros. The loop's registers need to stand together
+  (placement), or the planned repeaters must not take these nets.
+* The long clock nets below the unit roots (above) make the global route's
+  and the extraction's clock arrivals differ from the placement estimate on
+  which the subtrees are balanced.
+* The ECO round needs a diode site beside the lane inputs, or the flow's
+  antenna repair after routing must not crash.

@@ -81,12 +81,11 @@ at 0 was among them (caught by ``test=apb_reset``).
 The review
 ----------
 
-Before any RTL, a reviewer who had no part in the change was given the
-interface note, the plan and the proposed change, and worked each offset of
-``apb_presetn`` against the copy, ``rst_n`` in the same cycles, a start in
-the first access after ``apb_presetn`` rises and scan shift through it, with
-a sweep of every ``clk`` phase in 1 ps steps. It found no fault in the
-change: the settings first move at ``W + 2`` (79.9 ns) and the copy is done
+Before any RTL, the interface note, the plan and the proposed change were
+worked through apart from their writing: each offset of ``apb_presetn``
+against the copy, ``rst_n`` in the same cycles, a start in the first access
+after ``apb_presetn`` rises and scan shift through it, with a sweep of every
+``clk`` phase in 1 ps steps. That review found no fault in the change: the settings first move at ``W + 2`` (79.9 ns) and the copy is done
 by 50.3 ns (62.7 ns by the conservative bound). It found seven faults in the
 specification's text, now rows E2 to E8 of the design review, and the text
 was corrected before the RTL was written.
