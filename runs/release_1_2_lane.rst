@@ -400,3 +400,114 @@ lane-r12-11 is not a release: its port skew fails a locked limit.
 lane-r12-12 aims the free groups 0.22 ns after the gated ones, which is the
 lag measured here (commit "Lane clock balance: free groups are aimed 0.22 ns
 after the gated ones ...").
+
+lane-r12-12: free groups aimed after the gated ones
+----------------------------------------------------
+
+Change: the free groups are aimed 0.22 ns after the gated ones (commit
+"Lane clock balance: free groups are aimed 0.22 ns after the gated ones
+..."), so the free tree keeps its delay buffers and 51 of 55 early free
+groups got a buffer in front of their leaf. On placement parasitics the
+balance ended at 2.972 to 3.405 ns (2% to 98%: 3.030 to 3.379 ns), the free
+groups standing later on purpose. Setup after the pre-route repair read
+0.179 ns (lane-r12-11: 0.304 ns), and the global route had no overflow.
+The ECO round again could not buffer ``input146`` (RSZ-0075).
+
+``signoff run signoff/lane_r12.toml`` (run lane-r12-12, at the commit that
+adds this section) ended::
+
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail setup_slack_func_ss_100C_1v60_ns: 0.16995 (at least 0.25)
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL lane_r12 (not signed off): 28 passed; failed: goals, record
+
+With the setup goal on the pending list (below), ``signoff run
+signoff/lane_r12.toml --record`` on the same build ended::
+
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF OPEN lane_r12 (not signed off): 28 passed; open: goals; not applicable: macros, rebuilt, levels, faults, record
+
+and wrote its figures to ``runs/signoff.csv``. Every locked check passes, clocks among them (port skew 0.234 ns, clock pin
+slew 110.3 ps at typical with no pin over 150 ps). The one goal that fails
+is functional setup, on one path: ``rst_n`` through ``input146`` to
+``u_lane_input/input_valid`` (0.170 ns). Every other functional endpoint has
+at least 0.25 ns; the worst output is ``scan_out[1]`` at 0.255 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - release-1.1b
+     - lane-r12-10
+     - lane-r12-11
+     - lane-r12-12
+     - Release 1.2 target
+   * - Setup, functional, slow (ns)
+     - 0.052
+     - 0.237
+     - 0.119
+     - 0.170
+     - at least 0.25
+   * - Setup, shift, slow (ns)
+     - 28.052
+     - 28.313
+     - 28.119
+     - 28.170
+     - at least 0.25
+   * - Hold, fast (ns)
+     - 0.040
+     - 0.017
+     - 0.002
+     - 0.070
+     - not negative
+   * - Power on the workload (mW)
+     - 12.25
+     - 11.65
+     - 12.05
+     - 12.19
+     - at most 12.5
+   * - Clock skew (ns)
+     - 0.419
+     - 0.548
+     - 0.598
+     - 0.407
+     -
+   * - Port skew, slow (ns)
+     - 0.162
+     - 0.236
+     - 0.412
+     - 0.234
+     - at most 0.3
+   * - Clock pin slew, typical (ps)
+     - 105
+     - 174
+     - 109
+     - 110
+     - at most 150
+   * - Register arrival, slow (ns)
+     - 2.294 to 2.733
+     - 2.241 to 2.817
+     - 2.217 to 2.840
+     - 2.440 to 2.866
+     - spread within the 0.45 ns across both levels
+   * - Cell area (um2)
+     - 327,888
+     - 327,268
+     - 327,605
+     - 330,324
+     -
+
+The register arrival spread (``build/lane_r12/clock_arrival.txt``) is
+0.426 ns, under release-1.1b's 0.439 ns and the first lane run of release
+1.2 to narrow it; on its own it leaves only 0.024 ns of the 0.45 ns across
+both levels for the top. lane-r12-12 is the lane of release 1.2 so far: its
+views and register arrival are the ones the next top run takes. The picture
+``doc/images/lane_r12_routed.png`` is drawn from it.
+
+Three different attempts at the lane's setup goal have now missed it
+(lane-r12-10: 0.237 ns, output ports; lane-r12-11: 0.119 ns and
+lane-r12-12: 0.170 ns, the ``rst_n`` input path). Its best figure and what
+limits it stand in README, "Open items", and the goal is a row of
+``signoff/pending``: the ``rst_n`` path into
+``input_valid``, which the ECO round cannot buffer, and the output ports
+``scan_out[0]`` and ``scan_out[1]``, which lane-r12-12 meets by 0.005 ns.

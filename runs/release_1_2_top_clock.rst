@@ -408,8 +408,16 @@ The worst path launches at 5.533 ns and captures at 5.008 ns (0.525 ns
 apart inside one unit, as in release-1.1b's worst path), and its data path
 takes 12.86 ns: from ``select_memory`` out through six planned repeaters
 (``buf_16``) and their wires and back, then a chain of seven ``buf_2``
-wire repeaters inside ``u_density0``. Release-1.1b's top read 0.071 ns at
-sign-off. The release 1.2 top flow as it stands is worse than the released
+wire repeaters inside ``u_density0``. The cells of that path on the routed database:
+``select_memory`` at (370, 1368) um, just below ``u_density0``'s SRAM (130
+to 610 um by 1,384 to 1,781 um); ``planned_repeater_547`` beside it,
+``planned_repeater_548`` at (342, 1793) and ``planned_repeater_311`` at
+(486, 1787) in the band above the SRAM, ``planned_repeater_312`` at (466,
+1374) below it again, the logic from ``_2138_`` at (535, 1273) on, and
+``stage7_half`` at (659, 1338). The data goes up over the SRAM to the band
+below lane 0 and back down. Release-1.1b's worst paths of the same loops
+took 10.5 to 11.3 ns of data delay (runs/release_1_2_diagnosis.rst).
+Release-1.1b's top read 0.071 ns at sign-off. The release 1.2 top flow as it stands is worse than the released
 one on the top's own worst path, and is not a candidate for release.
 
 What this leaves, for the next top run:

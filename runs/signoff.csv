@@ -46,3 +46,18 @@ lane,setup_slack_ns,0.052398
 lane,synth_cells,21413
 lane,timed_endpoints,19408
 lane,wire_length_um,1.20344e+06
+lane_r12,bench_decisions_per_us,320.64
+lane_r12,bench_latency_cycles,12
+lane_r12,bench_latency_spread_cycles,0
+lane_r12,cell_area_um2,330324
+lane_r12,core_area_um2,578220
+lane_r12,die_area_um2,595967
+lane_r12,excepted_endpoints,0
+lane_r12,exceptions,2
+lane_r12,hold_slack_ns,0.069782
+lane_r12,period_ns,12.475
+lane_r12,power_mw,12.1902
+lane_r12,setup_slack_ns,0.169953
+lane_r12,synth_cells,21413
+lane_r12,timed_endpoints,19408
+lane_r12,wire_length_um,1.211e+06

@@ -36,21 +36,28 @@ pins, a clock balance after the tree, and repairs that keep 0.35 ns of
 setup. `make r12-abstract-lane` takes it through routing, its ECO round,
 extraction, views and register arrival, and `signoff/lane_r12.toml` judges
 it against the lane's locked limits, release 1.2's goals and release 1.1's
-boundary. Its run lane-r12-10 ended SIGNOFF FAIL with setup at 0.237 ns
-(release-1.1b 0.052, goal 0.25) and 57 register clock pins over the 150 ps
-slew limit at typical, at 11.65 mW. The picture is
+boundary. Its run lane-r12-12 passes every locked check of the lane, with
+setup at 0.170 ns (release-1.1b 0.052), hold at 0.070 ns, 12.19 mW and its
+registers within 0.426 ns at the slow corner. It misses the 0.25 ns setup
+goal on one path (`rst_n` into `u_lane_input/input_valid`), which three
+different clock balances have missed, so that goal stands on the pending
+list and the run ends SIGNOFF OPEN. The picture is
 `doc/images/lane_r12_routed.png`.
 
-The top of release 1.2 (`flow/classifier_r12`, `make
-r12-global-route-classifier`) takes release 1.1's patched design, hangs each
-unit from one H-tree tap (runs/release_1_2_top_clock.rst), and places its
-own repeaters beside the SRAMs and lanes on every net that crosses them
-(runs/release_1_2_repeaters.rst, judged alone with `make r12-repeaters`,
-`make r12-repeaters-negative` and `make r12-repeaters-global-route` on a copy
-of release-1.1b's tree database). Every legalization prints its largest
-move and stops on one over 50 um. Its first full run, top-r12-6, was stopped
-so at the global route by a clock twin of the released hook, and the top of
-release 1.2 has not been routed. Releases 1.0 and 1.1 build as before.
+The top of release 1.2 (`flow/classifier_r12`, `make r12-eco-classifier`)
+takes release 1.1's patched design, hangs each unit from one H-tree tap
+(runs/release_1_2_top_clock.rst), places its own repeaters beside the SRAMs
+and lanes on every net that crosses them (runs/release_1_2_repeaters.rst,
+judged alone with `make r12-repeaters`, `make r12-repeaters-negative` and
+`make r12-repeaters-global-route` on a copy of release-1.1b's tree
+database), routes clock nets on met3 to met5, and mends slow clock pins
+after the global route with twins on rows. Every legalization prints its
+largest move and stops on one over 50 um. Its run top-r12-8 (on
+lane-r12-11's views) kept every move under 50 um (largest 48.1 um) and was
+routed, but its extraction reads -1.33 ns of setup on `u_density0`'s loop at
+the slow corner, and its ECO round stopped on a diode site. The top of
+release 1.2 has no signed-off layout, and `signoff/classifier_r12.toml` has
+not run. Releases 1.0 and 1.1 build as before.
 
 **Release 1.1** is release 1.0 with the `BLEND_SHIFT` and `EDGE0` to
 `EDGE2` settings held still against `apb_presetn` until the `clk` side has
@@ -257,29 +264,43 @@ writes carry those delays as fixed figures and read without the command.
 Release 1.2 meets none of its targets on a signed-off layout yet. Its best
 figures and what limits them:
 
-- Lane setup: 0.237 ns at sign-off (lane-r12-10; release-1.1b 0.052, goal
-  0.25). The ECO round could not buffer the three ports left under its
-  0.3 ns margin (`scan_out[1]`, `input_valid`, `scan_out[0]`).
-- Lane clock pin slew: 174 ps at typical on 57 pins (limit 150), from the
-  small free leaf buffers that the balance chose (lane-r12-10), so
-  lane-r12-10 cannot be released.
-- Lane register spread: 0.576 ns at the slow corner after routing
-  (release-1.1b 0.439), with early output groups and two gates late at
-  their clock input, against the 0.45 ns of skew across both levels.
-- Top: no layout routed. The tap plan brought the top flops to 4.59 to
-  4.94 ns at the tree with 0.447 ns of skew across both levels on release
-  1.1's lane (top-r12-2 to top-r12-5), and the route hook's clock twins then
-  spread them to 0.73 ns and more. The planned repeaters keep every
-  legalization of the pre-route repair under 50 um (largest 33.3 um in
-  top-r12-6, against 189.3 um released), and the twins of the hook after
-  the global route moved 143.9 um, which the monitor stopped.
-- Top and flat setup, skew across both levels, the own checks on the new
-  layouts, the settings crossing's bound and the release build have not run
-  on release 1.2. Release-1.1b's figures still stand: 0.071 ns, 0.073 ns,
-  0.623 ns and the 62.7 ns bound.
+- Lane setup: 0.170 ns at sign-off (lane-r12-12; release-1.1b 0.052, goal
+  0.25), on `rst_n` through `input146` into `u_lane_input/input_valid`,
+  which the ECO round cannot buffer (RSZ-0075); every other functional
+  endpoint has 0.25 ns or more. lane-r12-10 reached 0.237 ns with clock pin
+  slew over the limit, and lane-r12-11 0.119 ns with port skew over it. This
+  goal is on the pending list (`signoff/pending`).
+- Lane register spread: 0.426 ns at the slow corner after routing
+  (lane-r12-12; release-1.1b 0.439), which leaves the top 0.024 ns of the
+  0.45 ns of skew across both levels.
+- Top setup: top-r12-8 (on lane-r12-11's views) is routed, and its
+  extraction reads -1.33 ns at the slow corner before any ECO
+  (`u_density0/select_memory` to `stage7_half`: launch 5.533 ns, capture
+  5.008 ns, and a data path of 12.86 ns, round the north-west SRAM through
+  six planned repeaters and then seven `buf_2` wire repeaters), and -0.46 ns
+  on `apb_prdata[12]`. Release-1.1b's top read 0.071 ns.
+- Top clock: the subtrees are balanced on the placement estimate (every
+  unit within 4.705 to 5.098 ns at the tree of top-r12-8), but 40 clock nets
+  below the unit roots span 750 to 2,056 um, and on the global route the top
+  registers spread over 3.90 to 5.55 ns.
+- Top ECO round: it stopped in top-r12-8 with no free site for a diode near
+  `u_lane3/density_cut[1]`, after the flow's antenna repair after the
+  detailed route had crashed (signal 11), which is now left out.
+- Repeater moves: every legalization of top-r12-8 stayed under 50 um
+  (largest 48.1 um, hold repair), against 189.3 um released.
+- Not run on release 1.2: `signoff/classifier_r12.toml`, top and flat
+  setup on a final layout, skew across both levels, the own checks
+  (`make r12-check-NAME`) and their negative tests, the settings crossing on
+  the new top, and the release build. `make r12-settings-crossing` measured
+  release-1.1b's patched top (copy bound 54.4 ns, first change 82.5 ns,
+  margin 28.1 ns, against the conservative 62.7 ns of the released
+  crossing's reason) and its negative test failed with a 20 ns `pclk`, as it
+  should; the new top has not been measured. Release-1.1b's figures still
+  stand: 0.071 ns, 0.073 ns, 0.623 ns and the 62.7 ns bound.
 
-The pending list (`signoff/pending`) is empty: no check of either level
-fails. Release 1.1 leaves these items open:
+The pending list (`signoff/pending`) holds one row, release 1.2's lane setup
+goal above; no check of release 1.0 or 1.1 fails. Release 1.1 leaves these
+items open:
 
 - The ECO is a rectification, not a copy of the patched netlist's cones:
   the copied cones (runs eco-1 to eco-5) changed 23 nets of over 500 um
