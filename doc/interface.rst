@@ -33,9 +33,9 @@ Clocks and resets
 
 In scan shift mode (``scan_en`` = 1) both clocks run at 20 MHz. Shifting
 leaves every register, the run bit and the settings among them, with the
-chains' data. Before functional use, both resets are asserted for their
-minimum widths with ``scan_en`` = 0, and the model is broadcast again before
-the run bit is set.
+chains' data, and the memories with undefined words. Before functional use,
+both resets are asserted for their minimum widths with ``scan_en`` = 0. The
+model memory is then written again and broadcast before the run bit is set.
 
 Top-level ports
 ---------------
@@ -323,6 +323,7 @@ APB
 ---
 
 APB3 with wait states. Every register is 32 bits wide at a word address.
+Bits that a register does not name read 0 and are ignored on write.
 ``apb_paddr[1:0]`` is ignored. Registers in the ``pclk`` domain answer with no
 wait state. Accesses to the ``clk`` domain (addresses 0x0100 and above) pass
 through a request and acknowledge handshake and take about eight ``pclk``
@@ -353,7 +354,7 @@ Register map
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 run. Other bits read 0.
+     - bit 0 run
    * - 0x0004
      - ``STATUS``
      - RO
@@ -408,13 +409,13 @@ Register map
      - word ``w`` (0 to 511) of the model memory
 
 ``STATUS`` bits 1 to 4 come from the ``clk`` domain through synchronizers and
-lag it by up to three ``pclk`` cycles. Bit 2 also reads 0 from the end of a
+lag it by up to three ``pclk`` cycles. An ``rst_n`` pulse shorter than one
+``pclk`` cycle may not show in bit 4. Bit 2 also reads 0 from the end of a
 ``BROADCAST`` write or of ``apb_presetn`` until the synchronized
 ``model_loaded`` has been seen low, so after a completed ``BROADCAST`` write it
 reads 1 only once that broadcast has finished.
 
-``BLEND_SHIFT`` checks bits 3:0 of the written value and ignores the upper
-bits.
+The range check of a ``BLEND_SHIFT`` write looks at bits 3:0 only.
 
 ``BLEND_SHIFT`` and ``EDGE0`` to ``EDGE2`` are copied into the ``clk`` domain
 when the run bit rises there. A write to them while the block runs takes effect
@@ -511,9 +512,12 @@ Resets
   kept.
 
   While the ``clk`` domain is in reset (``STATUS`` bit 4), every access to the
-  ``clk`` domain ends with ``apb_pslverr`` and changes nothing. Accesses to
-  ``pclk`` registers work as usual. An access whose setup phase starts one
-  ``clk`` cycle or more after ``rst_n`` is sampled high completes normally.
+  ``clk`` domain ends with ``apb_pslverr`` and changes nothing. An access that
+  ``rst_n`` meets under way either gets ``apb_pslverr`` and changes nothing,
+  or completes on one side of the clearing, so a read returns the value from
+  before or after it. Accesses to ``pclk`` registers work as usual. An access
+  whose setup phase starts one ``clk`` cycle or more after ``rst_n`` is sampled
+  high completes normally.
 
 ``apb_presetn`` alone
   Clears the ``pclk`` registers, so the run bit falls and clusters are ignored
@@ -533,10 +537,11 @@ Resets
   broadcast. A new broadcast is therefore needed before the run bit can be set
   again. The memories, the node and parameter registers, the density valid
   bits and the counters are kept. Clusters already accepted are decided
-  normally. ``apb_pready`` stays low while ``apb_presetn`` is low, and an
-  access may start in the first ``pclk`` cycle after it rises. A ``clk``
-  domain access that is under way when ``apb_presetn`` is asserted may or may
-  not take effect, and it gets no response.
+  normally. ``apb_pready`` stays low while ``apb_presetn`` is low. The first
+  ``pclk`` edge that samples ``apb_presetn`` high may sample the setup phase
+  of an access. A ``clk`` domain access that is under way when
+  ``apb_presetn`` is asserted may or may not take effect, and it gets no
+  response.
 
 Where requests meet
 -------------------
@@ -691,3 +696,9 @@ the plan).
      - 2, 2
      - 
      - lane chains
+
+A ``config_*`` word that the lane registers at edge ``x`` is stored at edge
+``x + 1`` and used by every cluster that the lane registers at ``x + 1`` or
+later. Clusters registered earlier may see either the old or the new word.
+Words at addresses that a broadcast does not send are ignored. Words on the
+bus while ``rst_n`` is low may or may not be stored.

@@ -1053,10 +1053,8 @@ the top's figure is 20 or 19 of 20 control mutants from run to run. This
 specification does not define the bus address while its valid is low, so no
 test can hold it.
 
-Some rules that the lane testbench needs are not stated above, and it takes
-them as follows: a word is in use 16 edges after it is on the bus (no latency
-is specified), valid words at addresses outside the broadcast change nothing,
-and the bus stays idle while ``rst_n`` is low. It does not check the density
+The lane testbench relies on the rules for ``config_*`` words given in the
+interface note, section Lane partition ports. It does not check the density
 request fields while their valid is low, nor ``scan_out``.
 
 The project's own scripts cover what the sign-off command does not measure:
