@@ -449,6 +449,7 @@ signoff:
 -include scripts/views.mk
 -include flow/classifier/clock_targets.mk
 -include flow/classifier_eco/eco.mk
+-include flow/classifier_eco2/eco2.mk
 -include scripts/diagnosis.mk
 -include flow/lane_r12/lane_r12.mk
 -include flow/classifier_r12/repeaters.mk

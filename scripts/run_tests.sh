@@ -26,6 +26,8 @@ function_group() {
   run_step eco-function bash -c 'make eco-source && signoff run signoff/classifier_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-classifier-eco'
   run_step eco-failing-case make eco-failing-case
   run_step eco-assertion-negative make eco-assertion-negative
+  run_step eco2-function bash -c 'make eco2-source && signoff run signoff/classifier_eco2.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-classifier-eco2'
+  run_step eco2-failing-case make eco2-failing-case
 }
 
 # FLOW THROUGH GLOBAL PLACEMENT
@@ -44,7 +46,8 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in cases lane-function classifier-function eco-function eco-failing-case eco-assertion-negative lane-flow lane-early floorplan-negative classifier-synth classifier-early; do
+for name in cases lane-function classifier-function eco-function eco-failing-case eco-assertion-negative \
+            eco2-function eco2-failing-case lane-flow lane-early floorplan-negative classifier-synth classifier-early; do
   status="build/ci/$name.status"
   log="build/ci/$name.log"
   if [ -f "$status" ] && [ "$(cut -d' ' -f1 "$status")" = passed ]; then
