@@ -16,10 +16,10 @@ foreach name {CLOCK_INSERTION_MAX_NS CLOCK_SKEW_MAX_NS LANE_PIN_SPREAD_MAX_NS} {
 }
 sta::find_timing_cmd 1
 
-# REGISTER ARRIVALS
-# Every register is measured by the late arrival of the rising clk edge at its
-# clock pin, so skew compares like with like. SRAM clock pins are listed apart
-# because the limits name flops.
+# CLOCK SINK ARRIVALS
+# Every sink is measured by the late arrival of the rising clk edge at its
+# clock pin, so skew compares like with like. Insertion is judged on the flops,
+# which the limit names, and skew on every sink, the SRAM clock pins included.
 set top [sta::top_instance]
 set arrivals [dict create lane {} top {} sram {}]
 set unclocked {}
@@ -57,13 +57,18 @@ foreach level {lane top sram} {
 set flops [lsort -real -index 0 [concat [dict get $arrivals lane] [dict get $arrivals top]]]
 set earliest [lindex $flops 0 0]
 set latest [lindex $flops end 0]
-set skew [expr {$latest - $earliest}]
 puts [format "FIGURE %s_clock_insertion_min_ns %.3f" $corner $earliest]
 puts [format "FIGURE %s_clock_insertion_max_ns %.3f" $corner $latest]
-puts [format "FIGURE %s_clock_skew_ns %.3f" $corner $skew]
 if {$latest > $::env(CLOCK_INSERTION_MAX_NS)} {
   fail [format "insertion delay %.3f ns at %s, limit %s ns" $latest [lindex $flops end 1] $::env(CLOCK_INSERTION_MAX_NS)]
 }
+
+set sinks [lsort -real -index 0 [concat $flops [dict get $arrivals sram]]]
+lassign [lindex $sinks 0] earliest first
+lassign [lindex $sinks end] latest last
+set skew [expr {$latest - $earliest}]
+puts [format "FIGURE %s_clock_skew_ns %.3f" $corner $skew]
+puts "  skew from $first to $last"
 if {$skew > $::env(CLOCK_SKEW_MAX_NS)} {
   fail [format "skew across both levels %.3f ns, limit %s ns" $skew $::env(CLOCK_SKEW_MAX_NS)]
 }

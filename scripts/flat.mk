@@ -129,8 +129,11 @@ clock-report: $(LANE_SPEFS) $(TOP_SPEFS) $(FLAT_NETLISTS) $(SRAM_FLOW_LIBS)
 # the clock report on the spread of the lane pins with that lane latest. Any
 # other failure, a read error among them, does not count. The timing copy gets
 # 50 kOhm, which delays the lane by nanoseconds, and the clock copy 10 kOhm,
-# which is still a few times the spread limit.
+# which is still a few times the spread limit. A second clock copy puts
+# 200 kOhm in front of one SRAM clock pin, and the report must fail on the skew
+# across both levels with that pin latest, since SRAM pins are clk sinks.
 FLAT_NEGATIVE_LANE = u_lane1
+FLAT_NEGATIVE_SRAM = u_model/u_model_a/u_macro
 FLAT_NEGATIVE = $(FLAT_DIR)/negative
 EDIT_SPEF = sta -no_init -no_splash -exit scripts/spef_pin_resistance.tcl
 
@@ -162,3 +165,14 @@ clock-report-negative: $(LANE_SPEF_DIR)/typical.spef $(TOP_SPEF_DIR)/typical.spe
 	  grep -q '^  earliest lane pin .*, latest $(FLAT_NEGATIVE_LANE)$$' $(FLAT_NEGATIVE)/clock/typical.log || \
 	  { echo "clock-report-negative: the check failed, but not on the spread with $(FLAT_NEGATIVE_LANE) latest"; exit 1; }
 	@echo "clock-report-negative: the check failed on the spread with $(FLAT_NEGATIVE_LANE) latest, as it should"
+	@mkdir -p $(FLAT_NEGATIVE)/clock_sram/spef
+	SPEF_INPUT=$(TOP_SPEF_DIR)/typical.spef SPEF_OUTPUT=$(FLAT_NEGATIVE)/clock_sram/spef/typical.spef \
+	  SPEF_PIN=$(FLAT_NEGATIVE_SRAM):clk0 SPEF_KOHM=200 $(EDIT_SPEF)
+	@$(call flat_session,func,typical,clock_report,$(FLAT_NEGATIVE)/clock_sram/typical.log,$(FLAT_NEGATIVE)/clock_sram/spef)
+	@grep '^FIGURE\|^FAIL\|^  skew from\|^session' $(FLAT_NEGATIVE)/clock_sram/typical.log
+	@grep -qx 'CLOCK-REPORT FAIL' $(FLAT_NEGATIVE)/clock_sram/typical.log || \
+	  { echo "clock-report-negative: no CLOCK-REPORT FAIL verdict with a late SRAM pin"; exit 1; }
+	@grep -q '^FAIL skew across both levels' $(FLAT_NEGATIVE)/clock_sram/typical.log && \
+	  grep -q '^  skew from .* to $(FLAT_NEGATIVE_SRAM)/clk0$$' $(FLAT_NEGATIVE)/clock_sram/typical.log || \
+	  { echo "clock-report-negative: the check failed, but not on the skew with $(FLAT_NEGATIVE_SRAM)/clk0 latest"; exit 1; }
+	@echo "clock-report-negative: the check failed on the skew with $(FLAT_NEGATIVE_SRAM)/clk0 latest, as it should"
