@@ -54,9 +54,12 @@ if passed classifier-gds && passed eco-source; then
 fi
 
 # TOP SIGN-OFF
-# The top's levels check reads the lane's run.
+# The top's levels check reads the lane's run. It runs on half the cores
+# beside the checks below, which need it only for the view SDC check.
+signoff_pid=""
 if passed classifier-gds; then
-  run_step classifier-signoff signoff run signoff/classifier.toml -j "$cores"
+  run_step classifier-signoff signoff run signoff/classifier.toml -j "$half" &
+  signoff_pid=$!
 fi
 
 # OWN CHECKS ON THE FINAL LAYOUTS
@@ -69,6 +72,7 @@ if passed lane-gds && passed classifier-gds; then
   run_step htree-layers make htree-layers
   run_step hold-area make hold-area
   run_step views make views
+  [ -n "$signoff_pid" ] && wait "$signoff_pid"
   run_step views-sdc-check make views-sdc-check
 fi
 run_step four-state make four-state
@@ -80,24 +84,70 @@ run_step four-state make four-state
 run_step eco-failing-case make eco-failing-case
 wait
 run_step eco-rectify-negative make eco-rectify-negative
-if passed eco-layout && passed lane-signoff; then
-  run_step eco-signoff signoff run signoff/classifier_eco.toml -j "$cores"
-fi
-if passed eco-layout; then
-  run_step eco-scan-shift make eco-scan-shift
-  run_step eco-floorplan make eco-check-floorplan
-  run_step eco-floorplan-negative make eco-check-floorplan-negative
-  run_step eco-flat-timing make eco-check-flat-timing
-  run_step eco-clock-report make eco-check-clock-report
-  run_step eco-tap-arrival make eco-check-tap-arrival
-  run_step eco-htree-layers make eco-check-htree-layers
-  run_step eco-hold-area make eco-check-hold-area
-  run_step eco-views make eco-check-views
-fi
-if passed eco-signoff && passed eco-views; then
-  run_step eco-views-sdc-check make eco-check-views-sdc-check
-fi
-run_step eco-four-state make eco-four-state
+
+# RELEASE 1.1.1
+# The second functional ECO needs only release 1.1's final top. Release 1.1's
+# sign-off and checks and release 1.1.1's layout, sign-off and checks run as
+# two groups side by side, each sign-off on half the cores.
+run_step eco2-source make eco2-source
+run_step eco2-synth make eco2-synth NUM_CORES="$cores"
+run_step eco2-failing-case make eco2-failing-case
+
+release_1_1() {
+  if passed eco-layout && passed lane-signoff; then
+    run_step eco-signoff signoff run signoff/classifier_eco.toml -j "$half"
+  fi
+  if passed eco-layout; then
+    run_step eco-scan-shift make eco-scan-shift
+    run_step eco-floorplan make eco-check-floorplan
+    run_step eco-floorplan-negative make eco-check-floorplan-negative
+    run_step eco-flat-timing make eco-check-flat-timing
+    run_step eco-clock-report make eco-check-clock-report
+    run_step eco-tap-arrival make eco-check-tap-arrival
+    run_step eco-htree-layers make eco-check-htree-layers
+    run_step eco-hold-area make eco-check-hold-area
+    run_step eco-views make eco-check-views
+  fi
+  if passed eco-signoff && passed eco-views; then
+    run_step eco-views-sdc-check make eco-check-views-sdc-check
+  fi
+  run_step eco-four-state make eco-four-state
+}
+
+release_1_1_1() {
+  if passed eco-layout; then
+    run_step eco2-layout make eco2-layout NUM_CORES="$cores"
+  fi
+  if passed eco2-layout && passed eco2-synth && passed lane-signoff; then
+    run_step eco2-signoff signoff run signoff/classifier_eco2.toml -j "$half"
+  fi
+  if passed eco2-layout; then
+    run_step eco2-scan-shift make eco2-scan-shift
+    run_step eco2-floorplan make eco2-check-floorplan
+    run_step eco2-floorplan-negative make eco2-check-floorplan-negative
+    run_step eco2-flat-timing make eco2-check-flat-timing
+    run_step eco2-flat-timing-negative make eco2-check-flat-timing-negative
+    run_step eco2-clock-report make eco2-check-clock-report
+    run_step eco2-clock-report-negative make eco2-check-clock-report-negative
+    run_step eco2-tap-arrival make eco2-check-tap-arrival
+    run_step eco2-tap-arrival-negative make eco2-check-tap-arrival-negative
+    run_step eco2-htree-layers make eco2-check-htree-layers
+    run_step eco2-htree-layers-negative make eco2-check-htree-layers-negative
+    run_step eco2-hold-area make eco2-check-hold-area
+    run_step eco2-hold-area-negative make eco2-check-hold-area-negative
+    run_step eco2-views make eco2-check-views
+  fi
+  if passed eco2-signoff && passed eco2-views; then
+    run_step eco2-views-sdc-check make eco2-check-views-sdc-check
+    run_step eco2-views-sdc-check-negative make eco2-check-views-sdc-check-negative
+  fi
+  run_step eco2-four-state make eco2-four-state
+  run_step eco2-four-state-negative make eco2-four-state-negative
+}
+
+release_1_1 &
+release_1_1_1 &
+wait
 
 # SUMMARY
 failed=0
@@ -106,7 +156,11 @@ for name in lane-gds lane-abstract lane-signoff classifier-gds classifier-signof
             eco-source eco-failing-case eco-rectify-negative eco-layout eco-signoff eco-scan-shift eco-floorplan \
             eco-floorplan-negative eco-flat-timing \
             eco-clock-report eco-tap-arrival eco-htree-layers eco-hold-area eco-views eco-views-sdc-check \
-            eco-four-state; do
+            eco-four-state eco2-source eco2-synth eco2-failing-case eco2-layout eco2-signoff eco2-scan-shift \
+            eco2-floorplan eco2-floorplan-negative eco2-flat-timing eco2-flat-timing-negative eco2-clock-report \
+            eco2-clock-report-negative eco2-tap-arrival eco2-tap-arrival-negative eco2-htree-layers \
+            eco2-htree-layers-negative eco2-hold-area eco2-hold-area-negative eco2-views eco2-views-sdc-check \
+            eco2-views-sdc-check-negative eco2-four-state eco2-four-state-negative; do
   log="$out/$name.log"
   if passed "$name"; then
     echo "PASS $name in $(cut -d' ' -f2 "$out/$name.status") s"

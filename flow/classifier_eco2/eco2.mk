@@ -46,8 +46,16 @@ eco2-synth: $(ECO2_BUILD)/synth.done
 # with this patch's edits (flow/classifier_eco2/edits.tcl), the same routing
 # window round the new cells, no timing margin and four router threads. The
 # last markers and detours are mended as in release 1.1, and the flow's final
-# report and GDS run on it as the variant patch2.
+# report and GDS run on it as the variant patch2. The round writes a final
+# router report only when its passes leave markers, so the fix stage reads the
+# last report that the round wrote.
 TOP_PATCH2 = build/classifier/results/sky130hd/classifier/patch2
+
+# On release 1.1's top at the slow corner the registers of both levels arrive
+# at 4.561 to 5.184 ns and two SRAM clock pins later: u_density0's clk1 at
+# 5.307 ns and u_density3's clk0 at 5.217 ns. Each loses the delay stage that
+# drives it.
+ECO2_SRAM_STAGES = htree_delay_u_density0_u_sram_u_macro_clk1_1 htree_delay_u_density3_u_sram_u_macro_clk0_1
 ECO2_INPUT = $(ECO2_BUILD)/input
 ECO2_INPUT_SPEFS = $(ECO2_INPUT)/slow.spef $(ECO2_INPUT)/fast.spef
 
@@ -69,7 +77,8 @@ $(ECO2_BUILD)/layout.done: $(ECO_BUILD)/layout.done $(ECO_FILES) flow/classifier
 	  ECO_REPAIR_DESIGN_ARGS="-slew_margin 10" ECO_REPAIR_TIMING_ARGS=-skip_buffer_removal \
 	  DONT_USE_CELLS="$(call TOP_SETTING,DONT_USE_CELLS)" \
 	  FILL_CELLS="$(call TOP_SETTING,FILL_CELLS)" openroad -no_init -threads $(ECO_THREADS) -exit flow/classifier_eco/patch_eco.tcl > $(TOP_PATCH2)/eco.log 2>&1
-	FIX_DB=$(TOP_PATCH2)/6_1_fill.odb FIX_LAST_REPORT=$(TOP_PATCH2)/eco_route_drc_final.rpt \
+	FIX_DB=$(TOP_PATCH2)/6_1_fill.odb FIX_LAST_REPORT=$$(ls $(TOP_PATCH2)/eco_route_drc_final.rpt 2>/dev/null || \
+	                                                     ls $(TOP_PATCH2)/eco_route_drc_*_*.rpt | sort -V | tail -n 1) \
 	  FIX_CELLS=$(TOP_PATCH2)/patch_cells.txt FIX_GUIDE_MARGIN_UM=5 \
 	  FIX_REPORT=$(TOP_PATCH2)/eco_route_drc_fix.rpt ECO_ROUTING_TCL=flow/classifier/eco_routing.tcl ECO_DRT_ITERATIONS=40 \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_FLOW_LIBS)" \

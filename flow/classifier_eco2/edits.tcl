@@ -60,7 +60,7 @@ foreach unit {0 1 2 3} {
   if {![regexp {__and3b_[0-9]+$} [[$gate getMaster] getName]]} {
     utl::error FLW 1204 "ECO 2: [$register getName] is fed by [[$gate getMaster] getName], not an and3b."
   }
-  expect_source $gate A_N "u_bridge/write*"
+  expect_source $gate A_N "u_bridge/*write*"
   set valid [expect_source $gate C "u_bridge/window_valid?$unit?*"]
   expect_source $gate B "u_reset/*"
   [$gate findITerm B] disconnect
@@ -72,6 +72,7 @@ foreach unit {0 1 2 3} {
 # SRAM CLOCK STAGES
 # Each named stage is the last clkbuf_2 of an SRAM clock pin's delay chain.
 # The pin takes the stage's input net, and the stage and its net are removed.
+# Tree cells are held against repair, so the hold is lifted first.
 foreach name $::env(ECO2_SRAM_STAGES) {
   set stage [$block findInst $name]
   if {$stage eq "NULL" || ![regexp {__clkbuf_} [[$stage getMaster] getName]]} {
@@ -92,6 +93,8 @@ foreach name $::env(ECO2_SRAM_STAGES) {
   set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
   $pin disconnect
   $pin connect $input
+  $stage setDoNotTouch 0
+  $output setDoNotTouch 0
   odb::dbInst_destroy $stage
   odb::dbNet_destroy $output
   lappend ::eco_reroute [$input getName]
