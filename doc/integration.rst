@@ -15,8 +15,8 @@ release 1.0 (lane-18's layout) and the ECO'd top: release 1.0's top (top-31
 with its ECO round) with the settings held against ``apb_presetn``, made as a
 functional ECO (runs/settings_eco.rst). Both levels end SIGNOFF PASS in
 release-1.1b's build (and in release-1.1's, which gave the same figures). The sections below give release 1.0's figures where
-they were not measured again; the next section gives what release 1.1
-changes.
+they were not measured again; the next sections give what releases 1.1 and
+1.1.1 change.
 
 Release 1.1
 -----------
@@ -69,6 +69,38 @@ changes for the chip, from run release-1.1b:
 The top's cell count grows by 99 instances (82 cells of the patch, seven
 repair buffers, ten antenna diodes), and its cell area by 871 um2 to
 277,621 um2.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is a second functional ECO on release 1.1's top
+(runs/window_read_eco.rst). ``make eco2-check-views`` writes its views into
+``build/eco2/views`` from
+``build/classifier/results/sky130hd/classifier/patch2/6_final.odb``. Ports,
+pins, pin order, outline and the placement of every release 1.1 cell are
+unchanged, apart from two SRAM clock delay stages that are removed. Its
+configuration ends SIGNOFF PASS on run eco2-3's build; the whole ``make
+signoff`` from a clean checkout has not run on it yet. What changes for the
+chip, from run eco2-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1.1
+     - Release 1.1
+   * - density window read that ``rst_n`` meets
+     - PSLVERR, the bin's word or zero (interface note, section Resets)
+     - could return the word of the unit's earlier read, with no error
+   * - skew over every ``clk`` sink, slow, typical, fast
+     - 0.623, 0.326, 0.198 ns
+     - 0.746, 0.378, 0.230 ns
+   * - SRAM clock pins, slow
+     - 4.794 to 5.104 ns
+     - 4.794 to 5.307 ns
+   * - setup, slow; hold, fast; power (sign-off)
+     - 0.071 ns; 0.036 ns; 134.01 mW
+     - the same
 
 Views
 -----
@@ -669,7 +701,9 @@ the six taps for the top's own registers and gives the trunk, crossbar and
 legs a rule of twice the default width and spacing on met4 and met5 (0.6 um
 on met4, 3.2 um on met5). The tree builder makes the top's own subtrees below
 the taps, and ``flow/classifier/clock_subtrees.tcl`` delays each of them, and
-each SRAM clock pin, to the lanes' mean register arrival.
+each SRAM clock pin, to the lanes' mean register arrival. Release 1.1.1 takes
+out the stage that drives ``u_density0``'s ``clk1`` and ``u_density3``'s
+``clk0``, which came later than every register after routing.
 
 The wires of the trunk, the crossbar and the legs are drawn by
 ``flow/classifier/htree_wires.tcl`` before the global route, not left to the
@@ -790,8 +824,9 @@ extracted parasitics of release-1.0, in ns:
      - 0.028
 
 ``make clock-report`` times both levels flat and measures every clock pin on
-``clk``. Insertion and skew count the registers of both levels, and the SRAM
-clock pins are listed apart (release-1.0, in ns).
+``clk``. Insertion counts the registers of both levels, and the skew across
+both levels every ``clk`` sink, the SRAM clock pins included (release 1.1.1,
+run eco2-3, in ns).
 
 .. list-table::
    :header-rows: 1
@@ -800,21 +835,21 @@ clock pins are listed apart (release-1.0, in ns).
      - Lane registers
      - Top registers
      - SRAM clock pins
-     - Skew, registers of both levels (limit 0.7)
+     - Skew, every ``clk`` sink (limit 0.7)
    * - slow
-     - 4.560 to 5.075
-     - 4.628 to 5.183
-     - 4.793 to 5.308
+     - 4.561 to 5.076
+     - 4.629 to 5.184
+     - 4.794 to 5.104
      - 0.623
    * - typical
      - 2.529 to 2.819
      - 2.564 to 2.855
-     - 2.626 to 2.908
+     - 2.626 to 2.794
      - 0.326
    * - fast
-     - 1.694 to 1.887
-     - 1.709 to 1.892
-     - 1.754 to 1.925
+     - 1.695 to 1.887
+     - 1.709 to 1.893
+     - 1.754 to 1.850
      - 0.198
 
 The insertion limit is 6.0 ns from the pin to any register. Every figure

@@ -784,11 +784,11 @@ clock pins.
   The buffers are placed with their inputs clear of the met4 straps, and the
   legs' loads with their inputs on the leg's column.
 - ``make tap-arrival`` reports the arrival at each lane pin at each corner,
-  ``make clock-report`` the insertion and skew of both levels, and
-  ``make htree-layers`` the tree's wires by layer. The run record make
-  signoff from a clean checkout keeps their excerpts from release 1.0
-  (section release-1.0): lane pin spread 0.076 ns slow, no H-tree wire below
-  met4, skew 0.623 ns slow.
+  ``make clock-report`` the insertion of both levels and the skew over every
+  ``clk`` sink, the SRAM clock pins included, and ``make htree-layers`` the
+  tree's wires by layer. Release 1.1.1 (run eco2-3) has a lane pin spread of
+  0.076 ns and a skew of 0.623 ns at the slow corner, and no H-tree wire
+  below met4. Release 1.0 had 0.747 ns of skew with the SRAM clock pins.
 
 The top's registers and the SRAM clock pins hang on clock-tree subtrees
 that start at the crossbar ends and the legs. Their latency is matched to the

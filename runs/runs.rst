@@ -902,3 +902,33 @@ figure at global routing, then sign-off's.
      - not routed
      - not judged
      - Release 1.2 top: the tap plan
+   * - eco2-1
+     - top, 6
+     - release 1.1.1's ECO stage as a dry run on release 1.0's final top: stopped at ODB-0362 on a ``dont_touch`` SRAM clock stage, then clean once the edits lift it; not kept
+     - not read
+     - not read
+     - not read
+     - not judged
+     - 0 markers (second try)
+     - not judged
+     - Window read ECO
+   * - eco2-2
+     - top, 6
+     - ``make eco2-layout`` on release 1.1's top: round clean, fix stage stopped (FLW-1120, no final router report after a round with no markers)
+     - not read
+     - not read
+     - not read
+     - not judged
+     - 0 markers
+     - not judged
+     - Window read ECO
+   * - eco2-3
+     - top, 6
+     - ``make eco2-layout`` with the fix stage on the round's last report; sign-off of release 1.1.1
+     - sign-off 0.070855 (slow)
+     - sign-off 0
+     - sign-off 0.036369 (fast)
+     - not judged
+     - sign-off drc and lvs pass
+     - 277,611 (sign-off's cell area)
+     - Window read ECO

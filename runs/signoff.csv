@@ -31,6 +31,22 @@ classifier_eco,setup_slack_ns,0.071084
 classifier_eco,synth_cells,11350
 classifier_eco,timed_endpoints,15520
 classifier_eco,wire_length_um,2.41918e+06
+classifier_eco2,bench_decisions_per_us,320.64
+classifier_eco2,bench_latency_cycles,12
+classifier_eco2,bench_latency_spread_cycles,0
+classifier_eco2,cell_area_um2,277611
+classifier_eco2,core_area_um2,5.88839e+06
+classifier_eco2,die_area_um2,5.99075e+06
+classifier_eco2,excepted_endpoints,518
+classifier_eco2,exceptions,12
+classifier_eco2,hold_slack_ns,0.036369
+classifier_eco2,max_delays_ns,73.425
+classifier_eco2,period_ns,12.475
+classifier_eco2,power_mw,134.005
+classifier_eco2,setup_slack_ns,0.070855
+classifier_eco2,synth_cells,11355
+classifier_eco2,timed_endpoints,15520
+classifier_eco2,wire_length_um,2.4191e+06
 lane,bench_decisions_per_us,320.64
 lane,bench_latency_cycles,12
 lane,bench_latency_spread_cycles,0

@@ -20,13 +20,39 @@ the bands between them. The release build drew it again byte for byte. The
 routed lane and the top's placement are in `doc/images` beside it, with the
 ECO'd top of release 1.1 (`classifier_eco_routed.png`, which differs from
 this picture only in the register block, and `classifier_eco_registers.png`,
-that block below the north-west SRAM) from run release-1.1b.
+that block below the north-west SRAM) from run release-1.1b, and the top of
+release 1.1.1 (`classifier_eco2_routed.png`, run eco2-3).
 
 ## Status
 
-**Release 1.2** is in progress: it is to take back timing margin at both
-levels by physical work alone, on release 1.1's function. It is not signed
-off, and release 1.1 stays the released design. Its first step is the
+**Release 1.1.1** is release 1.1 with two faults mended by a second
+functional ECO on release 1.1's routed top (runs/window_read_eco.rst), and
+it is the sources of commit 5f2792a. It is not yet signed off: its configuration ends SIGNOFF PASS with `--release` and
+every own check passes on the build of run eco2-3, but the whole `make
+signoff` from a clean checkout has not run on it. Release 1.1 stays the
+signed-off design until it does.
+
+- A density window read that `rst_n` met could return an earlier read's word
+  with no error. The patch `eco/window_read.patch`, applied after release
+  1.1's, takes `window_read_taken` out of the `rst_n` reset, and the bench
+  gains `test=reset_window_read`. `make eco2-failing-case` shows release
+  1.1's RTL failing that run alone (five wrong answers); the patched RTL and
+  the ECO netlist (sign-off's gatesim) pass it.
+- The clock report now takes the skew across both levels over every `clk`
+  sink, the SRAM clock pins included. Release 1.1's top reads 0.746 ns at the
+  slow corner that way, over the 0.7 ns limit. The ECO takes out the delay
+  stage in front of the two SRAM clock pins that came later than every
+  register, which brings the skew to 0.623 ns.
+- The layout edit adds no cell: four gates have one input moved
+  (`flow/classifier_eco2/edits.tcl`), two clock stages are removed, and 12
+  nets are routed again (`make eco2-layout`).
+- `signoff run signoff/classifier_eco2.toml` ends SIGNOFF PASS with setup
+  0.071 ns, hold 0.036 ns and 134.01 mW, the lane being release 1.0's.
+
+**Release 1.2** is unfinished and set aside while release 1.1.1 mends release
+1.1's faults. It is to take back timing margin at both levels by physical
+work alone, on release 1.1's function, and it is not signed off. Its first
+step is the
 diagnosis of release-1.1b's layouts (runs/release_1_2_diagnosis.rst,
 `make diagnosis` and `make diagnosis-repeaters`).
 
@@ -163,27 +189,29 @@ top's timing in the flow rests on the lane's abstract, so both are estimates.
 | Lane setup, slow corner, extracted | not negative | 0.052 ns | release-1.0 lane sign-off |
 | Lane hold, extracted | not negative | 0.040 ns fast | release-1.0 lane sign-off |
 | Lane slew, capacitance, port buffers | Liberty's limits | none over; both `scan_in` ports buffered (buf_16) | release-1.0 lane sign-off |
-| Top setup and hold, extracted | not negative | setup 0.071 ns (slow), hold 0.036 ns (fast), both modes (release 1.0: 0.082 and 0.036) | release-1.1b sign-off of the ECO'd top |
-| Top slew and capacitance | 0.75 ns and Liberty's limits | none over at any corner (electrical 19 of 19) | release-1.1b sign-off of the ECO'd top |
-| Top power on the workload | reported | 134.01 mW (106.27 mW of it in the macros), each lane at the 12.25 mW of its own run | release-1.1b sign-off of the ECO'd top |
-| H-tree on met4 and met5 | only, drops to the buffer pins aside | met4 and met5 only: no wire piece of the eight H-tree nets below met4 (the check allows 1 um) | `make eco-check-htree-layers`, release-1.1b |
+| Top setup and hold, extracted | not negative | setup 0.071 ns (slow), hold 0.036 ns (fast), both modes (release 1.1 the same; release 1.0: 0.082 and 0.036) | eco2-3 sign-off of release 1.1.1 |
+| Top slew and capacitance | 0.75 ns and Liberty's limits | none over at any corner (electrical 19 of 19) | eco2-3 sign-off of release 1.1.1 |
+| Top power on the workload | reported | 134.01 mW, each lane at the 12.25 mW of its own run (release 1.1 the same) | eco2-3 sign-off of release 1.1.1 |
+| H-tree on met4 and met5 | only, drops to the buffer pins aside | met4 and met5 only: no wire piece of the eight H-tree nets below met4 (the check allows 1 um) | `make eco2-check-htree-layers`, eco2-3 |
 | Lane starting utilization | 50% | 51.8% with a tie cell for each load | lane-14 placement |
-| Top starting utilization, flat measure | 46% | 46.9%, and 46.9% for the ECO'd top (release 1.0's placed top and the 871 um2 that the ECO added) | `make check-floorplan`, the placement of top-27, top-29, top-31, release-1.0, release-1.1 and release-1.1b; `make eco-check-floorplan`, release-1.1b |
-| Channel between west and east lanes | at most 25 um | 24.84 um | `make check-floorplan`, the placement of top-27, top-29, top-31, release-1.0, release-1.1 and release-1.1b; `make eco-check-floorplan`, release-1.1b |
-| Clock insertion from the pin to any flop | at most 6.0 ns | 4.561 to 5.184 ns at the slow corner (2.529 to 2.855 typical, 1.695 to 1.893 fast), registers of both levels | `make eco-check-clock-report`, release-1.1b |
-| Skew across both levels | at most 0.7 ns | 0.623 ns slow, 0.326 ns typical, 0.198 ns fast | `make eco-check-clock-report`, release-1.1b |
-| Spread at the four lane clock pins | at most 0.15 ns | 0.076 ns slow, 0.041 ns typical, 0.028 ns fast, routed | `make eco-check-clock-report` and `make eco-check-tap-arrival`, release-1.1b |
-| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.121 ns, spine to lane 0.127 ns (fast, both modes); setup 8.095 and 6.003 ns (slow); whole design: hold 0.025 ns fast, setup 0.073 ns slow | `make eco-check-flat-timing`, release-1.1b |
-| Hold buffer area | under 8% of cell area | 0.16%, the top's own share 0.78% | `make eco-check-hold-area`, release-1.1b |
-| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.16 mV); top 0.285% (5.13 mV), fed at the 176 met5 strap ends of each net | release-1.0 lane sign-off, release-1.1b sign-off of the ECO'd top |
+| Top starting utilization, flat measure | 46% | 46.9%, and 46.9% for the top of release 1.1.1 (release 1.0's placed top and the cells that both ECOs added) | `make check-floorplan`, the placement of top-27, top-29, top-31, release-1.0, release-1.1 and release-1.1b; `make eco2-check-floorplan`, eco2-3 |
+| Channel between west and east lanes | at most 25 um | 24.84 um | `make check-floorplan`, the placement of top-27, top-29, top-31, release-1.0, release-1.1 and release-1.1b; `make eco2-check-floorplan`, eco2-3 |
+| Clock insertion from the pin to any flop | at most 6.0 ns | 4.561 to 5.184 ns at the slow corner (2.529 to 2.855 typical, 1.695 to 1.893 fast), registers of both levels | `make eco2-check-clock-report`, eco2-3 |
+| Skew across both levels | at most 0.7 ns | over every `clk` sink, the SRAM clock pins included: 0.623 ns slow, 0.326 ns typical, 0.198 ns fast (release 1.1: 0.746 ns slow, 0.378 ns typical, 0.230 ns fast, over the limit at slow; 0.623 ns slow without the SRAM pins) | `make eco2-check-clock-report`, eco2-3; `make eco-check-clock-report` on release 1.1's top of the same build |
+| Spread at the four lane clock pins | at most 0.15 ns | 0.076 ns slow, 0.041 ns typical, 0.028 ns fast, routed | `make eco2-check-clock-report` and `make eco2-check-tap-arrival`, eco2-3 |
+| Hold on lane-to-spine and spine-to-lane paths, both corners | not negative | lane to spine 0.121 ns, spine to lane 0.127 ns (fast, both modes); setup 8.095 and 6.003 ns (slow); whole design: hold 0.025 ns fast, setup 0.073 ns slow | `make eco2-check-flat-timing`, eco2-3 |
+| Hold buffer area | under 8% of cell area | 0.16%, the top's own share 0.78% | `make eco2-check-hold-area`, eco2-3 |
+| Static IR drop | 1% lane, 2% top (3% in all) | lane 0.009% (0.16 mV); top 0.285% (5.13 mV), fed at the 176 met5 strap ends of each net | release-1.0 lane sign-off, eco2-3 sign-off of release 1.1.1 (release 1.1 the same) |
 | Lane power on the workload | reported | 12.25 mW (6.18 mW of it clock) | release-1.0 lane sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.3% (the empty default of the APB register decode is missed); the check passes in CI | earlier coverage run on the frozen RTL; `make test` |
 | Mutants caught, lane and top | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 with the lane testbench (29/30 and 18/20 without it); top 30/30 and 19/20 or 20/20 | `make test` |
-| No control output unknown after reset | four-state RTL simulation | passes | `make four-state` |
-| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed; the `pclk` chain now 136 registers with `settings_reset` | `make eco-scan-shift` on the routed lane and the ECO'd top, release-1.1b |
-| View SDCs read without the `signoff` command | worst slack of each mode as sign-off's, at every corner | 24 of 24 within 5 ps at the slow, typical and fast corners, largest difference 2.1 ps (top, func setup at slow) | `make eco-check-views-sdc-check`, release-1.1b |
+| No control output unknown after reset | four-state RTL simulation | passes on the released RTL and on release 1.1.1's | `make four-state`, `make eco2-four-state` (eco2-3) |
+| Every scan chain shifts | full scan, 12 chains, none mixing clocks | 12 of 12 flushed; the `pclk` chain 136 registers with `settings_reset` | `make eco2-scan-shift` on the routed lane and the top of release 1.1.1, eco2-3 |
+| View SDCs read without the `signoff` command | worst slack of each mode as sign-off's, at every corner | 24 of 24 within 5 ps at the slow, typical and fast corners, largest difference 2.1 ps (top, func setup at slow) | `make eco2-check-views-sdc-check`, eco2-3 (release-1.1b the same) |
 | ECO size | at most 130 cells added, none removed, at most 1,000 nets routed again (set from the patch before its route) | 89 added, none removed or resized, 697 nets | release-1.1b sign-off of the ECO'd top |
 | The new case against the hazard of design review row E1 | fails on release 1.0's RTL, passes on the patched RTL and on the ECO netlist | released RTL fails `test=presetn_start` at a 20.9 ns `clk` period only; the patched RTL and the ECO netlist (gatesim, four start states) pass both runs | `make eco-failing-case` and the ECO's sign-off, release-1.1b |
+| ECO size, release 1.1.1 | at most 20 cells added, 2 removed, at most 200 nets routed again (set from the patch before its route) | none added, 2 removed (the SRAM clock stages), 12 nets | eco2-3 sign-off of release 1.1.1 |
+| A density window read that `rst_n` meets | PSLVERR, the bin's word or zero, never another word | release 1.1's RTL fails `test=reset_window_read` alone (5 of 155 reads return the earlier read's word); the patched RTL and the ECO netlist (gatesim) pass it | `make eco2-failing-case` and the sign-off of release 1.1.1, eco2-3 |
 
 ## Using the repository
 
@@ -196,8 +224,8 @@ macros, Python 3, and rumur (Debian package) for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: case regeneration check, `signoff run --only lock,design,bench,coverage,mutants` at both levels and for release 1.1's patched top, `make eco-failing-case`, `make eco-assertion-negative`, the lane through global placement with its checks, `signoff run --early` at both levels, the floorplan check and its negative test |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each level and every check below on the final layouts, then builds release 1.1's ECO on the released top and runs its sign-off and the same checks on it (`scripts/signoff_all.sh`) |
+| `make test` | the CI test: case regeneration check, `signoff run --only lock,design,bench,coverage,mutants` at both levels and for the patched tops of releases 1.1 and 1.1.1, `make eco-failing-case`, `make eco-assertion-negative`, `make eco2-failing-case`, the lane through global placement with its checks, `signoff run --early` at both levels, the floorplan check and its negative test |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each level and every check below on the final layouts, then builds release 1.1's ECO on the released top and release 1.1.1's on that, and runs the sign-off of each and the same checks with their negative tests on release 1.1.1 (`scripts/signoff_all.sh`) |
 | `make views` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, and an SDC for each mode and corner with every port delay fixed (see doc/integration.rst) |
 | `make views-sdc-check`, `make views-sdc-check-negative` | the view SDCs read in a plain `sta` on the views' netlist and SPEF, worst slack of each mode at the slow, typical and fast corners against sign-off's within 5 ps, and the check's failure on a changed port delay |
 | `make model` | the Murphi model check of the density pipeline (outside CI) |
@@ -210,7 +238,7 @@ macros, Python 3, and rumur (Debian package) for `make model`.
 | `make spef` | OpenRCX parasitics of both final layouts, one file per corner |
 | `make check-floorplan`, `make check-floorplan-negative` | floorplan and scan targets on the placed databases (`scripts/check_floorplan.tcl`, which also reads a final layout against the placed database that it starts from), and the check's failure on a wrong routing layer |
 | `make flat-timing`, `make flat-timing-negative` | flat timing of both levels with each lane's parasitics on its instance, worst setup and hold on lane-to-spine and spine-to-lane paths, and the check's failure on a delayed lane clock |
-| `make clock-report`, `make clock-report-negative` | clock insertion and skew across both levels and the spread at the lane clock pins, at every corner, and the check's failure on a delayed lane clock |
+| `make clock-report`, `make clock-report-negative` | clock insertion of the registers of both levels, skew across both levels over every `clk` sink (the SRAM clock pins included) and the spread at the lane clock pins, at every corner, and the check's failure on a delayed lane clock and on a delayed SRAM clock pin |
 | `make tap-arrival`, `make tap-arrival-negative` | the H-tree's arrival at each lane clock pin, one corner per session, and the report's failure on a lengthened leg |
 | `make htree-layers`, `make htree-layers-negative` | the H-tree's trunk, crossbar and legs on met4 and met5 only (no piece below met4 over 1 um), and the check's failure on a leg moved to met2 |
 | `make hold-area`, `make hold-area-negative` | hold cell area of the whole design against the 8% limit, with the top's own share, and the check's failure on a lane with 15% hold cells |
@@ -236,6 +264,12 @@ macros, Python 3, and rumur (Debian package) for `make model`.
 | `make r12-check-NAME`, `make r12-check-NAME-negative` | the project's checks and their negative tests on the release 1.2 layouts, outputs under `build/release_1_2`, the clock report at 0.45 ns (`flow/classifier_r12/checks.mk`); `make r12-check-floorplan` reads both levels' final layouts |
 | `make r12-settings-crossing`, `make r12-settings-crossing-negative` | when the `clk` side copies the settings after the edge that sets the run bit, against when they can first change (`scripts/settings_crossing.tcl`), on a routed top at the slow corner, and the measure's failure with a 20 ns `pclk`; `CROSSING_TOP_DB`, `CROSSING_TOP_SPEF` and `CROSSING_LANE_LIB` name another layout |
 | `make eco-pictures` | the pictures of the ECO'd top in `doc/images`: the whole top and the register block where the patch lies |
+| `make eco2-source`, `make eco2-synth` | release 1.1.1: `eco/window_read.patch` applied after release 1.1's patch to a copy in `build/eco2/src`, with its design file, and the top's synthesis on it |
+| `make eco2-failing-case` | the new bench on release 1.1's RTL, which must fail `test=reset_window_read` and pass every other run |
+| `make eco2-layout` | release 1.1.1's ECO on release 1.1's final top (`flow/classifier_eco2`): four gates reconnected, two SRAM clock stages removed, the changed nets routed again (variant `patch2`) |
+| `signoff run signoff/classifier_eco2.toml` | sign-off of release 1.1.1's top: the locked top limits, the patched copy as the design, a [frozen] table that starts at release 1.1's final top, and size goals |
+| `make eco2-check-NAME`, `make eco2-check-NAME-negative`, `make eco2-scan-shift`, `make eco2-four-state`, `make eco2-four-state-negative`, `make eco2-check-floorplan`, `make eco2-check-floorplan-negative` | the project's checks and their negative tests on release 1.1.1's top, outputs under `build/eco2` |
+| `make eco2-pictures` | the picture of release 1.1.1's top in `doc/images` |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
 `build/` holds every result and is not committed.
@@ -298,9 +332,29 @@ figures and what limits them:
   should; the new top has not been measured. Release-1.1b's figures still
   stand: 0.071 ns, 0.073 ns, 0.623 ns and the 62.7 ns bound.
 
+Release 1.1.1 leaves these items open:
+
+- The whole `make signoff` from a clean checkout has not run with release
+  1.1.1 in it. Run eco2-3's build was started empty from a clean checkout
+  and made by make targets in steps: release 1.0's lane and top, release
+  1.1's ECO and release 1.1.1's ECO, then the sign-off runs and own checks
+  of release 1.1.1 (runs/window_read_eco.rst). Release 1.0's and release
+  1.1's own sign-off runs and checks were not run again on it, apart from
+  the lane's sign-off and the clock report of both tops. `make signoff` now
+  runs release 1.1's and release 1.1.1's sign-off and checks side by side,
+  and the top's sign-off beside release 1.0's checks; that order has not
+  run yet.
+- `test=reset_window_read` covers density window reads alone. In a
+  simulation without delays each synchronizer takes exactly two edges, so
+  the `pclk` phase does not move the offset at which release 1.1 fails.
+- The scan shift check's negative test was not run on release 1.1.1's top.
+
 The pending list (`signoff/pending`) holds one row, release 1.2's lane setup
-goal above; no check of release 1.0 or 1.1 fails. Release 1.1 leaves these
-items open:
+goal above. With the SRAM clock pins counted, the clock report fails on the
+tops of releases 1.0 and 1.1 (0.747 and 0.746 ns of skew at the slow corner,
+`make clock-report` and `make eco-check-clock-report` on eco2-3's build);
+release 1.1.1 mends it. No other check of release 1.0, 1.1 or 1.1.1 fails.
+Release 1.1 leaves these items open:
 
 - The ECO is a rectification, not a copy of the patched netlist's cones:
   the copied cones (runs eco-1 to eco-5) changed 23 nets of over 500 um
