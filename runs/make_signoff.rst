@@ -623,3 +623,92 @@ Not run in this build: ``make model``; ``make scan-shift-negative``, which
 breaks a lane chain and ran on release 1.0's layouts only; ``signoff run
 signoff/classifier.toml --release`` for release 1.0's top, which release 1.1
 does not hand off.
+
+eco2-3b: ``make signoff`` at 60dce9a, on eco2-3's build
+-------------------------------------------------------
+
+The build of run eco2-3 was begun empty this session from a clean checkout
+of 5d76b1d, and its layouts were made by make targets in steps: release
+1.0's lane and top, release 1.1's ECO and then release 1.1.1's
+(runs/window_read_eco.rst). ``make signoff NUM_CORES=12`` at 60dce9a then
+found every layout current and ran every sign-off and own check, with the
+new grouping (the top's sign-off beside release 1.0's checks, release 1.1's
+and release 1.1.1's sign-off and checks side by side), in 63 minutes. This is
+not a clean-checkout run of ``make signoff``: its flows ran before it, by
+their own targets. Summary that the script printed (times in seconds)::
+
+   PASS lane-gds in 4 s
+   PASS lane-abstract in 4 s
+   PASS lane-signoff in 606 s
+   PASS classifier-gds in 7 s
+   PASS classifier-signoff in 1019 s
+   PASS scan-shift in 160 s
+   PASS floorplan in 11 s
+   PASS flat-timing in 134 s
+   FAIL clock-report, see build/signoff_all/clock-report.log
+   PASS tap-arrival in 36 s
+   PASS htree-layers in 1 s
+   PASS hold-area in 4 s
+   PASS views in 265 s
+   PASS views-sdc-check in 88 s
+   PASS four-state in 2 s
+   PASS eco-source in 0 s
+   PASS eco-failing-case in 29 s
+   PASS eco-rectify-negative in 3 s
+   PASS eco-layout in 8 s
+   PASS eco-signoff in 1112 s
+   PASS eco-scan-shift in 155 s
+   PASS eco-floorplan in 11 s
+   PASS eco-floorplan-negative in 21 s
+   PASS eco-flat-timing in 136 s
+   FAIL eco-clock-report, see build/signoff_all/eco-clock-report.log
+   PASS eco-tap-arrival in 38 s
+   PASS eco-htree-layers in 2 s
+   PASS eco-hold-area in 6 s
+   PASS eco-views in 293 s
+   PASS eco-views-sdc-check in 95 s
+   PASS eco-four-state in 1 s
+   PASS eco2-source in 0 s
+   PASS eco2-synth in 1 s
+   PASS eco2-failing-case in 23 s
+   PASS eco2-layout in 8 s
+   PASS eco2-signoff in 1108 s
+   PASS eco2-scan-shift in 156 s
+   PASS eco2-floorplan in 11 s
+   PASS eco2-floorplan-negative in 19 s
+   PASS eco2-flat-timing in 142 s
+   PASS eco2-flat-timing-negative in 68 s
+   PASS eco2-clock-report in 59 s
+   PASS eco2-clock-report-negative in 133 s
+   PASS eco2-tap-arrival in 36 s
+   PASS eco2-tap-arrival-negative in 11 s
+   PASS eco2-htree-layers in 2 s
+   PASS eco2-htree-layers-negative in 6 s
+   PASS eco2-hold-area in 5 s
+   PASS eco2-hold-area-negative in 6 s
+   PASS eco2-views in 0 s
+   PASS eco2-views-sdc-check in 84 s
+   PASS eco2-views-sdc-check-negative in 8 s
+   PASS eco2-four-state in 2 s
+   PASS eco2-four-state-negative in 2 s
+   2 steps failed
+
+Sign-off at each level::
+
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS classifier: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS classifier_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS classifier_eco2: 32 passed; not applicable: rebuilt, faults
+
+The two failing steps are the clock report on the tops of releases 1.0 and
+1.1, which now counts the SRAM clock pins in the skew and reads 0.747 and
+0.746 ns at the slow corner against 0.7 ns. That is the fault that release
+1.1.1 mends, and its own clock report passes at 0.623 ns. Release 1.0's
+levels came out with their figures again (lane setup 0.052398 ns and hold
+0.040268 ns, top setup 0.081902 ns and hold 0.036136 ns). Release 1.1's top
+read setup 0.070939 ns and hold 0.036374 ns (runs/signoff.csv: 0.071084 and
+0.036374 ns), and release 1.1.1's 0.070855 and 0.036369 ns. Every negative
+test of release 1.1.1 failed as it should. Outside the script,
+``signoff run signoff/classifier_eco2.toml --release`` (run eco2-3) and
+``signoff run signoff/lane.toml --release`` on this build end SIGNOFF PASS
+(32 and 29 checks).

@@ -202,8 +202,10 @@ clock report (the spread with ``u_lane1`` late, then the skew with
 ``u_model/u_model_a/u_macro/clk0`` late, 1.378 ns at typical), tap arrival,
 H-tree layers, hold area, four-state and the view SDC check (a changed port delay).
 
-Not run on this build: the sign-off runs and own checks of releases 1.0 and
-1.1 (apart from the lane's sign-off and both tops' clock reports), the scan
-shift check's negative test, and the whole ``make signoff`` with release
-1.1.1 in it, whose grouping at 5f2792a (release 1.1's and release 1.1.1's
-sign-off and checks side by side) has not run yet.
+``make signoff`` at 60dce9a then ran on the same build with every layout
+current (run eco2-3b, runs/make_signoff.rst): every sign-off of the three
+releases passed, and of the 55 steps only the clock reports of releases 1.0
+and 1.1 failed, on the SRAM clock pins. Not run: the scan shift check's
+negative test on release 1.1.1, and ``make signoff`` from a clean checkout
+with release 1.1.1 in it, which would run the flows and ECO stages inside
+it.

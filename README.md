@@ -25,12 +25,16 @@ release 1.1.1 (`classifier_eco2_routed.png`, run eco2-3).
 
 ## Status
 
-**Release 1.1.1** is release 1.1 with two faults mended by a second
-functional ECO on release 1.1's routed top (runs/window_read_eco.rst), and
-it is the sources of commit 5f2792a. It is not yet signed off: its configuration ends SIGNOFF PASS with `--release` and
-every own check passes on the build of run eco2-3, but the whole `make
-signoff` from a clean checkout has not run on it. Release 1.1 stays the
-signed-off design until it does.
+**Release 1.1.1** is release 1.1 with two faults mended by a second functional
+ECO on release 1.1's routed top (runs/window_read_eco.rst), and it is the
+sources of commit 5f2792a. It is not yet signed off: its configuration ends
+SIGNOFF PASS with `--release` and every own check passes on the build of run
+eco2-3, but the whole `make signoff` from a clean checkout has not run on it.
+Release 1.1 stays the signed-off design until it does. `make signoff` at
+60dce9a on eco2-3's build, whose layouts were already current (run eco2-3b,
+runs/make_signoff.rst), ran every sign-off and own check of the three
+releases: 53 of 55 steps passed, and the two that failed are the clock
+reports of releases 1.0 and 1.1 with the SRAM clock pins counted.
 
 - A density window read that `rst_n` met could return an earlier read's word
   with no error. The patch `eco/window_read.patch`, applied after release
@@ -50,11 +54,10 @@ signed-off design until it does.
   0.071 ns, hold 0.036 ns and 134.01 mW, the lane being release 1.0's.
 
 **Release 1.2** is unfinished and set aside while release 1.1.1 mends release
-1.1's faults. It is to take back timing margin at both levels by physical
-work alone, on release 1.1's function, and it is not signed off. Its first
-step is the
-diagnosis of release-1.1b's layouts (runs/release_1_2_diagnosis.rst,
-`make diagnosis` and `make diagnosis-repeaters`).
+1.1's faults. It is to take back timing margin at both levels by physical work
+alone, on release 1.1's function, and it is not signed off. Its first step is
+the diagnosis of release-1.1b's layouts (runs/release_1_2_diagnosis.rst, `make
+diagnosis` and `make diagnosis-repeaters`).
 
 The lane of release 1.2 is built in `build/lane_r12` from `flow/lane_r12`
 (runs/release_1_2_lane.rst): scan chains that start and end beside their
@@ -340,10 +343,10 @@ Release 1.1.1 leaves these items open:
   1.1's ECO and release 1.1.1's ECO, then the sign-off runs and own checks
   of release 1.1.1 (runs/window_read_eco.rst). Release 1.0's and release
   1.1's own sign-off runs and checks were not run again on it, apart from
-  the lane's sign-off and the clock report of both tops. `make signoff` now
-  runs release 1.1's and release 1.1.1's sign-off and checks side by side,
-  and the top's sign-off beside release 1.0's checks; that order has not
-  run yet.
+  the lane's sign-off and the clock report of both tops, until `make
+  signoff` ran them on the same build (run eco2-3b). That run rebuilt no
+  layout, so the flows and ECO stages have not run inside one `make signoff`
+  with release 1.1.1 in it.
 - `test=reset_window_read` covers density window reads alone. In a
   simulation without delays each synchronizer takes exactly two edges, so
   the `pclk` phase does not move the offset at which release 1.1 fails.
