@@ -291,8 +291,8 @@ writes carry those delays as fixed figures and read without the command.
 | `constraints/` | SDC per level and mode |
 | `flow/` | the Tcl flow on OpenROAD-flow-scripts: shared scripts in `flow/lib`, settings, pins, macros, grid, H-tree and routing hooks per level |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations (release 1.1's top in `classifier_eco.toml`), the locked limits and the pending list |
-| `eco/` | release 1.1's RTL and bench change, as one patch |
+| `signoff/` | sign-off configurations (release 1.1's top in `classifier_eco.toml`, release 1.1.1's in `classifier_eco2.toml`, release 1.2's in the `_r12` files), the locked limits and the pending list |
+| `eco/` | the RTL and bench changes of release 1.1 and of release 1.1.1, one patch each, applied in that order |
 | `doc/` | the specification, the interface note, the integration notes, the design review, the model check note and the layout pictures |
 | `runs/` | the run table and a record of every run that decided something |
 
