@@ -205,7 +205,8 @@ H-tree layers, hold area, four-state and the view SDC check (a changed port dela
 ``make signoff`` at 60dce9a then ran on the same build with every layout
 current (run eco2-3b, runs/make_signoff.rst): every sign-off of the three
 releases passed, and of the 55 steps only the clock reports of releases 1.0
-and 1.1 failed, on the SRAM clock pins. Not run: the scan shift check's
-negative test on release 1.1.1, and ``make signoff`` from a clean checkout
-with release 1.1.1 in it, which would run the flows and ECO stages inside
-it.
+and 1.1 failed, on the SRAM clock pins. After it, ``make
+eco2-scan-shift-negative`` (two broken chains of the lane model that
+``eco2-scan-shift`` builds) failed on both, as it should. Not run: ``make
+signoff`` from a clean checkout with release 1.1.1 in it, which would run
+the flows and ECO stages inside it.

@@ -123,6 +123,7 @@ release_1_1_1() {
   fi
   if passed eco2-layout; then
     run_step eco2-scan-shift make eco2-scan-shift
+    run_step eco2-scan-shift-negative make eco2-scan-shift-negative
     run_step eco2-floorplan make eco2-check-floorplan
     run_step eco2-floorplan-negative make eco2-check-floorplan-negative
     run_step eco2-flat-timing make eco2-check-flat-timing
@@ -156,7 +157,7 @@ for name in lane-gds lane-abstract lane-signoff classifier-gds classifier-signof
             eco-source eco-failing-case eco-rectify-negative eco-layout eco-signoff eco-scan-shift eco-floorplan \
             eco-floorplan-negative eco-flat-timing \
             eco-clock-report eco-tap-arrival eco-htree-layers eco-hold-area eco-views eco-views-sdc-check \
-            eco-four-state eco2-source eco2-synth eco2-failing-case eco2-layout eco2-signoff eco2-scan-shift \
+            eco-four-state eco2-source eco2-synth eco2-failing-case eco2-layout eco2-signoff eco2-scan-shift eco2-scan-shift-negative \
             eco2-floorplan eco2-floorplan-negative eco2-flat-timing eco2-flat-timing-negative eco2-clock-report \
             eco2-clock-report-negative eco2-tap-arrival eco2-tap-arrival-negative eco2-htree-layers \
             eco2-htree-layers-negative eco2-hold-area eco2-hold-area-negative eco2-views eco2-views-sdc-check \

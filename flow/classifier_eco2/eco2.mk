@@ -134,6 +134,12 @@ eco2-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_LANE_DB=$(LANE_FINAL)/6_final.odb \
 	  SCAN_SHIFT_TOP_DB=$(TOP_PATCH2)/6_final.odb SCAN_SHIFT=$(ECO2_BUILD)/scan_shift
 
+# The check's negative test breaks two chains of the lane model that
+# eco2-scan-shift built.
+eco2-scan-shift-negative:
+	$(MAKE) --no-print-directory scan-shift-negative SCAN_SHIFT_LANE_DB=$(LANE_FINAL)/6_final.odb \
+	  SCAN_SHIFT_TOP_DB=$(TOP_PATCH2)/6_final.odb SCAN_SHIFT=$(ECO2_BUILD)/scan_shift
+
 eco2-four-state: $(ECO2_BUILD)/src.done
 	FOUR_STATE_DESIGN=$(ECO2_BUILD)/design.json FOUR_STATE_DIR=$(ECO2_BUILD)/four_state bash scripts/four_state_reset.sh
 
@@ -141,7 +147,8 @@ eco2-four-state-negative: $(ECO2_BUILD)/src.done
 	FOUR_STATE_DESIGN=$(ECO2_BUILD)/design.json FOUR_STATE_DIR=$(ECO2_BUILD)/four_state \
 	  $(MAKE) --no-print-directory four-state-negative FOUR_STATE_NEGATIVE_LOG=$(ECO2_BUILD)/four_state/negative.log
 
-.PHONY: eco2-check-floorplan eco2-check-floorplan-negative eco2-scan-shift eco2-four-state eco2-four-state-negative
+.PHONY: eco2-check-floorplan eco2-check-floorplan-negative eco2-scan-shift eco2-scan-shift-negative eco2-four-state \
+        eco2-four-state-negative
 
 # FAILING CASE ON RELEASE 1.1
 # The new bench on release 1.1's RTL must fail every run of

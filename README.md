@@ -271,7 +271,7 @@ macros, Python 3, and rumur (Debian package) for `make model`.
 | `make eco2-failing-case` | the new bench on release 1.1's RTL, which must fail `test=reset_window_read` and pass every other run |
 | `make eco2-layout` | release 1.1.1's ECO on release 1.1's final top (`flow/classifier_eco2`): four gates reconnected, two SRAM clock stages removed, the changed nets routed again (variant `patch2`) |
 | `signoff run signoff/classifier_eco2.toml` | sign-off of release 1.1.1's top: the locked top limits, the patched copy as the design, a [frozen] table that starts at release 1.1's final top, and size goals |
-| `make eco2-check-NAME`, `make eco2-check-NAME-negative`, `make eco2-scan-shift`, `make eco2-four-state`, `make eco2-four-state-negative`, `make eco2-check-floorplan`, `make eco2-check-floorplan-negative` | the project's checks and their negative tests on release 1.1.1's top, outputs under `build/eco2` |
+| `make eco2-check-NAME`, `make eco2-check-NAME-negative`, `make eco2-scan-shift`, `make eco2-scan-shift-negative`, `make eco2-four-state`, `make eco2-four-state-negative`, `make eco2-check-floorplan`, `make eco2-check-floorplan-negative` | the project's checks and their negative tests on release 1.1.1's top, outputs under `build/eco2` |
 | `make eco2-pictures` | the picture of release 1.1.1's top in `doc/images` |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
@@ -350,7 +350,9 @@ Release 1.1.1 leaves these items open:
 - `test=reset_window_read` covers density window reads alone. In a
   simulation without delays each synchronizer takes exactly two edges, so
   the `pclk` phase does not move the offset at which release 1.1 fails.
-- The scan shift check's negative test was not run on release 1.1.1's top.
+- The scan shift check's negative test breaks two chains of the lane model
+  (`make eco2-scan-shift-negative` failed on both, as it should, on eco2-3's
+  build after run eco2-3b); it breaks no chain of the top.
 
 The pending list (`signoff/pending`) holds one row, release 1.2's lane setup
 goal above. With the SRAM clock pins counted, the clock report fails on the
