@@ -147,8 +147,9 @@ Sign-off and checks of eco2-3
 
 The build was started empty from a clean checkout of 5d76b1d. ``make
 eco-classifier`` and ``make eco-layout`` rebuilt release 1.0's lane and top
-and release 1.1's ECO with their released figures (lane sign-off: setup
-0.052 ns, hold 0.040 ns, SIGNOFF PASS). The sources of release 1.1.1 are
+and release 1.1's ECO (lane sign-off: setup 0.052 ns, hold 0.040 ns, SIGNOFF
+PASS, as released; release 1.1's top read 0.070939 ns of setup in eco2-3b,
+against the recorded 0.071084 ns). The sources of release 1.1.1 are
 those of 5f2792a.
 
 ``signoff run signoff/classifier_eco2.toml`` first ended SIGNOFF FAIL on the
