@@ -33,12 +33,12 @@ run_step lane-gds make eco-lane NUM_CORES="$cores"
 run_step lane-abstract make abstract-lane NUM_CORES="$cores"
 
 # LANE SIGN-OFF AND TOP FLOW
-# The lane's run takes half the cores beside the top's flow, which runs at
+# The lane's run, with the release bars, takes half the cores beside the top's flow, which runs at
 # its fixed eight threads. The top's final layout is its ECO round on the
 # flow's own.
 half=$(( cores > 1 ? cores / 2 : 1 ))
 if passed lane-gds; then
-  run_step lane-signoff signoff run signoff/lane.toml -j "$half" &
+  run_step lane-signoff signoff run signoff/lane.toml --release -j "$half" &
 fi
 if passed lane-abstract; then
   run_step classifier-gds make eco-classifier NUM_CORES="$cores" &
@@ -88,7 +88,8 @@ run_step eco-rectify-negative make eco-rectify-negative
 # RELEASE 1.1.1
 # The second functional ECO needs only release 1.1's final top. Release 1.1's
 # sign-off and checks and release 1.1.1's layout, sign-off and checks run as
-# two groups side by side, each sign-off on half the cores.
+# two groups side by side, each sign-off on half the cores. Release 1.1.1's
+# sign-off applies the release bars.
 run_step eco2-source make eco2-source
 run_step eco2-synth make eco2-synth NUM_CORES="$cores"
 run_step eco2-failing-case make eco2-failing-case
@@ -119,7 +120,7 @@ release_1_1_1() {
     run_step eco2-layout make eco2-layout NUM_CORES="$cores"
   fi
   if passed eco2-layout && passed eco2-synth && passed lane-signoff; then
-    run_step eco2-signoff signoff run signoff/classifier_eco2.toml -j "$half"
+    run_step eco2-signoff signoff run signoff/classifier_eco2.toml --release -j "$half"
   fi
   if passed eco2-layout; then
     run_step eco2-scan-shift make eco2-scan-shift

@@ -228,7 +228,7 @@ macros, Python 3, and rumur (Debian package) for `make model`.
 | Command | What it does |
 |---|---|
 | `make test` | the CI test: case regeneration check, `signoff run --only lock,design,bench,coverage,mutants` at both levels and for the patched tops of releases 1.1 and 1.1.1, `make eco-failing-case`, `make eco-assertion-negative`, `make eco2-failing-case`, the lane through global placement with its checks, `signoff run --early` at both levels, the floorplan check and its negative test |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each level and every check below on the final layouts, then builds release 1.1's ECO on the released top and release 1.1.1's on that, and runs the sign-off of each and the same checks with their negative tests on release 1.1.1 (`scripts/signoff_all.sh`) |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each level (the lane's with `--release`) and every check below on the final layouts, then builds release 1.1's ECO on the released top and release 1.1.1's on that, and runs the sign-off of each (release 1.1.1's with `--release`) and the same checks with their negative tests on release 1.1.1 (`scripts/signoff_all.sh`) |
 | `make views` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, and an SDC for each mode and corner with every port delay fixed (see doc/integration.rst) |
 | `make views-sdc-check`, `make views-sdc-check-negative` | the view SDCs read in a plain `sta` on the views' netlist and SPEF, worst slack of each mode at the slow, typical and fast corners against sign-off's within 5 ps, and the check's failure on a changed port delay |
 | `make model` | the Murphi model check of the density pipeline (outside CI) |
