@@ -79,9 +79,10 @@ Release 1.1.1 is a second functional ECO on release 1.1's top
 ``build/classifier/results/sky130hd/classifier/patch2/6_final.odb``. Ports,
 pins, pin order, outline and the placement of every release 1.1 cell are
 unchanged, apart from two SRAM clock delay stages that are removed. Its
-configuration ends SIGNOFF PASS on run eco2-3's build; the whole ``make
-signoff`` from a clean checkout has not run on it yet. What changes for the
-chip, from run eco2-3:
+configuration ends SIGNOFF PASS with ``--release`` in one ``make signoff``
+from a clean checkout (run release-1.1.1), and release 1.1.1 is signed off.
+What changes for the chip, from run eco2-3 (run release-1.1.1 gave the same
+figures):
 
 .. list-table::
    :header-rows: 1

@@ -382,7 +382,7 @@ Not run in this build: ``make model``, and the view SDC check at the typical
 corner (the target compares slow and fast only).
 
 release-1.1: ``make signoff`` at ecf68dc, on a build begun empty at ffaa5e5
--------------------------------------------------------------------------
+---------------------------------------------------------------------------
 
 Release 1.1 was built in a clean clone of the repository with an empty build
 folder. ``make signoff NUM_CORES=8`` started at ffaa5e5 and built release
@@ -712,3 +712,143 @@ test of release 1.1.1 failed as it should. Outside the script,
 ``signoff run signoff/classifier_eco2.toml --release`` (run eco2-3) and
 ``signoff run signoff/lane.toml --release`` on this build end SIGNOFF PASS
 (32 and 29 checks).
+
+release-1.1.1: ``make signoff`` at 935c666 from a clean checkout
+----------------------------------------------------------------
+
+``make signoff NUM_CORES=12`` ran on a clean clone of 935c666 with an empty
+build folder, on a machine whose earlier build folders were gone, and took
+3 h 13 min (11,589 s). It built release 1.0's lane and top from the
+committed files, then release 1.1's ECO on the released top and release
+1.1.1's ECO on that, and ran every sign-off and own check of the three
+releases, the lane's and release 1.1.1's sign-off with ``--release``.
+Summary that the script printed (times in seconds)::
+
+   PASS lane-gds in 2328 s
+   PASS lane-abstract in 62 s
+   PASS lane-signoff in 397 s
+   PASS classifier-gds in 3421 s
+   PASS classifier-signoff in 1160 s
+   PASS scan-shift in 217 s
+   PASS floorplan in 14 s
+   PASS flat-timing in 200 s
+   FAIL clock-report, see build/signoff_all/clock-report.log
+   PASS tap-arrival in 43 s
+   PASS htree-layers in 1 s
+   PASS hold-area in 4 s
+   PASS views in 333 s
+   PASS views-sdc-check in 77 s
+   PASS four-state in 1 s
+   PASS eco-source in 7 s
+   PASS eco-failing-case in 27 s
+   PASS eco-rectify-negative in 3 s
+   PASS eco-layout in 2884 s
+   PASS eco-signoff in 1033 s
+   PASS eco-scan-shift in 209 s
+   PASS eco-floorplan in 14 s
+   PASS eco-floorplan-negative in 25 s
+   PASS eco-flat-timing in 205 s
+   FAIL eco-clock-report, see build/signoff_all/eco-clock-report.log
+   PASS eco-tap-arrival in 36 s
+   PASS eco-htree-layers in 1 s
+   PASS eco-hold-area in 4 s
+   PASS eco-views in 280 s
+   PASS eco-views-sdc-check in 86 s
+   PASS eco-four-state in 2 s
+   PASS eco2-source in 8 s
+   PASS eco2-synth in 37 s
+   PASS eco2-failing-case in 34 s
+   PASS eco2-layout in 542 s
+   PASS eco2-signoff in 1151 s
+   PASS eco2-scan-shift in 176 s
+   PASS eco2-scan-shift-negative in 98 s
+   PASS eco2-floorplan in 13 s
+   PASS eco2-floorplan-negative in 19 s
+   PASS eco2-flat-timing in 159 s
+   PASS eco2-flat-timing-negative in 75 s
+   PASS eco2-clock-report in 68 s
+   PASS eco2-clock-report-negative in 110 s
+   PASS eco2-tap-arrival in 31 s
+   PASS eco2-tap-arrival-negative in 10 s
+   PASS eco2-htree-layers in 1 s
+   PASS eco2-htree-layers-negative in 4 s
+   PASS eco2-hold-area in 5 s
+   PASS eco2-hold-area-negative in 6 s
+   PASS eco2-views in 248 s
+   PASS eco2-views-sdc-check in 78 s
+   PASS eco2-views-sdc-check-negative in 8 s
+   PASS eco2-four-state in 1 s
+   PASS eco2-four-state-negative in 2 s
+   2 steps failed
+
+Sign-off at each level::
+
+   SIGNOFF PASS lane: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS classifier: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS classifier_eco: 31 passed; not applicable: lock, rebuilt, faults
+   SIGNOFF PASS classifier_eco2: 31 passed; not applicable: lock, rebuilt, faults
+
+The report.json of the lane's run and of release 1.1.1's marks each as a
+release run with nothing left out (``release`` true, ``not_run`` empty).
+``lock`` is not applicable in the clean clone, which holds the project
+alone; in the working checkout at the same commit ``signoff run
+signoff/lane.toml --only lock`` and ``signoff run
+signoff/classifier_eco2.toml --only lock`` pass (3 of 3 and 2 of 2 items).
+Release 1.1.1's run also passed ``size`` (2 of 2), ``goals`` (7 of 7) and
+``record`` (18 of 18), and the lane's ``goals`` (1 of 1) and ``record`` (17
+of 17).
+
+The two failing steps are the clock report on the tops of releases 1.0 and
+1.1, which counts the SRAM clock pins in the skew across both levels and
+reads 0.747 and 0.746 ns at the slow corner against 0.7 ns (0.379 and 0.378
+ns typical, 0.231 and 0.230 ns fast). That is the fault that release 1.1.1
+mends. Every own check of release 1.1.1 passed on this build and every
+negative test of it failed as it should, the scan shift check's among them
+(``eco2-scan-shift-negative``, two broken chains of the lane model).
+
+Every figure came out as in runs eco2-3 and eco2-3b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Release 1.0 top
+     - Release 1.1 top
+     - Release 1.1.1 top
+   * - setup, slow (ns)
+     - 0.052398
+     - 0.081902
+     - 0.070939
+     - 0.070855
+   * - hold, fast (ns)
+     - 0.040268
+     - 0.036136
+     - 0.036374
+     - 0.036369
+   * - power on the workload (mW)
+     - 12.25
+     - 134.00
+     - 134.01
+     - 134.01
+   * - static IR drop (%)
+     - 0.009
+     - 0.285
+     - 0.285
+     - 0.285
+   * - cell area (um2)
+     - 327,888
+     - 276,750
+     - 277,621
+     - 277,611
+   * - skew across both levels, slow / typical / fast (ns)
+     - counted in each top's figure
+     - 0.747 / 0.379 / 0.231
+     - 0.746 / 0.378 / 0.230
+     - 0.623 / 0.326 / 0.198
+
+Release 1.1.1's clock insertion is 4.561 to 5.184 ns slow, 2.529 to 2.855 ns
+typical and 1.695 to 1.893 ns fast, and its lane pin spread 0.076 ns slow.
+After the run, ``make pictures eco2-pictures`` on the same build drew
+``lane_routed.png``, ``classifier_routed.png`` and
+``classifier_eco2_routed.png`` again byte for byte.

@@ -932,3 +932,13 @@ figure at global routing, then sign-off's.
      - sign-off drc and lvs pass
      - 277,611 (sign-off's cell area)
      - Window read ECO
+   * - release-1.1.1
+     - both, 6
+     - ``make signoff`` on a clean checkout of 935c666 with an empty build folder (3 h 13 min): release 1.0's layouts, release 1.1's ECO and release 1.1.1's ECO with eco2-3's figures; 53 of 55 steps (the clock reports of releases 1.0 and 1.1 with the SRAM clock pins counted, 0.747 and 0.746 ns); lane, top, release 1.1's and release 1.1.1's top SIGNOFF PASS with 28, 30, 31 and 31 checks, the lane's and release 1.1.1's with ``--release``
+     - sign-off lane 0.052398, release 1.0 top 0.081902, release 1.1 top 0.070939, release 1.1.1 top 0.070855 (slow)
+     - sign-off 0
+     - sign-off lane 0.040268, release 1.0 top 0.036136, release 1.1 top 0.036374, release 1.1.1 top 0.036369 (fast)
+     - not judged
+     - deck passes at both levels and on both ECO'd tops
+     - release 1.1.1 top 277,611 (sign-off's cell area)
+     - make signoff from a clean checkout; Window read ECO

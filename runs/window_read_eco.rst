@@ -208,6 +208,9 @@ current (run eco2-3b, runs/make_signoff.rst): every sign-off of the three
 releases passed, and of the 55 steps only the clock reports of releases 1.0
 and 1.1 failed, on the SRAM clock pins. After it, ``make
 eco2-scan-shift-negative`` (two broken chains of the lane model that
-``eco2-scan-shift`` builds) failed on both, as it should. Not run: ``make
-signoff`` from a clean checkout with release 1.1.1 in it, which would run
-the flows and ECO stages inside it.
+``eco2-scan-shift`` builds) failed on both, as it should. ``make
+signoff`` then ran from a clean checkout of 935c666 with an empty build
+folder (run release-1.1.1, runs/make_signoff.rst), flows and ECO stages
+inside it, in 3 h 13 min: 53 of 55 steps passed, the same two clock reports
+failed, release 1.1.1's ``--release`` sign-off ended SIGNOFF PASS, and every
+figure came out as in eco2-3.

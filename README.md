@@ -21,20 +21,35 @@ routed lane and the top's placement are in `doc/images` beside it, with the
 ECO'd top of release 1.1 (`classifier_eco_routed.png`, which differs from
 this picture only in the register block, and `classifier_eco_registers.png`,
 that block below the north-west SRAM) from run release-1.1b, and the top of
-release 1.1.1 (`classifier_eco2_routed.png`, run eco2-3).
+release 1.1.1 (`classifier_eco2_routed.png`, run eco2-3, drawn again byte
+for byte in run release-1.1.1).
 
 ## Status
 
 **Release 1.1.1** is release 1.1 with two faults mended by a second functional
 ECO on release 1.1's routed top (runs/window_read_eco.rst), and it is the
-sources of commit 5f2792a. It is not yet signed off: its configuration ends
-SIGNOFF PASS with `--release` and every own check passes on the build of run
-eco2-3, but the whole `make signoff` from a clean checkout has not run on it.
-Release 1.1 stays the signed-off design until it does. `make signoff` at
-60dce9a on eco2-3's build, whose layouts were already current (run eco2-3b,
-runs/make_signoff.rst), ran every sign-off and own check of the three
-releases: 53 of 55 steps passed, and the two that failed are the clock
-reports of releases 1.0 and 1.1 with the SRAM clock pins counted.
+sources of commit 5f2792a; the commits after it add a negative test to
+`make signoff` and the release bars to its sign-off runs, and change
+records. Run release-1.1.1 built it from a clean checkout of 935c666 with an
+empty build folder: `make signoff` rebuilt release 1.0's layouts from the
+frozen RTL, built release 1.1's ECO and release 1.1.1's ECO on them, and ran
+every sign-off and own check of the three releases, in 3 h 13 min
+(runs/make_signoff.rst, section release-1.1.1). 53 of its 55 steps passed;
+the two that failed are the clock reports of releases 1.0 and 1.1 with the
+SRAM clock pins counted (0.747 and 0.746 ns at the slow corner), the fault
+that release 1.1.1 mends. In that run:
+
+- `signoff run signoff/classifier_eco2.toml --release` ends **SIGNOFF
+  PASS** with 31 checks and `signoff run signoff/lane.toml --release` with
+  28; `lock` is not applicable in the clean clone, which holds the project
+  alone, and passes in the working checkout at the same commit;
+- every own check of release 1.1.1 passes and each of its negative tests
+  fails as it should;
+- every figure is that of run eco2-3, and the pictures of the lane, release
+  1.0's top and release 1.1.1's top were drawn again byte for byte.
+
+Release 1.1.1's top and the lane are **signed off** as release 1.1.1. What
+it changes from release 1.1:
 
 - A density window read that `rst_n` met could return an earlier read's word
   with no error. The patch `eco/window_read.patch`, applied after release
@@ -50,11 +65,10 @@ reports of releases 1.0 and 1.1 with the SRAM clock pins counted.
 - The layout edit adds no cell: four gates have one input moved
   (`flow/classifier_eco2/edits.tcl`), two clock stages are removed, and 12
   nets are routed again (`make eco2-layout`).
-- `signoff run signoff/classifier_eco2.toml` ends SIGNOFF PASS with setup
-  0.071 ns, hold 0.036 ns and 134.01 mW, the lane being release 1.0's.
+- Its top's sign-off reads setup 0.071 ns, hold 0.036 ns and 134.01 mW
+  (runs eco2-3 and release-1.1.1), the lane being release 1.0's.
 
-**Release 1.2** is unfinished and set aside while release 1.1.1 mends release
-1.1's faults. It is to take back timing margin at both levels by physical work
+**Release 1.2** is unfinished and set aside. It is to take back timing margin at both levels by physical work
 alone, on release 1.1's function, and it is not signed off. Its first step is
 the diagnosis of release-1.1b's layouts (runs/release_1_2_diagnosis.rst, `make
 diagnosis` and `make diagnosis-repeaters`).
@@ -337,28 +351,20 @@ figures and what limits them:
 
 Release 1.1.1 leaves these items open:
 
-- The whole `make signoff` from a clean checkout has not run with release
-  1.1.1 in it. Run eco2-3's build was started empty from a clean checkout
-  and made by make targets in steps: release 1.0's lane and top, release
-  1.1's ECO and release 1.1.1's ECO, then the sign-off runs and own checks
-  of release 1.1.1 (runs/window_read_eco.rst). Release 1.0's and release
-  1.1's own sign-off runs and checks were not run again on it, apart from
-  the lane's sign-off and the clock report of both tops, until `make
-  signoff` ran them on the same build (run eco2-3b). That run rebuilt no
-  layout, so the flows and ECO stages have not run inside one `make signoff`
-  with release 1.1.1 in it.
 - `test=reset_window_read` covers density window reads alone. In a
   simulation without delays each synchronizer takes exactly two edges, so
   the `pclk` phase does not move the offset at which release 1.1 fails.
 - The scan shift check's negative test breaks two chains of the lane model
-  (`make eco2-scan-shift-negative` failed on both, as it should, on eco2-3's
-  build after run eco2-3b); it breaks no chain of the top.
+  (`make eco2-scan-shift-negative` failed on both, as it should, in run
+  release-1.1.1); it breaks no chain of the top.
 
 The pending list (`signoff/pending`) holds one row, release 1.2's lane setup
 goal above. With the SRAM clock pins counted, the clock report fails on the
 tops of releases 1.0 and 1.1 (0.747 and 0.746 ns of skew at the slow corner,
-`make clock-report` and `make eco-check-clock-report` on eco2-3's build);
-release 1.1.1 mends it. No other check of release 1.0, 1.1 or 1.1.1 fails.
+`make clock-report` and `make eco-check-clock-report` in runs eco2-3b and
+release-1.1.1); release 1.1.1 mends it. No other check of release 1.0, 1.1
+or 1.1.1 fails.
+
 Release 1.1 leaves these items open:
 
 - The ECO is a rectification, not a copy of the patched netlist's cones:
@@ -389,7 +395,8 @@ Release 1.1 leaves these items open:
   check: its first version looked for a delay cell that feeds a scan input
   directly, and the ECO'd top has none. The version of ea3d754 cuts the scan
   path at a delay cell further back, and on the same build the check then
-  failed as it should. It has not run in a whole `make signoff`.
+  failed as it should, and it failed the check as it should inside the
+  whole `make signoff` of run release-1.1.1.
 - The scan shift check's negative test breaks a lane chain and has run on
   release 1.0's layouts only; the other own checks' negative tests ran on
   the ECO'd top after release-1.1b's `make signoff`, on its build, and
